@@ -1,0 +1,123 @@
+==========================================
+Tolima-MRG Merge Engine: Design Review
+==========================================
+
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and their covers
+.. ---------------------------------------------------------------------------
+
+1. Findings
+===========
+
+The architecture was reviewed before design work against the requirements, by
+working concrete cases through it. The findings are listed in the following
+table with the case that fails, the severity, the fix now in the
+specification, and the test or run that covers the fix. A cover marked open
+is not yet in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With one ready bit per side, a split job on interleaved ranges (A dense
+       in engine 0's range, B dense in engine 1's) stops all engines once one
+       engine's B buffer and another's A buffer are full. A skewed split stops
+       the same way.
+     - High
+     - Engine p owns slots 2p and 2p+1 of every beat, with a ready bit per
+       engine and side.
+     - Bench run ``split`` (both distributions).
+   * - R2
+     - A four-row write FIFO reused every 6 to 8 cycles across the registered
+       boundary sustains 0.56 to 0.71 beats a cycle.
+     - High
+     - Credits count free buffer rows and live in the top. The write FIFO only
+       covers read and write collisions.
+     - Bench run ``workload`` (figure ``elements_per_lane_cycle``).
+   * - R3
+     - Comparing the tails of the waiting vectors emits B = 4..7 before
+       A = 1..3 for A = [1,2,3,100][101..104], B = [4..7][8..11].
+     - High
+     - The window compares the tails of the vectors last taken into the merge.
+     - Bench run ``patterns`` and the model check (this case and random
+       merges).
+   * - R4
+     - A 32-entry three-event table cannot tell inner join A = {3}, B = {5,5}
+       from A = {5}, B = {5,5} at the second B5.
+     - High
+     - The table index adds the run state, and each pattern sets its tie order.
+     - Bench run ``patterns`` (join, left join and difference with
+       duplicates).
+   * - R5
+     - A core reset alone with the crossing toggle at 1 replays the held frame.
+       A ring reset during a job writes default data into the core.
+     - High
+     - Each reset is synchronized into the other domain, receivers realign
+       their toggles under either reset, and core frames during a core reset
+       are dropped and flagged.
+     - Bench runs ``core_reset`` and ``ring_reset``.
+   * - R6
+     - Waiting for the next group adds K cycles, so K = 4 reaches 19 cycles.
+       Sustained waits reach 18 cycles.
+     - High
+     - The next event and the equalities are computed one step ahead in the
+       merge stage, the K = 1 depth is 11 cycles and reads are issued no
+       earlier than needed.
+     - Latency test (K = 1 to 4 idle, K = 1 sustained).
+   * - R7
+     - A broadcast of every beat to every engine puts 1,052 wires through the
+       middle of the west strip, beside the sample memories.
+     - High
+     - The static slot mapping brings each engine's inputs in at its own
+       height.
+     - Top global route with no overflow in the west strip, and its congestion
+       map. Open: the top is placed but not yet routed.
+   * - R8
+     - East-strip registers need clock, reset and scan that no layer can bring,
+       and partition scan pins faced the channels.
+     - High
+     - The east strip has no registers, and partition scan pins are on the
+       west edge.
+     - Top placement (no clocked cell in the east strip, scan pins west).
+       Routing of every partition pin is open.
+   * - R9
+     - A carry loop through three compare-and-swap stages takes 1,072 ps in
+       LVT.
+     - Medium
+     - The carry loop has one comparator level with rank selection.
+     - Placed timing of the partition at SS, loop reported in runs/.
+   * - R10
+     - A half-open range cannot include the key 0xFFFFFFFF.
+     - Medium
+     - Each bound has an open flag. Partial rows are tracked by count.
+     - Bench runs ``patterns``, ``kfields`` and ``split`` (keys 0 and all
+       ones at every K).
+   * - R11
+     - Two sample keys a beat exceed the table's write rate.
+     - Medium
+     - One sample key a beat.
+     - Bench run ``split`` (256 samples a side at full beat rate).
+   * - R12
+     - Per-job descriptions over the ring keep short jobs' engines idle half
+       the time.
+     - Medium
+     - Persistent settings and a two-frame descriptor in a four-entry queue.
+     - Bench run ``patterns`` (back-to-back jobs).
+   * - R13
+     - With ``LANES`` = 2 only the lane ALUs shrank.
+     - Medium
+     - ``LANES`` scales every unit from the merge onwards.
+     - Open: no synthesis or bench run at ``LANES`` = 2 yet.
+   * - R14
+     - The kit's memory model ORs writes into the old word.
+     - Medium
+     - The project's own simulations use a corrected model with the kit's
+       ports.
+     - Memory model test (tests/memory_model), which fails on the kit's
+       model and passes on the corrected one.

@@ -1,0 +1,491 @@
+==========================================
+Tolima-MRG Merge Engine: Specification
+==========================================
+
+.. ---------------------------------------------------------------------------
+.. spec.rst : Tolima-MRG specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+1. Overview
+===========
+
+Tolima-MRG merges two sorted key-value arrays (side A and side B) into one
+sorted result stream. A pattern table decides, for every element of the merged
+stream, whether a result is produced and which operands it takes, so the same
+hardware performs union, intersection, difference, sort, inner join, left join
+and range match. Each result is the key of the element and a 32-bit value
+computed by a lane operation from an A operand and a B operand.
+
+The block contains four identical merge engines, each hardened as the
+partition ``mrg_engine`` (instances ``u_engine_0`` to ``u_engine_3``), and the
+top ``tolima_mrg``. The top takes both input streams on the west edge, splits
+long jobs into four key ranges, starts the engines and presents their results
+on the east edge. Configuration and status use a byte-wide ring on the south
+edge.
+
+The design is built in ASAP7. The core clock ``clk`` runs at 1.1 GHz (period
+909 ps) and the ring clock ``ring_clk`` at 100 MHz. Every timing target is met
+at the SS corner (0.63 V, 100 C), with hold also met at FF.
+
+2. Data Format
+==============
+
+2.1 Elements and keys
+---------------------
+
+An element is 64 bits. Bits 63:32 hold one 32-bit key field and bits 31:0 hold
+the 32-bit value. A key has K fields, with K from 1 to 4 (32 to 128 bits). Keys
+compare as unsigned integers, field 0 first (field 0 is the most significant).
+
+A record with K > 1 is carried field-sliced. Four records form a group. The
+group is sent as K rows of four elements, row f carrying field f of each
+record, and each record's value is repeated in every row. Within a row, slot i
+holds record i of the group. A group with fewer than four records (the last
+group of a side) uses the low slots of every row.
+
+2.2 Ordering of equal keys
+--------------------------
+
+Each pattern has a tie order. With tie order A-first, an A element is placed
+before a B element of equal key. With tie order B-first, the B element comes
+first. Elements of one side keep their input order. The merged stream is
+therefore the stable merge of A and B under the order (key, side rank).
+
+2.3 Input streams
+-----------------
+
+Each west beat carries eight element slots. Slots 2p and 2p+1 belong to engine
+p. A side's stream for one engine and one job is a sequence of rows, each row
+sent as row halves: a beat carries element i of the row in slot 2p and element
+i+1 in slot 2p+1, so a full row takes two beats. Per-element valid bits mark the
+slots in use, and the per-engine patterns ``11`` and ``01`` (slot 2p only) are
+the only ones that carry data.
+
+A beat with ``x_in_last[p]`` set ends its row. Every row of a side's last group
+ends with such a beat, so a job stream at K fields ends with K last beats. Only
+the last group may hold fewer than four records, and each of its rows then
+holds the same number of records, sent as one beat for one or two records and
+two beats for three. A side with no elements for the job sends one beat with
+``x_in_last[p]`` set and both valid bits clear, whatever K is.
+
+2.4 Output stream
+-----------------
+
+Engine p owns output elements 4p to 4p+3 of the east port. Results leave in the
+same field-sliced form as the inputs. Each output beat of engine p carries up
+to four results in the low element positions, packed, with per-element valid.
+For K > 1 the results of one merged group leave as K consecutive beats with the
+same valid mask, beat f carrying key field f of each result and the result
+value in every beat. ``out_last[p]`` is set on the last beat of engine p's job.
+When the last group of a job gives no result, the engine sends one beat with no
+valid element and ``out_last[p]`` set.
+
+3. Merge Function
+=================
+
+3.1 Event stream
+----------------
+
+The engine merges its A and B inputs into an event stream in the order of
+section 2.2. Each event has a key, a source (A or B) and a value, the values of
+each side being taken in order. For every event the engine forms a window of
+three events (previous, current, next) and computes the table index below.
+The previous event of the first event and the next event of the last event do
+not exist, and their equalities are 0.
+
+The pattern table index has six bits, listed in the following table.
+
+========  ============  =====================================================
+Bit       Name          Meaning
+========  ============  =====================================================
+5         ``cur_b``     Current event is from B
+4         ``next_b``    Next event is from B (0 when there is no next event)
+3         ``eq_prev``   Current key equals the previous event's key
+2         ``eq_next``   Current key equals the next event's key
+1         ``run_a``     An A event precedes the current one in its equal-key run
+0         ``run_b``     A B event precedes the current one in its equal-key run
+========  ============  =====================================================
+
+The equal-key run of an event is the maximal sequence of consecutive events
+with its key. ``run_a`` and ``run_b`` are 0 when ``eq_prev`` is 0.
+
+3.2 Commands
+------------
+
+Each table entry is four bits: bits 1:0 give the command for the A operand
+stream and bits 3:2 the command for the B operand stream. The commands are
+given in the following table.
+
+=====  ==================  ================================================
+Code   Command             Operand pushed
+=====  ==================  ================================================
+0      ``NoPush``          None
+1      ``PushCurrent``     The current event's value if the event is from
+                           this side, else the side's default operand
+2      ``PushMostRecent``  The value of the latest event of this side before
+                           the current event in this job, else the default
+3      ``PushDefault``     The side's default operand
+=====  ==================  ================================================
+
+A result is produced for the current event when neither command is
+``NoPush``. Its key is the current event's key and its value is the lane
+operation applied to the two operands. An entry with exactly one ``NoPush``
+produces no result.
+
+3.3 Pattern contents
+--------------------
+
+The project's tables are generated from the rules below by the model
+(``model/patterns.py``). Each rule gives the commands as (A, B) and applies to
+the first line that matches. Every index not named produces no result. The
+tables for union and intersection assume unique keys within each side. Inner
+join is many-to-one: each B element pairs with the last A element of equal
+key. Left join pairs each A element with the last B element of equal key.
+
+.. table:: Pattern rules
+
+   ============  ==========  ===================================================
+   Pattern       Tie order   Rules (current side: condition gives commands)
+   ============  ==========  ===================================================
+   union         A-first     A: ``eq_next`` and ``next_b`` gives none.
+                             A: otherwise (Current, Default).
+                             B: ``run_a`` gives (MostRecent, Current).
+                             B: otherwise (Default, Current).
+   intersection  A-first     B: ``run_a`` and not ``run_b`` gives
+                             (MostRecent, Current).
+   inner join    A-first     B: ``run_a`` gives (MostRecent, Current).
+   left join     B-first     A: ``run_b`` gives (Current, MostRecent).
+                             A: otherwise (Current, Default).
+   difference    B-first     A: not ``run_b`` gives (Current, Default).
+   sort          A-first     A: (Current, Default). B: (Default, Current).
+   range match   A-first     B: (MostRecent, Current).
+   ============  ==========  ===================================================
+
+Range match takes side A as the sorted start keys of ranges. Each B element
+takes the value of the latest A element whose key is at or below its own, or
+the default A operand when there is none.
+
+3.4 Lane operations
+-------------------
+
+The lane operation is chosen per job. Its codes are given in the following
+table. Codes 5 to 7 act as code 0.
+
+=====  ==========  =========================================================
+Code   Name        Result
+=====  ==========  =========================================================
+0      ``ADD``     a + b, two's complement, modulo 2^32
+1      ``MIN``     Minimum of a and b as signed 32-bit integers
+2      ``MAX``     Maximum of a and b as signed 32-bit integers
+3      ``SELECT``  a when the A command was ``PushCurrent`` or
+                   ``PushMostRecent``, else b
+4      ``FADD``    IEEE-754 binary32 sum of a and b (section 3.5)
+=====  ==========  =========================================================
+
+3.5 Floating-point add
+----------------------
+
+``FADD`` rounds to nearest, ties to even. A subnormal operand is read as a
+zero of the same sign. The exact sum is rounded to a 24-bit significand with
+an unbounded exponent. A rounded magnitude below 2^-126 returns a zero with
+the sign of the exact sum, and a rounded magnitude of 2^128 or more returns
+an infinity of that sign. An exact sum of zero returns +0, except that the sum
+of two negative zeros is -0. A NaN operand, or the sum of two infinities of
+opposite sign, returns the quiet NaN 0x7FC00000. Infinity plus a finite value
+returns that infinity.
+
+3.6 Range bounds
+----------------
+
+Each engine job has a lower bound ``lo`` and an upper bound ``hi``, each a key
+of K fields with an open flag. A result with key k is delivered when
+``lo_open`` is set or k >= lo, and ``hi_open`` is set or k < hi. Other results
+are dropped. A single-engine job has both bounds open. In a split job, engine
+0's lower bound and engine 3's upper bound are open.
+
+4. Jobs
+=======
+
+4.1 Job descriptor
+------------------
+
+Persistent settings (pattern slots and default operands) are written over the
+ring and hold between jobs. A job is described by two registers. A write to
+``JOB1`` enqueues the pair into a four-entry job queue. The fields are given
+in the following table.
+
+========  ========  ========================================================
+Register  Bits      Field
+========  ========  ========================================================
+JOB0      0         Mode: 1 for a split job, 0 for a single-engine job
+JOB0      2:1       Engine of a single-engine job
+JOB0      4:3       Pattern slot
+JOB0      7:5       Lane operation (section 3.4)
+JOB0      9:8       K - 1
+JOB1      7:0       Number of A samples minus 1 (split jobs)
+JOB1      15:8      Number of B samples minus 1 (split jobs)
+JOB1      19:16     log2 of the A sample stride (split jobs)
+JOB1      23:20     log2 of the B sample stride (split jobs)
+========  ========  ========================================================
+
+A write to ``JOB1`` while the queue holds four jobs drops the job and sets the
+sticky ``queue_overflow`` status bit.
+
+The dispatcher starts the job at the head of the queue as soon as its engines
+are idle. A single-engine job needs only its engine. A split job needs all four
+engines and starts its sample phase at once. Jobs start in queue order. A job
+takes the settings that hold when it starts, so a later write to a setting
+affects only later jobs.
+
+4.2 Split job
+-------------
+
+A split job runs in three phases.
+
+1. The source sends nA sample keys of side A and nB sample keys of side B,
+   one key per beat in slots 0 to K-1 (slot f holding field f in its key half),
+   flagged by ``a_in_sample`` or ``b_in_sample``. Sample i of a side is the key
+   of element i x stride of that side's array. Samples are written to the
+   sample tables at one key per beat. The sample counters start at 0 after
+   reset and after each split search, and saturate at 256.
+2. When both counts are reached, the splitter computes three splitter keys
+   s1, s2 and s3 (section 4.3) and the region of each engine and side
+   (section 4.4). It then sets ``split_done`` and starts the four engines with
+   their bounds.
+3. The source reads the regions over the ring and sends each region in its
+   engine's slots.
+
+4.3 Splitter keys
+-----------------
+
+The weights are wA = 2^sA and wB = 2^sB, where sA and sB are the stride
+fields. For a key x, let c(x) = wA x |{i : A[i] <= x}| + wB x |{j : B[j] <= x}|
+over the stored samples, and let W = wA x nA + wB x nB. For j = 1 to 3 the
+target is T_j = floor(j x W / 4), and s_j is the smallest key among the
+samples of both tables with c(s_j) >= T_j. Engine p covers keys in
+[s_p, s_{p+1}), with s_0 taken as open and s_4 as open.
+
+4.4 Regions
+-----------
+
+The region of engine p on side X (samples X[0] to X[n-1], stride w) is given
+by two sample indices and a flag.
+
+- ``first``: for p = 0, 0. Otherwise the index of the last sample with key
+  below s_p, or 0 when there is none.
+- ``last``: the index of the first sample with key at or above s_{p+1}, with
+  ``to_end`` clear. For p = 3, or when no sample is at or above s_{p+1},
+  ``last`` is n - 1 and ``to_end`` is set.
+
+The source sends the elements with indices first x w to last x w, or to the end
+of the array when ``to_end`` is set. Neighbouring regions overlap by at most
+one stride. Every element with a key inside the engine's range lies in its
+region, and so does the last A element below the range, which range match
+needs.
+
+4.5 Single-engine job
+---------------------
+
+A single-engine job starts its engine with both bounds open. Four single-engine
+jobs can run at once, one per engine. Data for a job can arrive before the job
+starts, since the engine's buffers are first-in first-out and each side's
+stream ends with its ``last`` beat.
+
+5. Merge Engine Architecture
+============================
+
+5.1 Pipeline
+------------
+
+The engine is a pipeline from its four stream buffers to its output port. Its
+units are listed below in data-flow order.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+``mrg_write_stage``     Assembles row halves into rows, writes key and value
+                        rows, returns a credit for each freed key row, and
+                        holds the write FIFO
+``mrg_stream_buffer``   A keys, A values, B keys, B values. 256 rows of 128
+                        bits each, in two ``mrg_sram_256x64`` at one address,
+                        used as a circular FIFO
+``mrg_window``          Chooses the side to load, issues key and value reads,
+                        holds the prefetched vector and the taken tail per side
+``mrg_bitonic``         Rank-selected carry and the three-stage bitonic
+                        network with two-bit comparator states
+``mrg_match``           Three-event window, run state and pattern lookup
+``mrg_permute``         Value windows, most recent values and operand pairs
+``mrg_lane``            INT32 add, minimum, maximum and select, and FP32 add
+``mrg_compact``         Range bounds, packing, output skid register and
+                        ``last``
+======================  =====================================================
+
+5.2 Window rule
+---------------
+
+A vector is one group (K rows). The window keeps, for each side, the tail key
+(the largest record) of the vector most recently taken into the merge. Each
+step loads the next vector of the side whose tail is smaller in the order of
+section 2.2. A side not yet loaded in the job counts as smaller than any key,
+side A first. A side whose stream has ended counts as larger than any key.
+When both sides have ended, one flush step merges the carry with an empty
+vector.
+
+The emitted group of a step is never larger than any element not yet loaded,
+so the merged stream is exact. This is the standard vector merge argument: the
+side with the smaller tail is the only side whose next vector can hold an
+element smaller than the carry's largest.
+
+5.3 Carry and bitonic network
+-----------------------------
+
+The carry holds the four largest records seen so far, sorted. Each step
+compares the four carry records with the four loaded records (sixteen
+comparisons). The ranks of the eight records follow from these comparisons,
+since each input is sorted, and the four with ranks 4 to 7 become the new carry
+in one comparator level. The old carry and the loaded vector are registered and
+the three-stage bitonic merge network (four compare-and-swap elements a stage)
+sorts them feed-forward. Its lower four outputs form the emitted group.
+
+For K > 1 each comparison runs one field per pass, field 0 first. Each
+comparator keeps a two-bit state (tie, less, greater). A tie defers to the next
+field and a decided state holds for the rest of the group. Routing field f with
+the state after pass f is exact, because records that are still tied after
+pass f have equal fields 0 to f. After the last field a remaining tie is
+decided by the tie order.
+
+Invalid slots of a partial vector carry a class that sorts above every key,
+and the initial carry holds empty records that sort below every key and are
+never delivered.
+
+5.4 Latency
+-----------
+
+Latency is counted from the read of a key row to the first result at the
+output port that carries a key from that row. The depth at K = 1 is given in
+the following table.
+
+=====  ===========================================================
+Cycle  Stage
+=====  ===========================================================
+0      Key and value read issued
+1      Read data captured in the window
+2      Carry update and merge input registers
+3      Bitonic stage 1
+4      Bitonic stages 2 and 3, emitted group registered
+5      Pattern lookup
+6      Permute, operand pairs registered
+7      Lane stage 1
+8      Lane stage 2
+9      Lane stage 3
+10     Bounds and packing
+11     Output register
+=====  ===========================================================
+
+Every lane operation takes three lane stages, so the keys and the results of
+one group stay aligned whatever the operation.
+
+The limit is 16 cycles at every K on an idle engine and on the K = 1 sustained
+workload, with window and carry waits included.
+
+The pattern lookup needs the next event of the last record of a group. The
+merge stage computes it one step ahead: the first record of step n+1 is the
+rank-0 record of that step's carry comparison, and its equality with the last
+emitted record of step n is accumulated field by field during step n+1's
+passes. The lookup therefore waits only for the next step's carry pass, not
+for its network, which keeps K = 4 within the limit.
+
+5.5 Flow control
+----------------
+
+The write stage returns one credit pulse on ``x_wr_credit`` for every key row
+that the window has read for the last time. The top keeps one credit counter
+per engine and side, starting at 256 rows, next to the west port. A key row and
+a value row are written in cycles when the window does not read that buffer.
+The write FIFO holds two rows per buffer and, when it is full, a write takes
+the port and the window waits that cycle.
+
+The output stage has a two-entry skid register. When it holds two beats, the
+registered stall stops every pipeline stage from the window's step onwards. A
+read already issued is still captured by the window's prefetch register, so no
+read data is lost.
+
+6. Top Architecture
+===================
+
+6.1 Units
+---------
+
+The top's units are listed in the following table.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+``mrg_input`` (x4)      Registers engine p's slots of both west ports and keeps
+                        the credit counters that drive its ready bits
+``mrg_sample_table``    Sample table of one side, 256 keys of up to 128 bits in
+(x2)                    two ``mrg_sram_256x64``
+``mrg_splitter``        Splitter keys and regions of section 4
+``mrg_dispatch``        Core register file, job queue, engine configuration and
+                        start, job status
+``mrg_ring_node``       Ring node and ring registers in the ``ring_clk`` domain
+``mrg_config_cdc``      Handshakes that move register accesses between the
+                        clock domains
+``mrg_output``          ``out_valid`` as the OR of the engines' valids and
+                        ``out_ready`` to all four engines
+``mrg_reset_sync``      Reset synchronizers of both domains
+======================  =====================================================
+
+6.2 Shortest full-rate job
+--------------------------
+
+A job descriptor is two ring frames, 14 ``ring_clk`` cycles or 154 ``clk``
+cycles. Starting an engine takes its register writes (20 ``clk`` cycles) and
+the drain of its pipeline (12 cycles) after the previous job. A single-engine
+job at K = 1 runs at 90 % of the engine's rate or more when it keeps the engine
+busy for nine times that gap, which is 288 cycles or 1,152 elements, and the
+ring keeps up with one such job per 154 cycles. Four single-engine jobs in
+parallel need one descriptor for each, so each must last at least 616 cycles
+(2,464 elements) for the ring to keep all four engines busy.
+
+7. Clocks, Resets and Test
+==========================
+
+7.1 Clocks
+----------
+
+``clk`` (909 ps) and ``ring_clk`` (10 ns) are asynchronous. Register accesses
+cross from ``ring_clk`` to ``clk`` as held data (operation, address and data)
+qualified by a toggle that is synchronized in two stages, and read data crosses
+back the same way. No other signal crosses except the resets. The timing of
+each crossing is bounded by a maximum delay of one ``clk`` period between the
+launching and capturing registers, so held data settles before the
+synchronized toggle can enable its capture.
+
+7.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are synchronized in their own domains and used as
+synchronous resets, because the kit's scan flops have no asynchronous reset.
+Each reset is also synchronized into the other domain. While either reset is
+active, a receiver loads its last-seen toggle from the synchronized toggle, so
+no transfer is created or replayed, and a sender never changes its toggle or
+held data under a reset that the receiver cannot see.
+
+A core reset alone clears the engines, buffers, settings, job queue and
+splitter, and holds every ``*_in_ready`` bit and ``out_valid`` low until it
+ends. Ring frames aimed at core registers during a core reset are dropped and
+flagged in ring status. A ring reset alone clears the ring node and returns
+ring registers to their defaults, while core settings and a running job are
+kept. The outcome of each case is listed in the interface specification,
+section Meeting Requests.
+
+7.3 Scan
+--------
+
+Scan is full. Every flop is swapped to ``SDFHx1`` after synthesis and stitched
+by location, with separate chains per clock domain and per partition. A
+partition has four chains and its scan pins on its west edge. The top has two
+``clk`` chains and one ``ring_clk`` chain, so the block has 19 chains. In the
+``shift`` mode both clocks run at 100 MHz. The clock gates in
+``mrg_clock_gate`` take ``scan_en`` on their test enable.

@@ -1,0 +1,917 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench case files from the reference model
+# ============================================================================
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import engine
+import patterns
+import split
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+ENGINES = 4
+MASK32  = 0xFFFFFFFF
+
+# ----------------------------------------------------------------------------
+# Script opcodes, registers and line widths
+# ----------------------------------------------------------------------------
+
+END                = 0x00
+RING_WRITE         = 0x01
+RING_READ          = 0x02
+RING_POLL          = 0x03
+WAIT               = 0x04
+RELEASE            = 0x05
+SAMPLES            = 0x06
+WAIT_SAMPLES       = 0x07
+CORE_RESET         = 0x08
+RING_RESET         = 0x09
+WAIT_DONE          = 0x0A
+MODE               = 0x0B
+MEASURE_START      = 0x0C
+MEASURE_END        = 0x0D
+RING_WRITE_RAW     = 0x0E
+FIRST_CYCLE_ACCESS = 0x0F
+
+DEFAULT_A       = 0x40
+DEFAULT_B       = 0x41
+JOB0            = 0x48
+JOB1            = 0x49
+STATUS          = 0x4C
+COMPLETED_JOBS  = 0x4D
+REGION_BASE     = 0x50
+SPLITTER_BASE   = 0x58
+RING_STATUS     = 0x80
+
+STATUS_QUEUE        = 0x007
+STATUS_OVERFLOW     = 0x008
+STATUS_BUSY         = 0x0F0
+STATUS_SPLIT_DONE   = 0x100
+STATUS_SPLIT_ACTIVE = 0x200
+IDLE_MASK           = STATUS_QUEUE | STATUS_OVERFLOW | STATUS_BUSY | STATUS_SPLIT_ACTIVE
+FRAME_DROPPED       = 0x1
+CORE_IN_RESET       = 0x2
+
+SCRIPT_WIDTH = 128
+INPUT_WIDTH  = 160
+SAMPLE_WIDTH = 160
+OUTPUT_WIDTH = 288
+
+# ----------------------------------------------------------------------------
+# Cycle estimate
+# ----------------------------------------------------------------------------
+
+RING_FRAME_CYCLES  = 77
+RING_READ_CYCLES   = 352
+RING_CLOCK_CYCLES  = 11
+SPLIT_SEARCH       = 400
+PIPELINE_DEPTH     = 16
+BUFFER_ROWS        = 256
+
+
+def consumption_times(events, k, gap):
+    """Cycle at which each merged event is taken, with the source at full rate."""
+    rate = 1.0 - gap
+    capacity = BUFFER_ROWS * 4 // k
+    taken = {engine.SIDE_A: [], engine.SIDE_B: []}
+    clock = 0.0
+    times = []
+    for event in events:
+        side_taken = taken[event.side]
+        index = len(side_taken)
+        arrival = (index // 4 + 1) * 2 * k / rate
+        if index >= capacity:
+            arrival = max(arrival, side_taken[index - capacity] + 2 * k / rate)
+        clock = max(clock + k / 4.0, arrival)
+        side_taken.append(clock)
+        times.append(clock)
+    return times
+
+
+def job_cycles(events, k, beats, gap, out_low):
+    times = consumption_times(events, k, gap)
+    merge = times[-1] if times else 0.0
+    return int(max(merge, len(beats) / (1.0 - out_low))) + PIPELINE_DEPTH
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Slot:
+    entries: list
+    tie: int
+    user: int
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.script = []
+        self.inputs = {(side, p): [] for side in "ab" for p in range(ENGINES)}
+        self.samples = {"a": [], "b": []}
+        self.outputs = {p: [] for p in range(ENGINES)}
+        self.job_count = 0
+        self.released = 0
+        self.now = 0
+        self.sample_end = 0
+        self.reset_end = 0
+        self.core_reset_end = 0
+        self.gap = 0.0
+        self.out_low = 0.0
+        self.finish = {}
+        self.engine_free = [0] * ENGINES
+        self.pending = {}
+        self.clear_core_state()
+        self.crossing_frames = 0
+
+    def clear_core_state(self):
+        self.slots = [Slot([0] * patterns.TABLE_ENTRIES, patterns.A_FIRST, 0) for _ in range(4)]
+        self.defaults = [0, 0]
+        self.started_through = self.job_count
+        self.done_through = self.job_count
+
+    # ------------------------------------------------------------------
+    # Script commands
+    # ------------------------------------------------------------------
+
+    def command(self, opcode, operands=0):
+        self.script.append((opcode << 120) | operands)
+
+    def ring_write(self, address, data, hop=0):
+        self.command(RING_WRITE, (hop << 104) | (address << 96) | (data & MASK32))
+        if address < RING_STATUS and hop == 0 and self.now >= self.core_reset_end:
+            self.crossing_frames += 1
+        self.now += RING_FRAME_CYCLES
+
+    def ring_read(self, address, expected, mask=MASK32):
+        self.command(RING_READ, (address << 96) | (mask << 32) | (expected & mask))
+        if address < RING_STATUS and self.now >= self.core_reset_end:
+            self.crossing_frames += 1
+        self.now += RING_READ_CYCLES
+
+    def ring_poll(self, address, expected, mask, ready=0):
+        self.command(RING_POLL, (address << 96) | (mask << 32) | (expected & mask))
+        self.now = max(self.now, ready) + RING_READ_CYCLES
+
+    def ring_write_raw(self, frame):
+        word = 0
+        for byte in frame:
+            word = (word << 8) | byte
+        self.command(RING_WRITE_RAW, word)
+        self.now += RING_FRAME_CYCLES
+
+    def wait(self, cycles):
+        self.command(WAIT, cycles)
+        self.now += cycles
+
+    def release(self, job):
+        self.command(RELEASE, job)
+        self.released = max(self.released, job)
+        for pending_job in sorted(self.pending):
+            if pending_job <= job:
+                self.schedule(pending_job, self.pending.pop(pending_job))
+
+    def send_samples(self, side, job, count):
+        self.command(SAMPLES, (count << 16) | ((side == "b") << 8) | job)
+        self.sample_end = max(self.sample_end, self.now + count)
+
+    def core_reset(self, cycles, job):
+        # The reset runs beside the following commands, which is how a ring
+        # frame can arrive while the core is held in reset.
+        self.command(CORE_RESET, (job << 32) | cycles)
+        self.reset_end = self.now + cycles
+        self.core_reset_end = self.reset_end
+        for discarded in [index for index in self.finish if index <= job]:
+            self.finish[discarded] = min(self.finish[discarded], self.now)
+        self.engine_free = [self.now + cycles] * ENGINES
+        self.clear_core_state()
+
+    def ring_reset(self, cycles):
+        self.command(RING_RESET, cycles)
+        self.now += cycles * RING_CLOCK_CYCLES
+        self.reset_end = self.now
+        self.crossing_frames = 0
+
+    def first_cycle_access(self, ring):
+        self.command(FIRST_CYCLE_ACCESS, int(ring))
+        self.now = max(self.now, self.reset_end)
+
+    def wait_done(self, job):
+        if job > self.released:
+            raise RuntimeError(f"{self.name}: wait for job {job} before its data is released")
+        self.command(WAIT_DONE, job)
+        self.now = max([self.now] + [end for index, end in self.finish.items() if index <= job])
+        self.started_through = max(self.started_through, job)
+        self.done_through = max(self.done_through, job)
+
+    def mode(self, out_low, gap, seed):
+        self.command(MODE, (seed << 16) | (gap << 8) | out_low)
+        self.out_low = out_low / 100.0
+        self.gap = gap / 100.0
+
+    def measure_start(self):
+        self.command(MEASURE_START)
+
+    def measure_end(self):
+        self.command(MEASURE_END)
+
+    def end(self):
+        self.command(END)
+        self.now = max([self.now, self.sample_end] + list(self.finish.values()))
+
+    # ------------------------------------------------------------------
+    # Settings
+    # ------------------------------------------------------------------
+
+    def settle(self, job):
+        """Make sure that job, and every job queued before it, has started."""
+        if job > self.started_through:
+            self.wait_done(job)
+
+    def set_defaults(self, default_a, default_b):
+        for index, (address, value) in enumerate(((DEFAULT_A, default_a), (DEFAULT_B, default_b))):
+            if value is None or value == self.defaults[index]:
+                continue
+            self.settle(self.job_count)
+            self.ring_write(address, value)
+            self.defaults[index] = value
+
+    def load_pattern(self, pattern):
+        entries = patterns.table(pattern)
+        tie = patterns.tie_order(pattern)
+        for number, slot in enumerate(self.slots):
+            if slot.entries == entries and slot.tie == tie:
+                return number
+
+        number = min(range(len(self.slots)), key=lambda index: self.slots[index].user)
+        slot = self.slots[number]
+        self.settle(slot.user)
+        old_words = patterns.table_words(slot.entries)
+        for word, value in enumerate(patterns.table_words(entries)):
+            if value != old_words[word]:
+                self.ring_write(patterns.slot_word_address(number, word), value)
+        if tie != slot.tie:
+            self.ring_write(patterns.slot_tie_address(number), tie)
+        self.slots[number] = Slot(entries, tie, slot.user)
+        return number
+
+    def enqueue(self, slot, job0, job1):
+        if self.job_count - self.started_through >= 4:
+            self.wait_done(self.job_count - 3)
+        self.job_count += 1
+        if self.job_count > 0xFF:
+            raise RuntimeError(f"{self.name}: more jobs than job ids")
+        self.slots[slot].user = self.job_count
+        self.ring_write(JOB0, job0)
+        self.ring_write(JOB1, job1)
+        return self.job_count
+
+    def make_crossing_odd(self):
+        # Rewrite a default operand with its own value so that the crossing
+        # toggle is left at 1 by an odd count of core frames.
+        if self.crossing_frames % 2 == 0:
+            self.ring_write(DEFAULT_B, self.defaults[1])
+
+    # ------------------------------------------------------------------
+    # Lines and timeline
+    # ------------------------------------------------------------------
+
+    def add_engine_lines(self, job, p, model_job, a_records, b_records):
+        for side, records in (("a", a_records), ("b", b_records)):
+            for beat in engine.input_beats(records, model_job.k):
+                self.inputs[side, p].append((job << 152) | (beat.last << 132) | (beat.valid << 128)
+                                            | (beat.high << 64) | beat.low)
+        results, beats = engine.run(model_job, a_records, b_records)
+        for beat in beats:
+            word = (job << 280) | (beat.last << 276) | (beat.valid << 272)
+            for position, value in enumerate(beat.elements):
+                word |= value << (64 * position)
+            self.outputs[p].append(word)
+        events = engine.merge(a_records, b_records, model_job.tie_b_first)
+        return results, beats, events
+
+    def schedule(self, job, work):
+        finish = self.now
+        for p, cycles in work:
+            start = max(self.now, self.engine_free[p])
+            self.engine_free[p] = start + cycles
+            finish = max(finish, start + cycles)
+        self.finish[job] = finish
+
+    # ------------------------------------------------------------------
+    # Jobs
+    # ------------------------------------------------------------------
+
+    def single_job(self, p, pattern, operation, k, a_records, b_records,
+                   default_a=None, default_b=None, release=True):
+        check_sorted(a_records, k)
+        check_sorted(b_records, k)
+        slot = self.load_pattern(pattern)
+        self.set_defaults(default_a, default_b)
+        job0 = (p << 1) | (slot << 3) | (operation << 5) | ((k - 1) << 8)
+        job = self.enqueue(slot, job0, 0)
+
+        model_job = engine.pattern_job(pattern, operation, k, *self.defaults)
+        _, beats, events = self.add_engine_lines(job, p, model_job, a_records, b_records)
+        self.pending[job] = [(p, job_cycles(events, k, beats, self.gap, self.out_low))]
+        if release:
+            self.release(job)
+        return job
+
+    def split_job(self, pattern, operation, k, a_records, b_records, stride_log_a, stride_log_b,
+                  default_a=None, default_b=None, read_back=True):
+        check_sorted(a_records, k)
+        check_sorted(b_records, k)
+        a_keys = [key for key, _ in a_records]
+        b_keys = [key for key, _ in b_records]
+        count_a = split.sample_count(len(a_keys), stride_log_a)
+        count_b = split.sample_count(len(b_keys), stride_log_b)
+        samples_a = split.samples(a_keys, stride_log_a, count_a)
+        samples_b = split.samples(b_keys, stride_log_b, count_b)
+        splitters = split.splitter_keys(samples_a, samples_b, stride_log_a, stride_log_b)
+        regions_a = split.regions(samples_a, splitters)
+        regions_b = split.regions(samples_b, splitters)
+
+        slot = self.load_pattern(pattern)
+        self.set_defaults(default_a, default_b)
+        job0 = 1 | (slot << 3) | (operation << 5) | ((k - 1) << 8)
+        job1 = ((count_a - 1) | ((count_b - 1) << 8) | (stride_log_a << 16) | (stride_log_b << 20))
+        job = self.enqueue(slot, job0, job1)
+
+        # Samples
+        for side, keys in (("a", samples_a), ("b", samples_b)):
+            for key in keys:
+                word = job << 152
+                for field in range(k):
+                    word |= key[field] << (96 - 32 * field)
+                self.samples[side].append(word)
+        self.send_samples("a", job, count_a)
+        self.send_samples("b", job, count_b)
+
+        # Search
+        # The previous split job's split_done stays set until this job starts,
+        # so every earlier job must have finished before the poll.
+        if self.done_through < job - 1:
+            self.wait_done(job - 1)
+        search_end = max(self.now, self.sample_end) + SPLIT_SEARCH
+        self.ring_poll(STATUS, STATUS_SPLIT_DONE, STATUS_SPLIT_DONE | STATUS_SPLIT_ACTIVE, search_end)
+        self.started_through = max(self.started_through, job)
+
+        # Regions and splitter keys
+        if read_back:
+            for p in range(ENGINES):
+                self.ring_read(REGION_BASE + 2 * p, regions_a[p].word(), 0x1FFFF)
+                self.ring_read(REGION_BASE + 2 * p + 1, regions_b[p].word(), 0x1FFFF)
+            for j, key in enumerate(splitters):
+                for field in range(k):
+                    self.ring_read(SPLITTER_BASE + 4 * j + field, key[field])
+
+        # Region data
+        work = []
+        engine_events = []
+        engine_results = []
+        for p, (lower, upper) in enumerate(split.engine_bounds(splitters)):
+            a_start, a_stop = regions_a[p].span(len(a_records), 1 << stride_log_a)
+            b_start, b_stop = regions_b[p].span(len(b_records), 1 << stride_log_b)
+            model_job = engine.pattern_job(pattern, operation, k, *self.defaults, lower, upper)
+            results, beats, events = self.add_engine_lines(job, p, model_job,
+                                                           a_records[a_start:a_stop],
+                                                           b_records[b_start:b_stop])
+            work.append((p, job_cycles(events, k, beats, self.gap, self.out_low)))
+            engine_events.append(events)
+            engine_results.append(results)
+        self.pending[job] = work
+        self.release(job)
+        return job, engine_events, engine_results
+
+    # ------------------------------------------------------------------
+    # Files
+    # ------------------------------------------------------------------
+
+    def write(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        files = {"script.hex": (self.script, SCRIPT_WIDTH),
+                 "samples_a.hex": (self.samples["a"], SAMPLE_WIDTH),
+                 "samples_b.hex": (self.samples["b"], SAMPLE_WIDTH)}
+        for p in range(ENGINES):
+            files[f"in_a_e{p}.hex"] = (self.inputs["a", p], INPUT_WIDTH)
+            files[f"in_b_e{p}.hex"] = (self.inputs["b", p], INPUT_WIDTH)
+            files[f"out_e{p}.hex"] = (self.outputs[p], OUTPUT_WIDTH)
+        for name, (words, width) in files.items():
+            digits = width // 4
+            lines = [f"{word:0{digits}x}" for word in words] + ["f" * digits]
+            (folder / name).write_text("\n".join(lines) + "\n")
+
+    def summary(self):
+        inputs = sum(len(lines) for lines in self.inputs.values())
+        outputs = sum(len(lines) for lines in self.outputs.values())
+        samples = len(self.samples["a"]) + len(self.samples["b"])
+        return (f"{self.name:12s} {len(self.script):6d} {inputs:8d} {samples:7d} "
+                f"{outputs:8d} {self.job_count:5d} {self.now:9d}")
+
+
+def check_last_frame_toggle(case):
+    if case.crossing_frames % 2 == 0:
+        raise RuntimeError(f"{case.name}: crossing toggle left at 0 before the reset")
+
+
+def check_sorted(records, k):
+    keys = [tuple(key) for key, _ in records]
+    if keys != sorted(keys) or any(len(key) != k for key in keys):
+        raise ValueError("records must be sorted by key and have K fields")
+
+
+# ----------------------------------------------------------------------------
+# Data helpers
+# ----------------------------------------------------------------------------
+
+def keyed(keys, values):
+    return [((key,) if isinstance(key, int) else tuple(key), value & MASK32)
+            for key, value in zip(keys, values)]
+
+
+def random_values(rng, count, floats=False):
+    if floats:
+        return [(rng.getrandbits(1) << 31) | (rng.randrange(0x70, 0x8F) << 23) | rng.getrandbits(23)
+                for _ in range(count)]
+    return [rng.getrandbits(32) for _ in range(count)]
+
+
+def random_records(rng, count, span, unique, floats=False, k=1, leading=(0,)):
+    keys = []
+    for _ in range(count):
+        fields = [rng.choice(leading) for _ in range(k - 1)] + [rng.randrange(span)]
+        keys.append(tuple(fields))
+    if unique:
+        keys = list(set(keys))
+    keys.sort()
+    return keyed(keys, random_values(rng, len(keys), floats))
+
+
+UNIQUE_KEYS = {"union", "intersection"}
+
+OPERATIONS = [engine.ADD, engine.MIN, engine.MAX, engine.SELECT, engine.FADD]
+
+
+# ----------------------------------------------------------------------------
+# Run 1: patterns
+# ----------------------------------------------------------------------------
+
+def build_patterns(case, rng):
+    case.set_defaults(0x3FC00000, 0xC0200000)
+    engine_index = 0
+
+    def next_engine():
+        nonlocal engine_index
+        engine_index = (engine_index + 1) % ENGINES
+        return engine_index
+
+    def numbered(keys, base):
+        return keyed(keys, [base + 0x1111 * index for index in range(len(keys))])
+
+    for pattern in patterns.PATTERNS:
+        unique = pattern in UNIQUE_KEYS
+
+        # Every lane operation
+        for operation in OPERATIONS:
+            floats = operation == engine.FADD
+            a_records = random_records(rng, rng.randrange(5, 23), 40, unique, floats)
+            b_records = random_records(rng, rng.randrange(5, 23), 40, unique, floats)
+            case.single_job(next_engine(), pattern, operation, 1, a_records, b_records)
+
+        # Directed cases
+        if pattern == "union":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([7, MASK32], 0x70), numbered([9], 0x90))
+            case.single_job(next_engine(), pattern, engine.MAX, 1,
+                            numbered([0, 5, MASK32], 0x10), numbered([0, 6, MASK32], 0x20))
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([1, 2, 3, 4, 5], 0x30), [])
+            case.single_job(next_engine(), pattern, engine.ADD, 1, [], [])
+        elif pattern == "intersection":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([2, 4, 6, 8, 10], 0x40), numbered([1, 3, 5, 7, 9, 11], 0x50))
+        elif pattern == "inner_join":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([3], 0x60), numbered([5, 5], 0x70))
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([5], 0x60), numbered([5, 5], 0x70))
+        elif pattern == "left_join":
+            case.single_job(next_engine(), pattern, engine.SELECT, 1,
+                            numbered([4, 4, 6, 6, 6], 0x80), numbered([4, 4, 4, 6], 0x90))
+        elif pattern == "difference":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([5, 5], 0xA0), numbered([5], 0xB0))
+            case.single_job(next_engine(), pattern, engine.MIN, 1,
+                            numbered([1, 1, 2, 9, 9, 9], 0xC0), [])
+        elif pattern == "sort":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            numbered([1, 2, 3, 100, 101, 102, 103, 104], 0x100),
+                            numbered(range(4, 12), 0x200))
+            for size in (1, 2, 3):
+                case.single_job(next_engine(), pattern, engine.ADD, 1,
+                                numbered(range(0, 8 + 2 * size, 2), 0x300),
+                                numbered(range(1, 2 * size, 2), 0x400))
+            # Three jobs queued on one engine before their data is released
+            for operation in (7, engine.MIN, engine.ADD):
+                case.single_job(2, pattern, operation, 1,
+                                random_records(rng, 14, 30, False),
+                                random_records(rng, 9, 30, False), release=operation == engine.ADD)
+        elif pattern == "range_match":
+            case.single_job(next_engine(), pattern, engine.ADD, 1,
+                            [], numbered([0, 3, MASK32], 0xD0))
+            case.single_job(next_engine(), pattern, engine.SELECT, 1,
+                            numbered([10, 20, 20, 30], 0xE0), numbered([5, 10, 15, 20, 25, 35], 0xF0))
+
+    case.wait_done(case.job_count)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+    case.ring_read(COMPLETED_JOBS, case.job_count, 0xFFFF)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 2: kfields
+# ----------------------------------------------------------------------------
+
+KFIELD_JOBS = [
+    ("union",        engine.ADD,    2), ("union",        engine.MAX,    3), ("union",       engine.FADD, 4),
+    ("intersection", engine.MIN,    2), ("intersection", engine.SELECT, 4),
+    ("inner_join",   engine.ADD,    3), ("inner_join",   engine.MAX,    2),
+    ("left_join",    engine.SELECT, 2), ("left_join",    engine.ADD,    4),
+    ("difference",   engine.MIN,    3), ("difference",   engine.ADD,    4),
+    ("sort",         engine.ADD,    2), ("sort",         engine.MIN,    3), ("sort",        engine.SELECT, 4),
+    ("range_match",  engine.ADD,    2), ("range_match",  engine.FADD,   3), ("range_match", engine.MAX,    4),
+]
+
+LEADING_FIELDS = (0, 1, 0x80000000, 0xFFFFFFFE, MASK32)
+
+
+def extreme_keys(k):
+    return [tuple([0] * k), tuple([0] * (k - 1) + [MASK32]), tuple([MASK32] * (k - 1) + [0]),
+            tuple([MASK32] * k)]
+
+
+def kfield_side(rng, k, size, unique, floats, prefixes):
+    keys = set() if unique else []
+    extremes = extreme_keys(k)
+    for index in range(size):
+        if index < len(extremes) and rng.random() < 0.7:
+            key = extremes[index]
+        else:
+            key = rng.choice(prefixes) + (rng.randrange(6),)
+        if unique:
+            keys.add(key)
+        else:
+            keys.append(key)
+    keys = sorted(keys)
+    if unique:
+        while len(keys) < size:
+            keys = sorted(set(keys) | {tuple([rng.getrandbits(32) for _ in range(k)])})
+    return keyed(keys, random_values(rng, len(keys), floats))
+
+
+def build_kfields(case, rng):
+    case.set_defaults(0x00000007, 0xBF800000)
+    # Record counts give every last group size at every K.
+    sizes = [(13, 10), (7, 17), (22, 9), (15, 14), (5, 6), (12, 3)]
+    for number, (pattern, operation, k) in enumerate(KFIELD_JOBS):
+        unique = pattern in UNIQUE_KEYS
+        floats = operation == engine.FADD
+        a_size, b_size = sizes[number % len(sizes)]
+        # Few key prefixes, shared by both sides, so that ties go to the last field.
+        prefixes = [tuple(rng.choice(LEADING_FIELDS) for _ in range(k - 1)) for _ in range(2)]
+        prefixes += [tuple([0] * (k - 1)), tuple([MASK32] * (k - 1))]
+        case.single_job(number % ENGINES, pattern, operation, k,
+                        kfield_side(rng, k, a_size, unique, floats, prefixes),
+                        kfield_side(rng, k, b_size, unique, floats, prefixes))
+    case.wait_done(case.job_count)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 3: fadd
+# ----------------------------------------------------------------------------
+
+POSITIVE_ZERO  = 0x00000000
+NEGATIVE_ZERO  = 0x80000000
+ONE            = 0x3F800000
+MINUS_ONE      = 0xBF800000
+LARGEST        = 0x7F7FFFFF
+SMALLEST       = 0x00800000
+INFINITY       = 0x7F800000
+MINUS_INFINITY = 0xFF800000
+QUIET_NAN      = 0x7FC00000
+
+FADD_PAIRS = [
+    # Zeros
+    (POSITIVE_ZERO, POSITIVE_ZERO), (POSITIVE_ZERO, NEGATIVE_ZERO), (NEGATIVE_ZERO, POSITIVE_ZERO),
+    (NEGATIVE_ZERO, NEGATIVE_ZERO), (ONE, NEGATIVE_ZERO), (NEGATIVE_ZERO, MINUS_ONE),
+
+    # Subnormals read as zeros
+    (0x00000001, 0x00000001), (0x807FFFFF, NEGATIVE_ZERO), (0x807FFFFF, 0x80000001),
+    (0x00400000, 0x80400000), (0x00000001, NEGATIVE_ZERO), (ONE, 0x007FFFFF),
+    (0x80800000, 0x00000001), (0x807FFFFF, SMALLEST),
+
+    # Infinities and NaNs
+    (INFINITY, ONE), (MINUS_INFINITY, LARGEST), (INFINITY, INFINITY), (INFINITY, MINUS_INFINITY),
+    (MINUS_INFINITY, INFINITY), (MINUS_INFINITY, MINUS_INFINITY), (INFINITY, QUIET_NAN),
+    (QUIET_NAN, ONE), (0x7F800001, POSITIVE_ZERO), (0xFFC00001, MINUS_INFINITY),
+    (ONE, 0x7FA00000), (0x00000001, MINUS_INFINITY),
+
+    # Overflow
+    (LARGEST, LARGEST), (0xFF7FFFFF, 0xFF7FFFFF), (LARGEST, 0x73800000), (LARGEST, 0x73000000),
+    (LARGEST, 0x73800001), (LARGEST, 0x72FFFFFF), (0x7F000000, 0x7F000000),
+    (0xFF7FFFFE, 0xF3800000),
+
+    # Cancellation
+    (ONE, MINUS_ONE), (0x3F800001, MINUS_ONE), (0x4B800001, 0xCB800000), (0x00C00000, 0x80800000),
+    (0x80C00000, SMALLEST), (0x01000000, 0x80800001), (0x3FFFFFFF, 0xBFFFFFFE),
+    (0x7F7FFFFF, 0xFF7FFFFE), (0x42C80000, 0xC2C7FFFF),
+
+    # Rounding ties and exponent gaps
+    (ONE, 0x33800000), (0x3F800001, 0x33800000), (ONE, 0x33800001), (ONE, 0xB3000000),
+    (ONE, 0xB3800000), (0x3F800003, 0x33800000), (ONE, 0x33000000), (ONE, 0x2F800000),
+    (0x4B7FFFFF, 0x3F000000), (0x4B7FFFFE, 0x3F000000), (0x4B7FFFFF, 0xBF000000),
+    (0x3FFFFFFF, 0x34000000), (0xBF800001, 0xB3800000),
+]
+
+
+def build_fadd(case, rng):
+    pairs = list(FADD_PAIRS)
+    for _ in range(20):
+        exponent = rng.randrange(0x60, 0xA0)
+        a = (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+        gap = rng.choice((0, 1, 23, 24, 25, 26))
+        b = (rng.getrandbits(1) << 31) | ((exponent - gap) << 23) | rng.getrandbits(23)
+        pairs.append((a, b))
+
+    # Union pairs
+    case.set_defaults(NEGATIVE_ZERO, 0x00000001)
+    share = (len(pairs) + ENGINES - 1) // ENGINES
+    for p in range(ENGINES):
+        chunk = pairs[p * share:(p + 1) * share]
+        keys = [3 * index + 3 for index in range(len(chunk))]
+        a_records = keyed(keys + [1000 + p], [a for a, _ in chunk] + [QUIET_NAN if p == 0 else ONE])
+        b_records = keyed([1] + keys, [MINUS_ONE] + [b for _, b in chunk])
+        case.single_job(p, "union", engine.FADD, 1, a_records, b_records)
+
+    # Sort with special defaults
+    specials = sorted({value for pair in FADD_PAIRS for value in pair})
+    defaults = [(NEGATIVE_ZERO, NEGATIVE_ZERO), (MINUS_INFINITY, INFINITY),
+                (LARGEST, 0x33800000), (0x807FFFFF, QUIET_NAN)]
+    for p, (default_a, default_b) in enumerate(defaults):
+        order = list(range(len(specials)))
+        rng.shuffle(order)
+        half = len(order) // 2
+        a_records = keyed(sorted(order[:half]), [specials[index] for index in sorted(order[:half])])
+        b_records = keyed(sorted(order[half:]), [specials[index] for index in sorted(order[half:])])
+        case.single_job(p, "sort", engine.FADD, 1, a_records, b_records, default_a, default_b)
+
+    case.wait_done(case.job_count)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 4: split
+# ----------------------------------------------------------------------------
+
+def interleaved_blocks(block, a_blocks, b_blocks):
+    a_keys = [key for start in a_blocks for key in range(start * block, (start + 1) * block)]
+    b_keys = [key for start in b_blocks for key in range(start * block, (start + 1) * block)]
+    return a_keys, b_keys
+
+
+def build_split(case, rng):
+    case.set_defaults(0x00000010, 0x00000020)
+
+    # Alternating blocks, each twice a buffer, so every engine starts on one side
+    block = 2048
+    a_keys, b_keys = interleaved_blocks(block, (0, 3, 4, 7), (1, 2, 5, 6))
+    case.split_job("union", engine.ADD, 1, keyed(a_keys, random_values(rng, len(a_keys))),
+                   keyed(b_keys, random_values(rng, len(b_keys))), 5, 5)
+
+    # Skewed, with keys 0 and all ones
+    a_keys = sorted(set(range(0, 3000)) | {3000 + 37 * index for index in range(600)} | {MASK32})
+    b_keys = sorted({5 * index for index in range(600)} | set(range(30000, 33000)) | {MASK32})
+    case.split_job("range_match", engine.ADD, 1, keyed(a_keys, random_values(rng, len(a_keys))),
+                   keyed(b_keys, random_values(rng, len(b_keys))), 4, 4)
+
+    # K = 2 with fields 0 and all ones
+    def two_field_side(count, key_offset):
+        fields = [0, 1, 0x7FFFFFFF, MASK32]
+        keys = sorted(rng.choice(((0, 0), (MASK32, MASK32)))
+                      if rng.random() < 0.05
+                      else (rng.choice(fields), rng.randrange(400) + key_offset)
+                      for _ in range(count))
+        return keyed(keys, random_values(rng, len(keys)))
+
+    case.split_job("inner_join", engine.MAX, 2, two_field_side(900, 0), two_field_side(1100, 3),
+                   3, 3, default_a=0x80000000)
+
+    case.wait_done(case.job_count)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 5: concurrent
+# ----------------------------------------------------------------------------
+
+def build_concurrent(case, rng):
+    case.set_defaults(0x00000003, 0xFFFFFFFD)
+    case.mode(30, 20, 0x5A)
+
+    jobs = [
+        ("sort",        engine.ADD,    1, random_records(rng, 1000, 4000, False),
+                                          random_records(rng, 1000, 4000, False)),
+        ("union",       engine.MAX,    2, random_records(rng, 400, 900, True, k=2, leading=(0, 7, MASK32)),
+                                          random_records(rng, 400, 900, True, k=2, leading=(0, 7, MASK32))),
+        ("inner_join",  engine.MIN,    1, random_records(rng, 700, 500, False),
+                                          random_records(rng, 900, 500, False)),
+        ("range_match", engine.SELECT, 1, random_records(rng, 150, 20000, False),
+                                          random_records(rng, 900, 20000, False)),
+    ]
+    for p, (pattern, operation, k, a_records, b_records) in enumerate(jobs):
+        case.single_job(p, pattern, operation, k, a_records, b_records, release=False)
+    case.release(case.job_count)
+
+    # Ring pass-through
+    case.ring_write_raw([1, 0x01, DEFAULT_A, 0xDE, 0xAD, 0xBE, 0xEF])
+    case.ring_write_raw([2, 0x02, STATUS, 0, 0, 0, 0])
+    case.ring_write_raw([0, 0x5A, 0x12, 0x34, 0x56, 0x78, 0x9A])
+    case.ring_write_raw([3, 0x03, 0x4D, 0x00, 0x00, 0x12, 0x34])
+    case.ring_read(DEFAULT_A, case.defaults[0])
+
+    case.wait_done(case.job_count)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 6: core_reset
+# ----------------------------------------------------------------------------
+
+def build_core_reset(case, rng):
+    case.set_defaults(0x00000011, 0x00000022)
+    first = case.single_job(0, "union", engine.ADD, 1, random_records(rng, 40, 80, True),
+                            random_records(rng, 40, 80, True))
+    case.wait_done(first)
+
+    # Job in mid-traffic, with another queued behind it
+    case.single_job(1, "sort", engine.ADD, 1, random_records(rng, 1600, 6000, False),
+                    random_records(rng, 1600, 6000, False), release=False)
+    case.make_crossing_odd()
+    queued = case.single_job(1, "sort", engine.MIN, 1, random_records(rng, 50, 100, False),
+                             random_records(rng, 50, 100, False), release=False)
+    check_last_frame_toggle(case)
+    case.release(queued)
+    case.wait(300)
+    case.core_reset(1500, queued)
+
+    # Frame during the reset
+    case.wait(40)
+    case.ring_write(DEFAULT_B, 0x12345678)
+    case.ring_read(RING_STATUS, FRAME_DROPPED | CORE_IN_RESET, FRAME_DROPPED | CORE_IN_RESET)
+    case.ring_write(RING_STATUS, FRAME_DROPPED)
+    case.ring_read(RING_STATUS, CORE_IN_RESET, FRAME_DROPPED | CORE_IN_RESET)
+
+    # First cycle after the reset
+    case.first_cycle_access(ring=False)
+    case.ring_write(DEFAULT_A, 0x00000033)
+    case.defaults[0] = 0x00000033
+    case.ring_read(DEFAULT_A, 0x00000033)
+    case.ring_read(DEFAULT_B, 0)
+    case.ring_read(RING_STATUS, 0, FRAME_DROPPED | CORE_IN_RESET)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+
+    # Full configuration and a new job
+    last = case.single_job(2, "left_join", engine.ADD, 2,
+                           random_records(rng, 60, 30, False, k=2, leading=(0, MASK32)),
+                           random_records(rng, 50, 30, False, k=2, leading=(0, MASK32)),
+                           default_b=0x00000044)
+    case.wait_done(last)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 7: ring_reset
+# ----------------------------------------------------------------------------
+
+def build_ring_reset(case, rng):
+    # Set frame_dropped with a core frame during a short core reset
+    case.core_reset(800, 0)
+    case.wait(40)
+    case.ring_write(DEFAULT_A, 0x0000BEEF)
+    case.ring_read(RING_STATUS, FRAME_DROPPED, FRAME_DROPPED)
+    case.ring_poll(RING_STATUS, 0, CORE_IN_RESET, case.reset_end)
+
+    # Job running across the ring reset
+    case.set_defaults(0x00000101, 0x00000202)
+    case.load_pattern("union")
+    case.make_crossing_odd()
+    case.single_job(2, "union", engine.ADD, 1, random_records(rng, 1300, 5000, True),
+                    random_records(rng, 1300, 5000, True))
+    check_last_frame_toggle(case)
+    case.wait(100)
+    case.ring_reset(12)
+
+    # First cycle after the ring reset
+    case.first_cycle_access(ring=True)
+    case.ring_write(DEFAULT_A, 0x00000505)
+    case.defaults[0] = 0x00000505
+    case.ring_read(RING_STATUS, 0, FRAME_DROPPED | CORE_IN_RESET)
+    case.ring_read(DEFAULT_A, 0x00000505)
+    case.ring_read(DEFAULT_B, 0x00000202)
+    case.ring_read(patterns.slot_word_address(0, 0), patterns.table_words(patterns.table("union"))[0])
+
+    # Following job over the ring
+    last = case.single_job(3, "difference", engine.ADD, 1, random_records(rng, 80, 60, False),
+                           random_records(rng, 40, 60, False))
+    case.wait_done(last)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 8: workload
+# ----------------------------------------------------------------------------
+
+WORKLOAD_ELEMENTS = 65536
+MEASURE_MARGIN    = 48
+
+
+def build_workload(case, rng):
+    a_keys = [2 * index for index in range(WORKLOAD_ELEMENTS)]
+    b_keys = [2 * index + 1 for index in range(WORKLOAD_ELEMENTS)]
+    a_records = keyed(a_keys, random_values(rng, WORKLOAD_ELEMENTS))
+    b_records = keyed(b_keys, random_values(rng, WORKLOAD_ELEMENTS))
+    job, engine_events, engine_results = case.split_job("sort", engine.ADD, 1, a_records, b_records,
+                                                        8, 8, default_a=0, default_b=0,
+                                                        read_back=False)
+
+    # Measured window inside every engine's stretch of delivered results
+    starts = []
+    stops = []
+    for events, results in zip(engine_events, engine_results):
+        times = consumption_times(events, 1, 0.0)
+        starts.append(times[results[0].event])
+        stops.append(times[results[-1].event])
+    start = int(max(starts)) + PIPELINE_DEPTH + MEASURE_MARGIN
+    stop = int(min(stops)) - MEASURE_MARGIN
+    case.wait(start)
+    case.measure_start()
+    case.wait(stop - start)
+    case.measure_end()
+    case.wait_done(job)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+RUNS = [
+    ("patterns",   build_patterns,   101),
+    ("kfields",    build_kfields,    102),
+    ("fadd",       build_fadd,       103),
+    ("split",      build_split,      104),
+    ("concurrent", build_concurrent, 105),
+    ("core_reset", build_core_reset, 106),
+    ("ring_reset", build_ring_reset, 107),
+    ("workload",   build_workload,   108),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--output", type=Path, default=CASES)
+    parser.add_argument("runs", nargs="*", help="runs to write, all when none are named")
+    arguments = parser.parse_args()
+
+    names = [name for name, _, _ in RUNS]
+    unknown = [name for name in arguments.runs if name not in names]
+    if unknown:
+        parser.error(f"unknown runs {unknown}, choose from {names}")
+
+    print(f"{'run':12s} {'script':>6s} {'inputs':>8s} {'samples':>7s} {'outputs':>8s} "
+          f"{'jobs':>5s} {'cycles':>9s}")
+    for name, build, seed in RUNS:
+        if arguments.runs and name not in arguments.runs:
+            continue
+        case = Case(name)
+        build(case, random.Random(seed))
+        case.write(arguments.output)
+        print(case.summary())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

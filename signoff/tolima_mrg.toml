@@ -1,0 +1,48 @@
+# ============================================================================
+# tolima_mrg.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/tolima_mrg.limits.toml"
+design  = "designs/tolima_mrg.json"
+patience = 4
+
+[files]
+synth = "build/tolima_mrg/results/asap7/tolima_mrg/base/1_2_yosys.v"
+odb   = "build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.odb"
+gds   = "build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tolima_mrg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tolima_mrg_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "mrg_engine"
+lef  = "build/mrg_engine/views/mrg_engine.lef"
+gds  = "build/mrg_engine/results/asap7/mrg_engine/base/6_final.gds"
+lib  = { slow = "build/mrg_engine/views/mrg_engine_slow.lib", fast = "build/mrg_engine/views/mrg_engine_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into chains by the flow after synthesis"

@@ -1,0 +1,416 @@
+// ============================================================================
+// mrg_engine_latency_tb.sv : key row to result latency of one engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mrg_engine_latency_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real PERIOD_NS         = 0.909;
+  localparam real DRIVE_DELAY_NS    = 0.09;
+  localparam int  SUSTAINED_GROUPS  = 250;
+  localparam int  MAX_BEATS         = 2 * 4 * SUSTAINED_GROUPS;
+  localparam int  MAX_ROWS          = 4 * SUSTAINED_GROUPS;
+  localparam int  RUN_LIMIT         = 20000;
+
+  // Sort pattern: A events push (Current, Default), B events (Default, Current)
+  localparam logic [31:0] SORT_WORD_A = 32'hDDDD_DDDD;
+  localparam logic [31:0] SORT_WORD_B = 32'h7777_7777;
+
+  // ==========================================================================
+  // Engine under test
+  // ==========================================================================
+
+  logic          clk;
+  logic          rst_n;
+
+  logic          a_wr_valid;
+  logic [127:0]  a_wr_data;
+  logic [1:0]    a_wr_elem_valid;
+  logic          a_wr_last;
+  logic          a_wr_credit;
+
+  logic          b_wr_valid;
+  logic [127:0]  b_wr_data;
+  logic [1:0]    b_wr_elem_valid;
+  logic          b_wr_last;
+  logic          b_wr_credit;
+
+  logic          cfg_valid;
+  logic [4:0]    cfg_addr;
+  logic [31:0]   cfg_data;
+  logic [1:0]    status;
+
+  logic          out_valid;
+  logic          out_ready;
+  logic [255:0]  out_data;
+  logic [3:0]    out_elem_valid;
+  logic          out_last;
+
+  logic          scan_en;
+  logic [3:0]    scan_in;
+  logic [3:0]    scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  mrg_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .a_wr_valid      (a_wr_valid),
+    .a_wr_data       (a_wr_data),
+    .a_wr_elem_valid (a_wr_elem_valid),
+    .a_wr_last       (a_wr_last),
+    .a_wr_credit     (a_wr_credit),
+    .b_wr_valid      (b_wr_valid),
+    .b_wr_data       (b_wr_data),
+    .b_wr_elem_valid (b_wr_elem_valid),
+    .b_wr_last       (b_wr_last),
+    .b_wr_credit     (b_wr_credit),
+    .cfg_valid       (cfg_valid),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .status          (status),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_data        (out_data),
+    .out_elem_valid  (out_elem_valid),
+    .out_last        (out_last),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Key buffer probes
+  // ==========================================================================
+
+  // Both macros of a buffer share enables and address, so the low one stands
+  // for the row.
+  logic       key_enable  [2];
+  logic       key_write   [2];
+  logic [7:0] key_address [2];
+
+  always_comb begin
+    key_enable[0]  = dut.u_a_keys.u_sram_low.chip_enable;
+    key_write[0]   = dut.u_a_keys.u_sram_low.write_enable;
+    key_address[0] = dut.u_a_keys.u_sram_low.address;
+    key_enable[1]  = dut.u_b_keys.u_sram_low.chip_enable;
+    key_write[1]   = dut.u_b_keys.u_sram_low.write_enable;
+    key_address[1] = dut.u_b_keys.u_sram_low.address;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  int           fields;
+  int           groups;
+  int           cycle;
+
+  logic [127:0] beat_data   [2][MAX_BEATS];
+  logic [1:0]   beat_valid  [2][MAX_BEATS];
+  logic         beat_last   [2][MAX_BEATS];
+  int           beat_count  [2];
+  int           beat_pointer[2];
+  int           credits     [2];
+
+  int           rows_written   [2];
+  int           row_at_address [2][256];
+  int           first_read     [2][MAX_ROWS];
+  int           first_output   [2][MAX_ROWS];
+
+  int           results;
+  int           result_beats;
+  bit           job_done;
+
+  // ==========================================================================
+  // Clock and common tasks
+  // ==========================================================================
+
+  initial begin : core_clock
+    clk = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  task automatic error(input string reason);
+    $display("LATENCY ERROR %s", reason);
+    $finish;
+  endtask
+
+  task automatic step();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    cycle++;
+  endtask
+
+  task automatic configure(input int address, input logic [31:0] data);
+    step();
+    cfg_valid = 1'b1;
+    cfg_addr  = 5'(address);
+    cfg_data  = data;
+    step();
+    cfg_valid = 1'b0;
+  endtask
+
+  function automatic logic [31:0] key_field(input int side, input int record, input int field);
+    return 32'(((2 * record + side) << 8) | field);
+  endfunction
+
+  function automatic logic [31:0] record_value(input int side, input int record);
+    return 32'((side << 16) | record);
+  endfunction
+
+  // ==========================================================================
+  // Job setup
+  // ==========================================================================
+
+  // Keys of both sides interleave, A even and B odd in rank, one group of
+  // four records per K rows and every group full
+  task automatic build_streams(input int group_count);
+    int beat;
+    int record;
+
+    for (int side = 0; side < 2; side++) begin
+      beat = 0;
+      for (int group = 0; group < group_count; group++) begin
+        for (int field = 0; field < fields; field++) begin
+          for (int half = 0; half < 2; half++) begin
+            record = 4 * group + 2 * half;
+            beat_data[side][beat]  = {key_field(side, record + 1, field), record_value(side, record + 1),
+                                      key_field(side, record, field), record_value(side, record)};
+            beat_valid[side][beat] = 2'b11;
+            beat_last[side][beat]  = 1'b0;
+            beat++;
+          end
+        end
+      end
+      beat_last[side][beat - 1] = 1'b1;
+      beat_count[side]   = beat;
+      beat_pointer[side] = 0;
+    end
+  endtask
+
+  task automatic start_job(input int k, input int group_count);
+    fields = k;
+    groups = group_count;
+
+    // Reset
+    rst_n           = 1'b0;
+    cfg_valid       = 1'b0;
+    cfg_addr        = '0;
+    cfg_data        = '0;
+    out_ready       = 1'b1;
+    a_wr_valid      = 1'b0;
+    a_wr_data       = '0;
+    a_wr_elem_valid = '0;
+    a_wr_last       = 1'b0;
+    b_wr_valid      = 1'b0;
+    b_wr_data       = '0;
+    b_wr_elem_valid = '0;
+    b_wr_last       = 1'b0;
+    repeat (4) step();
+    rst_n = 1'b1;
+    repeat (2) step();
+
+    // Bench tracking
+    for (int side = 0; side < 2; side++) begin
+      credits[side]      = 256;
+      rows_written[side] = 0;
+      for (int address = 0; address < 256; address++) begin
+        row_at_address[side][address] = -1;
+      end
+      for (int row = 0; row < MAX_ROWS; row++) begin
+        first_read[side][row]   = -1;
+        first_output[side][row] = -1;
+      end
+    end
+    results      = 0;
+    result_beats = 0;
+    job_done     = 1'b0;
+    build_streams(group_count);
+
+    // Registers
+    for (int word = 0; word < 4; word++) begin
+      configure(word, SORT_WORD_A);
+    end
+    for (int word = 4; word < 8; word++) begin
+      configure(word, SORT_WORD_B);
+    end
+    configure(5'h08, {24'h0, 1'b1, 1'b1, 2'(k - 1), 3'd0, 1'b0});
+    configure(5'h09, 32'h0);
+    configure(5'h0A, 32'h0);
+    configure(5'h1F, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Cycle monitor and source
+  // ==========================================================================
+
+  task automatic probe_buffers();
+    int row;
+    for (int side = 0; side < 2; side++) begin
+      if (key_enable[side] && key_write[side]) begin
+        row_at_address[side][key_address[side]] = rows_written[side];
+        rows_written[side]++;
+      end
+      else if (key_enable[side]) begin
+        row = row_at_address[side][key_address[side]];
+        if (row >= 0 && first_read[side][row] < 0) begin
+          first_read[side][row] = cycle;
+        end
+      end
+    end
+  endtask
+
+  task automatic probe_output();
+    logic [31:0] field_value;
+    logic [31:0] value;
+    int          field;
+    int          rank;
+    int          side;
+    int          record;
+    int          row;
+
+    if (!out_valid || !out_ready) return;
+    if (out_elem_valid != 4'b0000) begin
+      for (int element = 0; element < 4; element++) begin
+        if (out_elem_valid[element]) begin
+          field_value = out_data[64 * element + 32 +: 32];
+          value       = out_data[64 * element +: 32];
+          field       = int'(field_value[7:0]);
+          rank        = int'(field_value >> 8);
+          side        = rank % 2;
+          record      = rank / 2;
+          if (field != result_beats % fields) begin
+            error($sformatf("beat %0d carries field %0d", result_beats, field));
+          end
+          if (record >= 4 * groups || value != record_value(side, record)) begin
+            error($sformatf("result key %08h value %08h matches no record", field_value, value));
+          end
+          if (field == 0) begin
+            if (rank != results) begin
+              error($sformatf("result of rank %0d where rank %0d was due", rank, results));
+            end
+            results++;
+          end
+          row = (record / 4) * fields + field;
+          if (first_output[side][row] < 0) begin
+            first_output[side][row] = cycle;
+          end
+        end
+      end
+      result_beats++;
+    end
+    if (out_last) begin
+      job_done = 1'b1;
+    end
+  endtask
+
+  task automatic drive_source();
+    bit          row_start;
+    logic [127:0] data       [2];
+    logic [1:0]   elem_valid [2];
+    logic         last       [2];
+    logic         valid      [2];
+
+    for (int side = 0; side < 2; side++) begin
+      data[side]       = '0;
+      elem_valid[side] = '0;
+      last[side]       = 1'b0;
+      valid[side]      = 1'b0;
+      if ((side == 0 && a_wr_credit) || (side == 1 && b_wr_credit)) begin
+        credits[side]++;
+      end
+      if (beat_pointer[side] < beat_count[side]) begin
+        row_start = beat_pointer[side] % 2 == 0;
+        if (!row_start || credits[side] > 0) begin
+          if (row_start) begin
+            credits[side]--;
+          end
+          data[side]       = beat_data[side][beat_pointer[side]];
+          elem_valid[side] = beat_valid[side][beat_pointer[side]];
+          last[side]       = beat_last[side][beat_pointer[side]];
+          valid[side]      = 1'b1;
+          beat_pointer[side]++;
+        end
+      end
+    end
+    a_wr_valid      = valid[0];
+    a_wr_data       = data[0];
+    a_wr_elem_valid = elem_valid[0];
+    a_wr_last       = last[0];
+    b_wr_valid      = valid[1];
+    b_wr_data       = data[1];
+    b_wr_elem_valid = elem_valid[1];
+    b_wr_last       = last[1];
+  endtask
+
+  // ==========================================================================
+  // Measurement
+  // ==========================================================================
+
+  task automatic run_job(input string name);
+    int start;
+    int worst;
+    int latency;
+
+    start = cycle;
+    while (!job_done) begin
+      step();
+      probe_buffers();
+      probe_output();
+      drive_source();
+      if (cycle - start > RUN_LIMIT) begin
+        error($sformatf("%s: no last beat after %0d cycles", name, RUN_LIMIT));
+      end
+    end
+    if (results != 8 * groups) begin
+      error($sformatf("%s: %0d results, expected %0d", name, results, 8 * groups));
+    end
+
+    worst = -1;
+    for (int side = 0; side < 2; side++) begin
+      if (rows_written[side] != groups * fields) begin
+        error($sformatf("%s: %0d key rows written on side %0d, expected %0d",
+                        name, rows_written[side], side, groups * fields));
+      end
+      for (int row = 0; row < groups * fields; row++) begin
+        if (first_read[side][row] < 0 || first_output[side][row] < 0) begin
+          error($sformatf("%s: key row %0d of side %0d read at %0d, first result at %0d",
+                          name, row, side, first_read[side][row], first_output[side][row]));
+        end
+        latency = first_output[side][row] - first_read[side][row];
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+    $display("LATENCY %s %0d", name, worst);
+  endtask
+
+  initial begin : latency_test
+    cycle = 0;
+
+    // Idle engine
+    for (int k = 1; k <= 4; k++) begin
+      start_job(k, 1);
+      run_job($sformatf("idle_k%0d", k));
+    end
+
+    // Sustained stream
+    start_job(1, SUSTAINED_GROUPS);
+    run_job("sustained_k1");
+
+    $display("LATENCY DONE");
+    $finish;
+  end
+
+endmodule
