@@ -128,6 +128,11 @@ module mrg_engine_latency_tb;
   int           result_beats;
   bit           job_done;
 
+  logic [4:0]   config_address [16];
+  logic [31:0]  config_data    [16];
+  int           config_count;
+  int           config_pointer;
+
   // ==========================================================================
   // Clock and common tasks
   // ==========================================================================
@@ -152,12 +157,9 @@ module mrg_engine_latency_tb;
   endtask
 
   task automatic configure(input int address, input logic [31:0] data);
-    step();
-    cfg_valid = 1'b1;
-    cfg_addr  = 5'(address);
-    cfg_data  = data;
-    step();
-    cfg_valid = 1'b0;
+    config_address[config_count] = 5'(address);
+    config_data[config_count]    = data;
+    config_count++;
   endtask
 
   function automatic logic [31:0] key_field(input int side, input int record, input int field);
@@ -198,7 +200,7 @@ module mrg_engine_latency_tb;
     end
   endtask
 
-  task automatic start_job(input int k, input int group_count);
+  task automatic start_job(input int k, input int group_count, input bit preload);
     fields = k;
     groups = group_count;
 
@@ -232,12 +234,14 @@ module mrg_engine_latency_tb;
         first_output[side][row] = -1;
       end
     end
-    results      = 0;
-    result_beats = 0;
-    job_done     = 1'b0;
+    results        = 0;
+    result_beats   = 0;
+    job_done       = 1'b0;
+    config_count   = 0;
+    config_pointer = 0;
     build_streams(group_count);
 
-    // Registers
+    // Registers, and the start unless the rows go in first
     for (int word = 0; word < 4; word++) begin
       configure(word, SORT_WORD_A);
     end
@@ -247,7 +251,9 @@ module mrg_engine_latency_tb;
     configure(5'h08, {24'h0, 1'b1, 1'b1, 2'(k - 1), 3'd0, 1'b0});
     configure(5'h09, 32'h0);
     configure(5'h0A, 32'h0);
-    configure(5'h1F, 32'h0);
+    if (!preload) begin
+      configure(5'h1F, 32'h0);
+    end
   endtask
 
   // ==========================================================================
@@ -353,21 +359,45 @@ module mrg_engine_latency_tb;
     b_wr_last       = last[1];
   endtask
 
+  task automatic drive_config();
+    if (config_pointer < config_count) begin
+      cfg_valid = 1'b1;
+      cfg_addr  = config_address[config_pointer];
+      cfg_data  = config_data[config_pointer];
+      config_pointer++;
+    end
+    else begin
+      cfg_valid = 1'b0;
+    end
+  endtask
+
   // ==========================================================================
   // Measurement
   // ==========================================================================
 
-  task automatic run_job(input string name);
+  task automatic run_job(input string name, input bit preload);
     int start;
     int worst;
     int latency;
+    bit started;
 
-    start = cycle;
+    start   = cycle;
+    started = !preload;
     while (!job_done) begin
       step();
       probe_buffers();
       probe_output();
       drive_source();
+      drive_config();
+
+      // Start once every key row of both sides is in its buffer, which keeps
+      // the source rate out of the idle figures
+      if (!started && rows_written[0] == groups * fields && rows_written[1] == groups * fields &&
+          config_pointer == config_count) begin
+        configure(5'h1F, 32'h0);
+        started = 1'b1;
+      end
+
       if (cycle - start > RUN_LIMIT) begin
         error($sformatf("%s: no last beat after %0d cycles", name, RUN_LIMIT));
       end
@@ -376,6 +406,7 @@ module mrg_engine_latency_tb;
       error($sformatf("%s: %0d results, expected %0d", name, results, 8 * groups));
     end
 
+    // From the cycle with the read enable to the first cycle on out_data
     worst = -1;
     for (int side = 0; side < 2; side++) begin
       if (rows_written[side] != groups * fields) begin
@@ -399,15 +430,15 @@ module mrg_engine_latency_tb;
   initial begin : latency_test
     cycle = 0;
 
-    // Idle engine
+    // Idle engine with its rows in the buffers
     for (int k = 1; k <= 4; k++) begin
-      start_job(k, 1);
-      run_job($sformatf("idle_k%0d", k));
+      start_job(k, 1, 1'b1);
+      run_job($sformatf("idle_k%0d", k), 1'b1);
     end
 
-    // Sustained stream
-    start_job(1, SUSTAINED_GROUPS);
-    run_job("sustained_k1");
+    // Sustained stream into a running job
+    start_job(1, SUSTAINED_GROUPS, 1'b0);
+    run_job("sustained_k1", 1'b0);
 
     $display("LATENCY DONE");
     $finish;
