@@ -52,8 +52,10 @@ A beat is taken at every rising edge of ``clk`` with ``a_in_valid`` high. The
 source may fill engine p's slots (2p and 2p+1) only in a cycle where
 ``a_in_ready[p]`` is high, and ignores the bit otherwise. Slots of an engine
 whose ready bit is low must have their valid bits clear. ``a_in_ready[p]`` is
-a register output. It is low during a core reset and for the first two cycles
-after it ends.
+a register output. Because ``rst_n`` passes a two-stage synchronizer, it
+falls within three ``clk`` cycles after ``rst_n`` falls, stays low while the
+core is in reset, and rises no earlier than two cycles after the reset ends.
+``out_valid`` falls within the same three cycles.
 
 A beat with ``a_in_sample`` set carries one sample key in slots 0 to K-1 and
 no engine data. Its element valid bits are ignored. Sample beats need no ready
@@ -66,8 +68,10 @@ each engine's slots. A beat may carry data for several engines at once.
 3. East Port
 ============
 
-``out_valid`` is the OR of the four engines' valid outputs. ``out_ready`` goes
-to all four engines. In a cycle with ``out_valid`` and ``out_ready`` high,
+``out_valid`` is the OR of the four engines' valid outputs. Each engine's
+``out_ready`` input is driven with the block's ``out_ready`` or the absence of
+any beat on the port, so an engine that presents nothing starts a beat only
+while the port is idle or moving. In a cycle with ``out_valid`` and ``out_ready`` high,
 every engine that presents a beat transfers it. An engine that presents no beat
 drives its element valid bits and ``out_last`` bit low. While ``out_ready`` is
 low every engine holds its beat unchanged, and engines with results wait. The
@@ -210,7 +214,7 @@ Port                   Dir    Width  Function
 ``cfg_data``           in     32     Write data
 ``status``             out    2      Bit 0 busy, bit 1 done pulse
 ``out_valid``          out    1      Output beat valid
-``out_ready``          in     1      Output beat taken
+``out_ready``          in     1      Port takes a beat or is idle
 ``out_data``           out    256    Four elements
 ``out_elem_valid``     out    4      Element valid bits
 ``out_last``           out    1      Last beat of the job

@@ -402,8 +402,9 @@ The write stage returns one credit pulse on ``x_wr_credit`` for every key row
 that the window has read for the last time. The top keeps one credit counter
 per engine and side, starting at 256 rows, next to the west port. A key row and
 a value row are written in cycles when the window does not read that buffer.
-The write FIFO holds two rows per buffer and, when it is full, a write takes
-the port and the window waits that cycle.
+A row that closes while the port is busy waits in one register per buffer. When
+a second row closes while one still waits, the waiting row takes the port and
+the window waits that cycle.
 
 The output stage has a two-entry skid register. When it holds two beats, the
 registered stall stops every pipeline stage from the window's step onwards. A

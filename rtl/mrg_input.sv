@@ -103,8 +103,9 @@ module mrg_input (
     // Credit counter
     // ========================================================================
 
-    // A row is complete on its second half or on a last beat with elements.
-    assign row_done[side]     = beat_q[side] & (half_pending[side] | (last_q[side] & (|elem_valid_q[side])));
+    // A row is complete on its second half or on any last beat, including
+    // the zero-record row of an empty side.
+    assign row_done[side]     = beat_q[side] & (half_pending[side] | last_q[side]);
     assign credits_next[side] = credits[side] - {8'd0, row_done[side]} + {8'd0, credit[side]};
 
     always_ff @(posedge clk) begin

@@ -22,8 +22,11 @@ module mrg_output (
 
   // The synchronized core reset masks the handshake at once, because the
   // engines clear their output registers only a few cycles later.
-  assign out_valid        = (|engine_out_valid) & reset_n;
-  assign engine_out_ready = {4{out_ready & reset_n}};
+  assign out_valid = (|engine_out_valid) & reset_n;
+
+  // An idle engine may start a beat only while the bus is idle or moving, so
+  // a stalled beat never changes under the consumer.
+  assign engine_out_ready = {4{(out_ready | ~(|engine_out_valid)) & reset_n}};
 
   assign out_data       = engine_out_data;
   assign out_elem_valid = engine_out_elem_valid;

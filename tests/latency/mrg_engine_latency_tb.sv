@@ -189,12 +189,12 @@ module mrg_engine_latency_tb;
             beat_data[side][beat]  = {key_field(side, record + 1, field), record_value(side, record + 1),
                                       key_field(side, record, field), record_value(side, record)};
             beat_valid[side][beat] = 2'b11;
-            beat_last[side][beat]  = 1'b0;
+            // every row of the last group ends on a last beat
+            beat_last[side][beat]  = (group == group_count - 1) && (half == 1);
             beat++;
           end
         end
       end
-      beat_last[side][beat - 1] = 1'b1;
       beat_count[side]   = beat;
       beat_pointer[side] = 0;
     end

@@ -1,0 +1,301 @@
+// ============================================================================
+// mrg_match.sv : event window, run state and pattern lookup
+// ============================================================================
+
+module mrg_match (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               stall,
+  input  logic               job_start,
+  input  logic [1:0]         k_minus_1,
+  input  logic               scan_en,
+
+  // Pattern table words
+  input  logic [7:0]         table_write,
+  input  logic [31:0]        table_data,
+
+  // Emitted rows
+  input  logic               emit_valid,
+  input  logic [1:0]         emit_pass,
+  input  logic               emit_last_pass,
+  input  logic               emit_first_step,
+  input  logic               emit_final_step,
+  input  logic [3:0][31:0]   emit_field,
+  input  logic [3:0][1:0]    emit_class,
+  input  logic [3:0]         emit_side,
+
+  // Next event of the previous step
+  input  logic               token_valid,
+  input  logic               token_next_valid,
+  input  logic               token_next_side,
+  input  logic               token_next_equal,
+  input  logic               token_next_final,
+
+  // Group commands
+  output logic               group_valid,
+  output logic               group_last,
+  output logic               group_final,
+  output logic [3:0]         event_valid,
+  output logic [3:0]         event_side,
+  output logic [3:0][1:0]    command_a,
+  output logic [3:0][1:0]    command_b,
+  output logic [3:0]         produce
+);
+
+  localparam logic [1:0] VALID = 2'd1;
+
+  // --------------------------------------------------------------------------
+  // Pattern table
+  // --------------------------------------------------------------------------
+
+  logic [7:0][31:0] table_word;
+  logic [63:0][3:0] table_entry;
+
+  for (genvar word = 0; word < 8; word++) begin : pattern_word
+
+    logic        word_clock;
+    logic [31:0] word_value;
+
+    mrg_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (table_write[word]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word_value <= table_data;
+    end
+
+    assign table_word[word] = word_value;
+
+  end
+
+  assign table_entry = table_word;
+
+  // --------------------------------------------------------------------------
+  // Row accumulation
+  // --------------------------------------------------------------------------
+
+  logic       advance;
+  logic [2:0] row_equal;
+  logic [2:0] accumulate_equal;
+  logic [2:0] group_equal;
+  logic [3:0] lane_valid;
+
+  assign advance = emit_valid & ~stall;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = emit_class[lane] == VALID;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      row_equal[lane]   = emit_field[lane] == emit_field[lane + 1];
+      group_equal[lane] = (emit_pass == 2'd0 ? 1'b1 : accumulate_equal[lane]) & row_equal[lane]
+                        & lane_valid[lane] & lane_valid[lane + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      accumulate_equal <= group_equal;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Group candidate
+  // --------------------------------------------------------------------------
+
+  // A group waits in the pending register only while its next event is
+  // missing. Otherwise the lookup reads the emitted row directly.
+  logic       pending_valid;
+  logic       pending_first_step;
+  logic       pending_final_step;
+  logic [3:0] pending_lane_valid;
+  logic [3:0] pending_side;
+  logic [2:0] pending_equal;
+  logic       arriving;
+  logic       candidate_valid;
+  logic       candidate_first_step;
+  logic       candidate_final_step;
+  logic [3:0] candidate_lane_valid;
+  logic [3:0] candidate_side;
+  logic [2:0] candidate_equal;
+  logic       lookup;
+
+  assign arriving        = advance & emit_last_pass;
+  assign candidate_valid = pending_valid | arriving;
+
+  assign candidate_first_step = pending_valid ? pending_first_step : emit_first_step;
+  assign candidate_final_step = pending_valid ? pending_final_step : emit_final_step;
+  assign candidate_lane_valid = pending_valid ? pending_lane_valid : lane_valid;
+  assign candidate_side       = pending_valid ? pending_side       : emit_side;
+  assign candidate_equal      = pending_valid ? pending_equal      : group_equal;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+    end
+    else if (arriving & ~(lookup & ~pending_valid)) begin
+      pending_valid <= 1'b1;
+    end
+    else if (lookup) begin
+      pending_valid <= 1'b0;
+    end
+    if (arriving) begin
+      pending_first_step <= emit_first_step;
+      pending_final_step <= emit_final_step;
+      pending_lane_valid <= lane_valid;
+      pending_side       <= emit_side;
+      pending_equal      <= group_equal;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Token FIFO
+  // --------------------------------------------------------------------------
+
+  logic [1:0][3:0] token_entry;
+  logic [1:0]      token_fill;
+  logic            token_head;
+  logic            token_tail;
+  logic            token_push;
+  logic            token_pop;
+  logic [3:0]      token;
+
+  assign token_push = token_valid & ~stall;
+  assign token_pop  = lookup & ~candidate_final_step;
+  assign token      = token_entry[token_head];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n | job_start) begin
+      token_fill <= 2'd0;
+      token_head <= 1'b0;
+      token_tail <= 1'b0;
+    end
+    else begin
+      token_fill <= token_fill + {1'b0, token_push} - {1'b0, token_pop};
+      if (token_push) begin
+        token_tail <= ~token_tail;
+      end
+      if (token_pop) begin
+        token_head <= ~token_head;
+      end
+    end
+    if (token_push) begin
+      token_entry[token_tail] <= {token_next_final, token_next_equal, token_next_side, token_next_valid};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lookup spacing
+  // --------------------------------------------------------------------------
+
+  // A group with results holds the compaction for K cycles
+  logic [1:0] spacing;
+  logic [3:0] next_produce;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      spacing <= 2'd0;
+    end
+    else if (lookup) begin
+      spacing <= next_produce != 4'd0 ? k_minus_1 : 2'd0;
+    end
+    else if (!stall && spacing != 2'd0) begin
+      spacing <= spacing - 2'd1;
+    end
+  end
+
+  assign lookup = candidate_valid & (candidate_final_step | (token_fill != 2'd0))
+                & (spacing == 2'd0) & ~stall;
+
+  // --------------------------------------------------------------------------
+  // Event window and run state
+  // --------------------------------------------------------------------------
+
+  logic            next_valid;
+  logic            next_side;
+  logic            next_equal;
+  logic            is_last;
+  logic            previous_equal;
+  logic            previous_a;
+  logic            previous_b;
+  logic            include_a;
+  logic            include_b;
+  logic [3:0][3:0] entry;
+
+  assign next_valid = ~candidate_final_step & token[0];
+  assign next_side  = ~candidate_final_step & token[1];
+  assign next_equal = ~candidate_final_step & token[2];
+
+  // A final step without records hands the last flag to the group before it
+  assign is_last = candidate_final_step ? (|candidate_lane_valid | candidate_first_step)
+                                      : (token[3] & ~token[0]);
+
+  always_comb begin
+    logic [4:0] lane_valid_next;
+    logic [4:0] lane_side_next;
+    logic [4:0] lane_equal;
+
+    lane_valid_next = {1'b0, next_valid, candidate_lane_valid[3:1]};
+    lane_side_next  = {1'b0, next_side, candidate_side[3:1]};
+    lane_equal      = {next_equal, candidate_equal, previous_equal};
+    include_a       = previous_a;
+    include_b       = previous_b;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      logic       run_a;
+      logic       run_b;
+      logic [5:0] index;
+
+      run_a       = lane_equal[lane] & include_a;
+      run_b       = lane_equal[lane] & include_b;
+      index       = {candidate_side[lane], lane_valid_next[lane] & lane_side_next[lane],
+                     lane_equal[lane], lane_equal[lane + 1], run_a, run_b};
+      entry[lane] = table_entry[index];
+      next_produce[lane] = candidate_lane_valid[lane] & (entry[lane][1:0] != 2'd0)
+                         & (entry[lane][3:2] != 2'd0);
+      include_a   = run_a | ~candidate_side[lane];
+      include_b   = run_b | candidate_side[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n | job_start) begin
+      previous_equal <= 1'b0;
+      previous_a     <= 1'b0;
+      previous_b     <= 1'b0;
+    end
+    else if (lookup) begin
+      previous_equal <= next_equal;
+      previous_a     <= include_a;
+      previous_b     <= include_b;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_valid <= 1'b0;
+    end
+    else if (!stall) begin
+      group_valid <= lookup;
+    end
+    if (lookup) begin
+      group_last  <= is_last;
+      group_final <= candidate_final_step;
+      event_valid <= candidate_lane_valid;
+      event_side  <= candidate_side;
+      for (int lane = 0; lane < 4; lane++) begin
+        command_a[lane] <= entry[lane][1:0];
+        command_b[lane] <= entry[lane][3:2];
+        produce[lane]   <= next_produce[lane];
+      end
+    end
+  end
+
+endmodule
