@@ -55,7 +55,8 @@ whose ready bit is low must have their valid bits clear. ``a_in_ready[p]`` is
 a register output. Because ``rst_n`` passes a two-stage synchronizer, it
 falls within three ``clk`` cycles after ``rst_n`` falls, stays low while the
 core is in reset, and rises no earlier than two cycles after the reset ends.
-``out_valid`` falls within the same three cycles.
+``out_valid`` falls within five cycles, once the reset has passed the top's
+engine reset register and the engine's own input register.
 
 A beat with ``a_in_sample`` set carries one sample key in slots 0 to K-1 and
 no engine data. Its element valid bits are ignored. Sample beats need no ready

@@ -3,8 +3,6 @@
 // ============================================================================
 
 module mrg_output (
-  input  logic              reset_n,
-
   // engine outputs
   input  logic [3:0]        engine_out_valid,
   output logic [3:0]        engine_out_ready,
@@ -20,13 +18,11 @@ module mrg_output (
   output logic [3:0]        out_last
 );
 
-  // The synchronized core reset masks the handshake at once, because the
-  // engines clear their output registers only a few cycles later.
-  assign out_valid = (|engine_out_valid) & reset_n;
+  assign out_valid = |engine_out_valid;
 
   // An idle engine may start a beat only while the bus is idle or moving, so
   // a stalled beat never changes under the consumer.
-  assign engine_out_ready = {4{(out_ready | ~(|engine_out_valid)) & reset_n}};
+  assign engine_out_ready = {4{out_ready | ~out_valid}};
 
   assign out_data       = engine_out_data;
   assign out_elem_valid = engine_out_elem_valid;

@@ -523,7 +523,6 @@ module tolima_mrg (
   // ==========================================================================
 
   mrg_output u_output (
-    .reset_n               (core_reset_n),
     .engine_out_valid      (engine_out_valid),
     .engine_out_ready      (engine_out_ready),
     .engine_out_data       (engine_out_data),

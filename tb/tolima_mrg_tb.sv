@@ -149,7 +149,7 @@ module tolima_mrg_tb;
   int            drain_remaining;
   logic [7:0]    last_opcode;
   int            reset_remaining;
-  logic [3:0]    reset_history;
+  logic [5:0]    reset_history;
 
   // Traffic mode
   int            ready_low_percent;
@@ -791,10 +791,11 @@ module tolima_mrg_tb;
     bit ready_quiet;
 
     // rst_n is asynchronous and the design has synchronous resets only, so it
-    // acts through a two-stage synchronizer and the port register. The checks
-    // start on the third edge that samples rst_n low.
-    reset_reached = reset_history[2:0] == 3'b000;
-    ready_quiet   = reset_reached || reset_history[3:1] == 3'b000;
+    // acts through a two-stage synchronizer and the port register. Ready is
+    // checked from the third edge that samples rst_n low, and out_valid from
+    // the fifth, since the engines' output registers clear two stages later.
+    reset_reached = reset_history[4:0] == 5'b00000;
+    ready_quiet   = reset_history[2:0] == 3'b000 || reset_history[3:1] == 3'b000;
     if (ready_quiet && (a_in_ready != 4'b0000 || b_in_ready != 4'b0000)) begin
       fail($sformatf("west ready high during or just after core reset: a %04b b %04b, rst_n over the last cycles %04b",
                      a_in_ready, b_in_ready, reset_history));
@@ -987,7 +988,7 @@ module tolima_mrg_tb;
     // Source
     drive_source(core_running);
 
-    reset_history = {reset_history[2:0], core_running};
+    reset_history = {reset_history[4:0], core_running};
 
     // Watchdog
     if (ring_activity != ring_activity_seen) begin
@@ -1030,7 +1031,7 @@ module tolima_mrg_tb;
     last_opcode        = OP_END;
     released_job       = -1;
     reset_remaining    = STARTUP_CYCLES;
-    reset_history      = 4'b1110;
+    reset_history      = 6'b111110;
     ready_low_percent  = 0;
     gap_percent        = 0;
     random_state       = 32'hA500_5AFF;
