@@ -2,48 +2,52 @@
 // mrg_bitonic.sv : rank-selected carry and bitonic merge network
 // ============================================================================
 
-module mrg_bitonic (
-  input  logic                clk,
-  input  logic                reset_n,
-  input  logic                stall,
-  input  logic                job_start,
-  input  logic [1:0]          k_minus_1,
-  input  logic                b_first,
-  input  logic                scan_en,
+module mrg_bitonic #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   stall,
+  input  logic                   job_start,
+  input  logic [1:0]             k_minus_1,
+  input  logic                   b_first,
+  input  logic                   scan_en,
 
   // Loaded row
-  input  logic                loaded_valid,
-  input  logic [3:0][31:0]    loaded_keys,
-  input  logic [3:0]          loaded_slot_valid,
-  input  logic                loaded_side,
-  input  logic [1:0]          loaded_pass,
-  input  logic                loaded_last_pass,
-  input  logic                loaded_first_step,
-  input  logic                loaded_final_step,
+  input  logic                   loaded_valid,
+  input  logic [LANES-1:0][31:0] loaded_keys,
+  input  logic [LANES-1:0]       loaded_slot_valid,
+  input  logic                   loaded_side,
+  input  logic [1:0]             loaded_pass,
+  input  logic                   loaded_last_pass,
+  input  logic                   loaded_first_step,
+  input  logic                   loaded_final_step,
 
   // First A group straight into the carry
-  input  logic                direct_valid,
-  input  logic [1:0]          direct_pass,
-  input  logic [3:0][31:0]    direct_keys,
-  input  logic [3:0]          direct_slot_valid,
+  input  logic                   direct_valid,
+  input  logic [1:0]             direct_pass,
+  input  logic [LANES-1:0][31:0] direct_keys,
+  input  logic [LANES-1:0]       direct_slot_valid,
 
   // Next event of the previous step
-  output logic                token_valid,
-  output logic                token_next_valid,
-  output logic                token_next_side,
-  output logic                token_next_equal,
-  output logic                token_next_final,
+  output logic                   token_valid,
+  output logic                   token_next_valid,
+  output logic                   token_next_side,
+  output logic                   token_next_equal,
+  output logic                   token_next_final,
 
   // Emitted row
-  output logic                emit_valid,
-  output logic [1:0]          emit_pass,
-  output logic                emit_last_pass,
-  output logic                emit_first_step,
-  output logic                emit_final_step,
-  output logic [3:0][31:0]    emit_field,
-  output logic [3:0][1:0]     emit_class,
-  output logic [3:0]          emit_side
+  output logic                   emit_valid,
+  output logic [1:0]             emit_pass,
+  output logic                   emit_last_pass,
+  output logic                   emit_first_step,
+  output logic                   emit_final_step,
+  output logic [LANES-1:0][31:0] emit_field,
+  output logic [LANES-1:0][1:0]  emit_class,
+  output logic [LANES-1:0]       emit_side
 );
+
+  localparam int LEVELS = $clog2(LANES);
 
   localparam logic [1:0] TIE     = 2'b00;
   localparam logic [1:0] LESS    = 2'b01;
@@ -63,35 +67,35 @@ module mrg_bitonic (
   // Carry stage
   // ==========================================================================
 
-  logic [3:0][3:0][31:0] carry_field;
-  logic [3:0][1:0]       carry_class;
-  logic [3:0]            carry_side;
-  logic [3:0][3:0][1:0]  state;
-  logic [3:0][31:0]      last_field;
-  logic                  last_valid;
-  logic                  equal_accumulate;
+  logic [3:0][LANES-1:0][31:0]      carry_field;
+  logic [LANES-1:0][1:0]            carry_class;
+  logic [LANES-1:0]                 carry_side;
+  logic [LANES-1:0][LANES-1:0][1:0] state;
+  logic [3:0][31:0]                 last_field;
+  logic                             last_valid;
+  logic                             equal_accumulate;
 
-  logic [3:0][31:0]      carry_row;
-  logic [3:0][1:0]       loaded_class;
+  logic [LANES-1:0][31:0] carry_row;
+  logic [LANES-1:0][1:0]  loaded_class;
 
   assign carry_row = carry_field[loaded_pass];
 
   always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < LANES; slot++) begin
       loaded_class[slot] = loaded_slot_valid[slot] ? VALID : INVALID;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sixteen comparisons
+  // Carry against loaded comparisons
   // --------------------------------------------------------------------------
 
-  logic [3:0][3:0][1:0] new_state;
-  logic [3:0][3:0]      carry_before;
+  logic [LANES-1:0][LANES-1:0][1:0] new_state;
+  logic [LANES-1:0][LANES-1:0]      carry_before;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
         logic [1:0] field_compare;
         logic [1:0] class_compare;
         logic       loaded_wins_tie;
@@ -135,31 +139,31 @@ module mrg_bitonic (
   // Ranks and selection
   // --------------------------------------------------------------------------
 
-  logic [3:0][2:0] carry_rank;
-  logic [3:0][2:0] loaded_rank;
-  logic [7:3][31:0] rank_field;
-  logic [7:3][1:0]  rank_class;
-  logic [7:3]       rank_side;
+  logic [LANES-1:0][2:0]          carry_rank;
+  logic [LANES-1:0][2:0]          loaded_rank;
+  logic [2*LANES-1:LANES-1][31:0] rank_field;
+  logic [2*LANES-1:LANES-1][1:0]  rank_class;
+  logic [2*LANES-1:LANES-1]       rank_side;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       carry_rank[i] = 3'(i);
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < LANES; j++) begin
         carry_rank[i] = carry_rank[i] + {2'd0, ~carry_before[i][j]};
       end
     end
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < LANES; j++) begin
       loaded_rank[j] = 3'(j);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < LANES; i++) begin
         loaded_rank[j] = loaded_rank[j] + {2'd0, carry_before[i][j]};
       end
     end
 
-    for (int rank = 3; rank < 8; rank++) begin
+    for (int rank = LANES - 1; rank < 2 * LANES; rank++) begin
       rank_field[rank] = 32'd0;
       rank_class[rank] = 2'd0;
       rank_side[rank]  = 1'b0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < LANES; i++) begin
         if (carry_rank[i] == 3'(rank)) begin
           rank_field[rank] = rank_field[rank] | carry_row[i];
           rank_class[rank] = rank_class[rank] | carry_class[i];
@@ -215,17 +219,17 @@ module mrg_bitonic (
 
   // The job start clears the banks through the direct path. Void records
   // start with zero fields so the network never sees unknowns.
-  logic [3:0][31:0] direct_fill;
+  logic [LANES-1:0][31:0] direct_fill;
 
-  assign direct_fill = job_start ? 128'd0 : direct_keys;
+  assign direct_fill = job_start ? '0 : direct_keys;
 
   for (genvar field = 0; field < 4; field++) begin : carry_bank
 
-    logic             bank_enable;
-    logic             bank_direct;
-    logic             bank_clock;
-    logic [3:0][31:0] bank_row;
-    logic [31:0]      bank_last;
+    logic                   bank_enable;
+    logic                   bank_direct;
+    logic                   bank_clock;
+    logic [LANES-1:0][31:0] bank_row;
+    logic [31:0]            bank_last;
 
     assign bank_direct = job_start | (direct_valid & (direct_pass == 2'(field)));
     assign bank_enable = bank_direct | (advance & (loaded_pass == 2'(field)));
@@ -238,10 +242,10 @@ module mrg_bitonic (
     );
 
     always_ff @(posedge bank_clock) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        bank_row[slot] <= bank_direct ? direct_fill[slot] : rank_field[4 + slot];
+      for (int slot = 0; slot < LANES; slot++) begin
+        bank_row[slot] <= bank_direct ? direct_fill[slot] : rank_field[LANES + slot];
       end
-      bank_last <= rank_field[3];
+      bank_last <= rank_field[LANES - 1];
     end
 
     assign carry_field[field] = bank_row;
@@ -258,22 +262,22 @@ module mrg_bitonic (
     end
 
     if (job_start) begin
-      carry_class <= {4{VOID}};
-      carry_side  <= 4'b0000;
+      carry_class <= {LANES{VOID}};
+      carry_side  <= '0;
       last_valid  <= 1'b0;
     end
     else if (direct_valid & (direct_pass == 2'd0)) begin
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
         carry_class[slot] <= direct_slot_valid[slot] ? VALID : INVALID;
       end
-      carry_side <= 4'b0000;
+      carry_side <= '0;
     end
     else if (advance & loaded_last_pass) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        carry_class[slot] <= rank_class[4 + slot];
-        carry_side[slot]  <= rank_side[4 + slot];
+      for (int slot = 0; slot < LANES; slot++) begin
+        carry_class[slot] <= rank_class[LANES + slot];
+        carry_side[slot]  <= rank_side[LANES + slot];
       end
-      last_valid <= rank_class[3] == VALID;
+      last_valid <= rank_class[LANES - 1] == VALID;
     end
 
     if (advance) begin
@@ -299,17 +303,17 @@ module mrg_bitonic (
   // Merge input registers
   // ==========================================================================
 
-  logic                  merge_valid;
-  logic [1:0]            merge_pass;
-  logic                  merge_last_pass;
-  logic                  merge_first_step;
-  logic                  merge_final_step;
-  logic [3:0][31:0]      merge_carry_field;
-  logic [3:0][1:0]       merge_carry_class;
-  logic [3:0]            merge_carry_side;
-  logic [3:0][31:0]      merge_loaded_field;
-  logic [3:0]            merge_loaded_valid;
-  logic                  merge_loaded_side;
+  logic                   merge_valid;
+  logic [1:0]             merge_pass;
+  logic                   merge_last_pass;
+  logic                   merge_first_step;
+  logic                   merge_final_step;
+  logic [LANES-1:0][31:0] merge_carry_field;
+  logic [LANES-1:0][1:0]  merge_carry_class;
+  logic [LANES-1:0]       merge_carry_side;
+  logic [LANES-1:0][31:0] merge_loaded_field;
+  logic [LANES-1:0]       merge_loaded_valid;
+  logic                   merge_loaded_side;
 
   logic merge_clock;
 
@@ -346,19 +350,19 @@ module mrg_bitonic (
   // Bitonic stage 1
   // ==========================================================================
 
-  logic                  merge_advance;
-  logic                  merge_first_pass;
-  logic [3:0][31:0]      half_field;
-  logic [3:0][1:0]       half_class;
-  logic [3:0]            half_side;
-  logic [3:0][2:0]       half_origin;
+  logic                   merge_advance;
+  logic                   merge_first_pass;
+  logic [LANES-1:0][31:0] half_field;
+  logic [LANES-1:0][1:0]  half_class;
+  logic [LANES-1:0]       half_side;
+  logic [LANES-1:0][2:0]  half_origin;
 
   assign merge_advance    = merge_valid & ~stall;
   assign merge_first_pass = merge_pass == 2'd0;
 
   // Carry ascending against the loaded row reversed is a bitonic sequence,
-  // so the lower outputs of the half cleaner are the four smallest records.
-  for (genvar slot = 0; slot < 4; slot++) begin : stage_one
+  // so the lower outputs of the half cleaner are the smallest records.
+  for (genvar slot = 0; slot < LANES; slot++) begin : stage_one
 
     mrg_compare_swap u_compare_swap (
       .clk         (clk),
@@ -370,10 +374,10 @@ module mrg_bitonic (
       .x_class     (merge_carry_class[slot]),
       .x_side      (merge_carry_side[slot]),
       .x_origin    (3'(slot)),
-      .y_field     (merge_loaded_field[3 - slot]),
-      .y_class     (merge_loaded_valid[3 - slot] ? VALID : INVALID),
+      .y_field     (merge_loaded_field[LANES - 1 - slot]),
+      .y_class     (merge_loaded_valid[LANES - 1 - slot] ? VALID : INVALID),
       .y_side      (merge_loaded_side),
-      .y_origin    (3'(7 - slot)),
+      .y_origin    (3'(2 * LANES - 1 - slot)),
       .low_field   (half_field[slot]),
       .low_class   (half_class[slot]),
       .low_side    (half_side[slot]),
@@ -386,15 +390,15 @@ module mrg_bitonic (
 
   end
 
-  logic                  stage_valid;
-  logic [1:0]            stage_pass;
-  logic                  stage_last_pass;
-  logic                  stage_first_step;
-  logic                  stage_final_step;
-  logic [3:0][31:0]      stage_field;
-  logic [3:0][1:0]       stage_class;
-  logic [3:0]            stage_side;
-  logic [3:0][2:0]       stage_origin;
+  logic                   stage_valid;
+  logic [1:0]             stage_pass;
+  logic                   stage_last_pass;
+  logic                   stage_first_step;
+  logic                   stage_final_step;
+  logic [LANES-1:0][31:0] stage_field;
+  logic [LANES-1:0][1:0]  stage_class;
+  logic [LANES-1:0]       stage_side;
+  logic [LANES-1:0][2:0]  stage_origin;
 
   logic stage_clock;
 
@@ -426,77 +430,59 @@ module mrg_bitonic (
   end
 
   // ==========================================================================
-  // Bitonic stages 2 and 3
+  // Bitonic sort of the lower half
   // ==========================================================================
 
-  logic                  stage_advance;
-  logic                  stage_first_pass;
-  logic [3:0][31:0]      middle_field;
-  logic [3:0][1:0]       middle_class;
-  logic [3:0]            middle_side;
-  logic [3:0][2:0]       middle_origin;
-  logic [3:0][31:0]      sorted_field;
-  logic [3:0][1:0]       sorted_class;
-  logic [3:0]            sorted_side;
+  logic                             stage_advance;
+  logic                             stage_first_pass;
+  logic [LEVELS:0][LANES-1:0][31:0] level_field;
+  logic [LEVELS:0][LANES-1:0][1:0]  level_class;
+  logic [LEVELS:0][LANES-1:0]       level_side;
+  logic [LEVELS:0][LANES-1:0][2:0]  level_origin;
 
   assign stage_advance    = stage_valid & ~stall;
   assign stage_first_pass = stage_pass == 2'd0;
 
-  // Stage 2 pairs (0,2) and (1,3), lows first
-  for (genvar pair = 0; pair < 2; pair++) begin : stage_two
+  assign level_field[0]  = stage_field;
+  assign level_class[0]  = stage_class;
+  assign level_side[0]   = stage_side;
+  assign level_origin[0] = stage_origin;
 
-    mrg_compare_swap u_compare_swap (
-      .clk         (clk),
-      .advance     (stage_advance),
-      .first_pass  (stage_first_pass),
-      .final_pass  (stage_last_pass),
-      .b_first     (b_first),
-      .x_field     (stage_field[pair]),
-      .x_class     (stage_class[pair]),
-      .x_side      (stage_side[pair]),
-      .x_origin    (stage_origin[pair]),
-      .y_field     (stage_field[pair + 2]),
-      .y_class     (stage_class[pair + 2]),
-      .y_side      (stage_side[pair + 2]),
-      .y_origin    (stage_origin[pair + 2]),
-      .low_field   (middle_field[pair]),
-      .low_class   (middle_class[pair]),
-      .low_side    (middle_side[pair]),
-      .low_origin  (middle_origin[pair]),
-      .high_field  (middle_field[pair + 2]),
-      .high_class  (middle_class[pair + 2]),
-      .high_side   (middle_side[pair + 2]),
-      .high_origin (middle_origin[pair + 2])
-    );
+  // Pair distance halves at each level, (0,2) and (1,3) then (0,1) and (2,3)
+  for (genvar level = 0; level < LEVELS; level++) begin : sort_level
 
-  end
+    localparam int DISTANCE = LANES >> (level + 1);
 
-  // Stage 3 pairs (0,1) and (2,3)
-  for (genvar pair = 0; pair < 2; pair++) begin : stage_three
+    for (genvar pair = 0; pair < LANES / 2; pair++) begin : sort_pair
 
-    mrg_compare_swap u_compare_swap (
-      .clk         (clk),
-      .advance     (stage_advance),
-      .first_pass  (stage_first_pass),
-      .final_pass  (stage_last_pass),
-      .b_first     (b_first),
-      .x_field     (middle_field[2 * pair]),
-      .x_class     (middle_class[2 * pair]),
-      .x_side      (middle_side[2 * pair]),
-      .x_origin    (middle_origin[2 * pair]),
-      .y_field     (middle_field[2 * pair + 1]),
-      .y_class     (middle_class[2 * pair + 1]),
-      .y_side      (middle_side[2 * pair + 1]),
-      .y_origin    (middle_origin[2 * pair + 1]),
-      .low_field   (sorted_field[2 * pair]),
-      .low_class   (sorted_class[2 * pair]),
-      .low_side    (sorted_side[2 * pair]),
-      .low_origin  (),
-      .high_field  (sorted_field[2 * pair + 1]),
-      .high_class  (sorted_class[2 * pair + 1]),
-      .high_side   (sorted_side[2 * pair + 1]),
-      .high_origin ()
-    );
+      localparam int LOW  = (pair / DISTANCE) * 2 * DISTANCE + pair % DISTANCE;
+      localparam int HIGH = LOW + DISTANCE;
+
+      mrg_compare_swap u_compare_swap (
+        .clk         (clk),
+        .advance     (stage_advance),
+        .first_pass  (stage_first_pass),
+        .final_pass  (stage_last_pass),
+        .b_first     (b_first),
+        .x_field     (level_field[level][LOW]),
+        .x_class     (level_class[level][LOW]),
+        .x_side      (level_side[level][LOW]),
+        .x_origin    (level_origin[level][LOW]),
+        .y_field     (level_field[level][HIGH]),
+        .y_class     (level_class[level][HIGH]),
+        .y_side      (level_side[level][HIGH]),
+        .y_origin    (level_origin[level][HIGH]),
+        .low_field   (level_field[level + 1][LOW]),
+        .low_class   (level_class[level + 1][LOW]),
+        .low_side    (level_side[level + 1][LOW]),
+        .low_origin  (level_origin[level + 1][LOW]),
+        .high_field  (level_field[level + 1][HIGH]),
+        .high_class  (level_class[level + 1][HIGH]),
+        .high_side   (level_side[level + 1][HIGH]),
+        .high_origin (level_origin[level + 1][HIGH])
+      );
+
+    end
 
   end
 
@@ -527,9 +513,9 @@ module mrg_bitonic (
     emit_last_pass  <= stage_last_pass;
     emit_first_step <= stage_first_step;
     emit_final_step <= stage_final_step;
-    emit_field      <= sorted_field;
-    emit_class      <= sorted_class;
-    emit_side       <= sorted_side;
+    emit_field      <= level_field[LEVELS];
+    emit_class      <= level_class[LEVELS];
+    emit_side       <= level_side[LEVELS];
   end
 
 endmodule

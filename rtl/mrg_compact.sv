@@ -3,42 +3,43 @@
 // ============================================================================
 
 module mrg_compact #(
+  parameter int LANES    = 4,
   parameter int KEY_ROWS = 12
 ) (
-  input  logic              clk,
-  input  logic              reset_n,
-  input  logic              job_start,
-  input  logic [1:0]        k_minus_1,
-  input  logic              lower_open,
-  input  logic              upper_open,
-  input  logic              scan_en,
-  output logic              stall,
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   job_start,
+  input  logic [1:0]             k_minus_1,
+  input  logic                   lower_open,
+  input  logic                   upper_open,
+  input  logic                   scan_en,
+  output logic                   stall,
 
   // Bound fields, words 0 to 3 lower and 4 to 7 upper
-  input  logic [7:0]        bound_write,
-  input  logic [31:0]       bound_data,
+  input  logic [7:0]             bound_write,
+  input  logic [31:0]            bound_data,
 
   // Emitted rows
-  input  logic              emit_valid,
-  input  logic [1:0]        emit_pass,
-  input  logic [3:0][31:0]  emit_field,
+  input  logic                   emit_valid,
+  input  logic [1:0]             emit_pass,
+  input  logic [LANES-1:0][31:0] emit_field,
 
   // Group sideband from the permute and lane results
-  input  logic              result_valid,
-  input  logic              result_last,
-  input  logic              result_final,
-  input  logic [3:0]        result_produce,
-  input  logic [3:0][31:0]  lane_result,
+  input  logic                   result_valid,
+  input  logic                   result_last,
+  input  logic                   result_final,
+  input  logic [LANES-1:0]       result_produce,
+  input  logic [LANES-1:0][31:0] lane_result,
 
-  output logic [2:0]        row_retire,
-  output logic              job_done,
+  output logic [2:0]             row_retire,
+  output logic                   job_done,
 
   // Output port
-  output logic              out_valid,
-  input  logic              out_ready,
-  output logic [255:0]      out_data,
-  output logic [3:0]        out_elem_valid,
-  output logic              out_last
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [255:0]           out_data,
+  output logic [3:0]             out_elem_valid,
+  output logic                   out_last
 );
 
   localparam int ROW_BITS = $clog2(KEY_ROWS);
@@ -81,19 +82,19 @@ module mrg_compact #(
   // Bounds, field by field
   // --------------------------------------------------------------------------
 
-  logic [3:0][1:0] lower_state;
-  logic [3:0][1:0] upper_state;
-  logic [3:0][1:0] lower_merged;
-  logic [3:0][1:0] upper_merged;
-  logic [3:0]      in_bounds;
-  logic [31:0]     lower_field;
-  logic [31:0]     upper_field;
+  logic [LANES-1:0][1:0] lower_state;
+  logic [LANES-1:0][1:0] upper_state;
+  logic [LANES-1:0][1:0] lower_merged;
+  logic [LANES-1:0][1:0] upper_merged;
+  logic [LANES-1:0]      in_bounds;
+  logic [31:0]           lower_field;
+  logic [31:0]           upper_field;
 
   assign lower_field = bound[{1'b0, emit_pass}];
   assign upper_field = bound[{1'b1, emit_pass}];
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0] lower_now;
       logic [1:0] upper_now;
 
@@ -123,10 +124,10 @@ module mrg_compact #(
   // Rows wait here for their group's lookup, which needs the next step, so
   // a row can stay for about 2K + 3 cycles. The window reserves K rows per
   // step against KEY_ROWS.
-  logic [KEY_ROWS-1:0][127:0] key_row;
-  logic [KEY_ROWS-1:0][3:0]   key_mask;
-  logic [ROW_BITS-1:0]        row_tail;
-  logic [ROW_BITS-1:0]        row_head;
+  logic [KEY_ROWS-1:0][LANES-1:0][31:0] key_row;
+  logic [KEY_ROWS-1:0][LANES-1:0]       key_mask;
+  logic [ROW_BITS-1:0]                  row_tail;
+  logic [ROW_BITS-1:0]                  row_head;
 
   function automatic logic [ROW_BITS-1:0] row_step(input logic [ROW_BITS-1:0] pointer,
                                                    input logic [2:0]          amount);
@@ -139,9 +140,9 @@ module mrg_compact #(
 
   for (genvar row = 0; row < KEY_ROWS; row++) begin : key_entry
 
-    logic         row_clock;
-    logic [127:0] row_keys;
-    logic [3:0]   row_mask;
+    logic                   row_clock;
+    logic [LANES-1:0][31:0] row_keys;
+    logic [LANES-1:0]       row_mask;
 
     mrg_clock_gate u_row_gate (
       .clk         (clk),
@@ -164,10 +165,10 @@ module mrg_compact #(
   // Lane sideband, three stages beside the lanes
   // --------------------------------------------------------------------------
 
-  logic [2:0]      side_valid;
-  logic [2:0]      side_last;
-  logic [2:0]      side_final;
-  logic [2:0][3:0] side_produce;
+  logic [2:0]            side_valid;
+  logic [2:0]            side_last;
+  logic [2:0]            side_final;
+  logic [2:0][LANES-1:0] side_produce;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -187,24 +188,24 @@ module mrg_compact #(
   // Group beats
   // --------------------------------------------------------------------------
 
-  logic             active;
-  logic [1:0]       beat_index;
-  logic [3:0][31:0] held_result;
-  logic [3:0]       held_deliver;
-  logic             held_last;
-  logic             held_final;
+  logic                   active;
+  logic [1:0]             beat_index;
+  logic [LANES-1:0][31:0] held_result;
+  logic [LANES-1:0]       held_deliver;
+  logic                   held_last;
+  logic                   held_final;
 
-  logic             arrival;
-  logic             quick;
-  logic             processing;
-  logic [1:0]       beat;
-  logic [3:0][31:0] group_result;
-  logic [3:0]       deliver;
-  logic             group_last;
-  logic             group_final;
-  logic             beat_end;
-  logic             beat_emit;
-  logic             beat_last;
+  logic                   arrival;
+  logic                   quick;
+  logic                   processing;
+  logic [1:0]             beat;
+  logic [LANES-1:0][31:0] group_result;
+  logic [LANES-1:0]       deliver;
+  logic                   group_last;
+  logic                   group_final;
+  logic                   beat_end;
+  logic                   beat_emit;
+  logic                   beat_last;
 
   assign arrival      = side_valid[2] & ~stall;
   assign processing   = arrival | (active & ~stall);
@@ -217,10 +218,10 @@ module mrg_compact #(
 
   // A group without results retires all its rows at once. If it is the
   // last group it still closes the job with one empty beat.
-  assign quick        = arrival & (deliver == 4'd0);
+  assign quick        = arrival & (deliver == '0);
   assign beat_end     = quick | (beat == k_minus_1);
-  assign beat_emit    = processing & ((deliver != 4'd0) | (group_last & (beat == 2'd0)));
-  assign beat_last    = group_last & ((deliver == 4'd0) | beat_end);
+  assign beat_emit    = processing & ((deliver != '0) | (group_last & (beat == 2'd0)));
+  assign beat_last    = group_last & ((deliver == '0) | beat_end);
   assign row_retire   = quick ? {1'b0, k_minus_1} + 3'd1 : {2'd0, processing};
 
   always_ff @(posedge clk) begin
@@ -265,32 +266,19 @@ module mrg_compact #(
   logic [255:0] packed_data;
   logic [3:0]   packed_mask;
 
-  logic [127:0]    packed_keys;
-  logic [3:0][1:0] lane_slot;
-
-  assign packed_keys = key_row[row_head];
-
-  // Slot of each delivered lane
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_slot[lane] = 2'd0;
-      for (int lower = 0; lower < lane; lower++) begin
-        lane_slot[lane] = lane_slot[lane] + {1'b0, deliver[lower]};
-      end
-    end
-  end
+    logic [2:0]             position;
+    logic [LANES-1:0][31:0] keys;
 
-  // Each output slot selects its lane with constant indices only, because
-  // a part-select moving inside the loop was read differently by synthesis.
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      packed_data[64*slot +: 64] = 64'd0;
-      packed_mask[slot]          = 1'b0;
-      for (int lane = slot; lane < 4; lane++) begin
-        if (deliver[lane] && lane_slot[lane] == 2'(slot)) begin
-          packed_data[64*slot +: 64] = {packed_keys[32*lane +: 32], group_result[lane]};
-          packed_mask[slot]          = 1'b1;
-        end
+    keys        = key_row[row_head];
+    packed_data = 256'd0;
+    packed_mask = 4'd0;
+    position    = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (deliver[lane]) begin
+        packed_data[64*position[1:0] +: 64] = {keys[lane], group_result[lane]};
+        packed_mask[position[1:0]]          = 1'b1;
+        position                            = position + 3'd1;
       end
     end
   end

@@ -155,6 +155,7 @@ module mrg_engine #(
   logic [1:0][7:0]   value_read_address;
   logic [1:0][127:0] value_read_data;
   logic [1:0]        value_capture;
+  logic [1:0]        row_taken;
   logic [1:0][3:0]   value_fill;
   logic [1:0]        port_credit;
   logic [2:0]        row_retire;
@@ -170,6 +171,7 @@ module mrg_engine #(
     .port_credit        (port_credit),
     .key_read           (key_read),
     .value_read         (value_read),
+    .row_taken          (row_taken),
     .write_force        (write_force),
     .write_enable       (write_enable),
     .write_address      (write_address),
@@ -229,20 +231,21 @@ module mrg_engine #(
   // Window
   // ==========================================================================
 
-  logic             loaded_valid;
-  logic [3:0][31:0] loaded_keys;
-  logic [3:0]       loaded_slot_valid;
-  logic             loaded_side;
-  logic [1:0]       loaded_pass;
-  logic             loaded_last_pass;
-  logic             loaded_first_step;
-  logic             loaded_final_step;
-  logic             direct_valid;
-  logic [1:0]       direct_pass;
-  logic [3:0][31:0] direct_keys;
-  logic [3:0]       direct_slot_valid;
+  logic                   loaded_valid;
+  logic [LANES-1:0][31:0] loaded_keys;
+  logic [LANES-1:0]       loaded_slot_valid;
+  logic                   loaded_side;
+  logic [1:0]             loaded_pass;
+  logic                   loaded_last_pass;
+  logic                   loaded_first_step;
+  logic                   loaded_final_step;
+  logic                   direct_valid;
+  logic [1:0]             direct_pass;
+  logic [LANES-1:0][31:0] direct_keys;
+  logic [LANES-1:0]       direct_slot_valid;
 
   mrg_window #(
+    .LANES      (LANES),
     .KEY_ROWS   (KEY_ROWS),
     .VALUE_ROWS (VALUE_ROWS)
   ) u_window (
@@ -266,6 +269,7 @@ module mrg_engine #(
     .value_read         (value_read),
     .value_read_address (value_read_address),
     .value_capture      (value_capture),
+    .row_taken          (row_taken),
     .value_fill         (value_fill),
     .row_retire         (row_retire),
     .loaded_valid       (loaded_valid),
@@ -286,21 +290,23 @@ module mrg_engine #(
   // Carry and bitonic network
   // ==========================================================================
 
-  logic             token_valid;
-  logic             token_next_valid;
-  logic             token_next_side;
-  logic             token_next_equal;
-  logic             token_next_final;
-  logic             emit_valid;
-  logic [1:0]       emit_pass;
-  logic             emit_last_pass;
-  logic             emit_first_step;
-  logic             emit_final_step;
-  logic [3:0][31:0] emit_field;
-  logic [3:0][1:0]  emit_class;
-  logic [3:0]       emit_side;
+  logic                   token_valid;
+  logic                   token_next_valid;
+  logic                   token_next_side;
+  logic                   token_next_equal;
+  logic                   token_next_final;
+  logic                   emit_valid;
+  logic [1:0]             emit_pass;
+  logic                   emit_last_pass;
+  logic                   emit_first_step;
+  logic                   emit_final_step;
+  logic [LANES-1:0][31:0] emit_field;
+  logic [LANES-1:0][1:0]  emit_class;
+  logic [LANES-1:0]       emit_side;
 
-  mrg_bitonic u_bitonic (
+  mrg_bitonic #(
+    .LANES (LANES)
+  ) u_bitonic (
     .clk               (clk),
     .reset_n           (reset_n),
     .stall             (stall),
@@ -339,16 +345,18 @@ module mrg_engine #(
   // Pattern match
   // ==========================================================================
 
-  logic             group_valid;
-  logic             group_last;
-  logic             group_final;
-  logic [3:0]       event_valid;
-  logic [3:0]       event_side;
-  logic [3:0][1:0]  command_a;
-  logic [3:0][1:0]  command_b;
-  logic [3:0]       produce;
+  logic                   group_valid;
+  logic                   group_last;
+  logic                   group_final;
+  logic [LANES-1:0]       event_valid;
+  logic [LANES-1:0]       event_side;
+  logic [LANES-1:0][1:0]  command_a;
+  logic [LANES-1:0][1:0]  command_b;
+  logic [LANES-1:0]       produce;
 
-  mrg_match u_match (
+  mrg_match #(
+    .LANES (LANES)
+  ) u_match (
     .clk              (clk),
     .reset_n          (reset_n),
     .stall            (stall),
@@ -384,15 +392,16 @@ module mrg_engine #(
   // Permute
   // ==========================================================================
 
-  logic [3:0][31:0] operand_a;
-  logic [3:0][31:0] operand_b;
-  logic [3:0]       a_present;
-  logic             result_valid;
-  logic             result_last;
-  logic             result_final;
-  logic [3:0]       result_produce;
+  logic [LANES-1:0][31:0] operand_a;
+  logic [LANES-1:0][31:0] operand_b;
+  logic [LANES-1:0]       a_present;
+  logic                   result_valid;
+  logic                   result_last;
+  logic                   result_final;
+  logic [LANES-1:0]       result_produce;
 
   mrg_permute #(
+    .LANES      (LANES),
     .VALUE_ROWS (VALUE_ROWS)
   ) u_permute (
     .clk             (clk),
@@ -426,7 +435,7 @@ module mrg_engine #(
   // Lanes
   // ==========================================================================
 
-  logic [3:0][31:0] lane_result;
+  logic [LANES-1:0][31:0] lane_result;
 
   for (genvar index = 0; index < LANES; index++) begin : lane
 
@@ -447,6 +456,7 @@ module mrg_engine #(
   // ==========================================================================
 
   mrg_compact #(
+    .LANES    (LANES),
     .KEY_ROWS (KEY_ROWS)
   ) u_compact (
     .clk            (clk),

@@ -2,44 +2,46 @@
 // mrg_match.sv : event window, run state and pattern lookup
 // ============================================================================
 
-module mrg_match (
-  input  logic               clk,
-  input  logic               reset_n,
-  input  logic               stall,
-  input  logic               job_start,
-  input  logic [1:0]         k_minus_1,
-  input  logic               scan_en,
+module mrg_match #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   stall,
+  input  logic                   job_start,
+  input  logic [1:0]             k_minus_1,
+  input  logic                   scan_en,
 
   // Pattern table words
-  input  logic [7:0]         table_write,
-  input  logic [31:0]        table_data,
+  input  logic [7:0]             table_write,
+  input  logic [31:0]            table_data,
 
   // Emitted rows
-  input  logic               emit_valid,
-  input  logic [1:0]         emit_pass,
-  input  logic               emit_last_pass,
-  input  logic               emit_first_step,
-  input  logic               emit_final_step,
-  input  logic [3:0][31:0]   emit_field,
-  input  logic [3:0][1:0]    emit_class,
-  input  logic [3:0]         emit_side,
+  input  logic                   emit_valid,
+  input  logic [1:0]             emit_pass,
+  input  logic                   emit_last_pass,
+  input  logic                   emit_first_step,
+  input  logic                   emit_final_step,
+  input  logic [LANES-1:0][31:0] emit_field,
+  input  logic [LANES-1:0][1:0]  emit_class,
+  input  logic [LANES-1:0]       emit_side,
 
   // Next event of the previous step
-  input  logic               token_valid,
-  input  logic               token_next_valid,
-  input  logic               token_next_side,
-  input  logic               token_next_equal,
-  input  logic               token_next_final,
+  input  logic                   token_valid,
+  input  logic                   token_next_valid,
+  input  logic                   token_next_side,
+  input  logic                   token_next_equal,
+  input  logic                   token_next_final,
 
   // Group commands
-  output logic               group_valid,
-  output logic               group_last,
-  output logic               group_final,
-  output logic [3:0]         event_valid,
-  output logic [3:0]         event_side,
-  output logic [3:0][1:0]    command_a,
-  output logic [3:0][1:0]    command_b,
-  output logic [3:0]         produce
+  output logic                   group_valid,
+  output logic                   group_last,
+  output logic                   group_final,
+  output logic [LANES-1:0]       event_valid,
+  output logic [LANES-1:0]       event_side,
+  output logic [LANES-1:0][1:0]  command_a,
+  output logic [LANES-1:0][1:0]  command_b,
+  output logic [LANES-1:0]       produce
 );
 
   localparam logic [1:0] VALID = 2'd1;
@@ -77,19 +79,19 @@ module mrg_match (
   // Row accumulation
   // --------------------------------------------------------------------------
 
-  logic       advance;
-  logic [2:0] row_equal;
-  logic [2:0] accumulate_equal;
-  logic [2:0] group_equal;
-  logic [3:0] lane_valid;
+  logic             advance;
+  logic [LANES-2:0] row_equal;
+  logic [LANES-2:0] accumulate_equal;
+  logic [LANES-2:0] group_equal;
+  logic [LANES-1:0] lane_valid;
 
   assign advance = emit_valid & ~stall;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = emit_class[lane] == VALID;
     end
-    for (int lane = 0; lane < 3; lane++) begin
+    for (int lane = 0; lane < LANES - 1; lane++) begin
       row_equal[lane]   = emit_field[lane] == emit_field[lane + 1];
       group_equal[lane] = (emit_pass == 2'd0 ? 1'b1 : accumulate_equal[lane]) & row_equal[lane]
                         & lane_valid[lane] & lane_valid[lane + 1];
@@ -108,20 +110,20 @@ module mrg_match (
 
   // A group waits in the pending register only while its next event is
   // missing. Otherwise the lookup reads the emitted row directly.
-  logic       pending_valid;
-  logic       pending_first_step;
-  logic       pending_final_step;
-  logic [3:0] pending_lane_valid;
-  logic [3:0] pending_side;
-  logic [2:0] pending_equal;
-  logic       arriving;
-  logic       candidate_valid;
-  logic       candidate_first_step;
-  logic       candidate_final_step;
-  logic [3:0] candidate_lane_valid;
-  logic [3:0] candidate_side;
-  logic [2:0] candidate_equal;
-  logic       lookup;
+  logic             pending_valid;
+  logic             pending_first_step;
+  logic             pending_final_step;
+  logic [LANES-1:0] pending_lane_valid;
+  logic [LANES-1:0] pending_side;
+  logic [LANES-2:0] pending_equal;
+  logic             arriving;
+  logic             candidate_valid;
+  logic             candidate_first_step;
+  logic             candidate_final_step;
+  logic [LANES-1:0] candidate_lane_valid;
+  logic [LANES-1:0] candidate_side;
+  logic [LANES-2:0] candidate_equal;
+  logic             lookup;
 
   assign arriving        = advance & emit_last_pass;
   assign candidate_valid = pending_valid | arriving;
@@ -161,11 +163,21 @@ module mrg_match (
   logic            token_tail;
   logic            token_push;
   logic            token_pop;
+  logic            token_direct;
+  logic            token_ready;
   logic [3:0]      token;
 
-  assign token_push = token_valid & ~stall;
-  assign token_pop  = lookup & ~candidate_final_step;
-  assign token      = token_entry[token_head];
+  // At two lanes a group's next event can come from a full K-pass step where
+  // four lanes have the one-cycle flush. An arriving token then feeds the
+  // lookup directly while the FIFO is empty, which saves the FIFO cycle.
+  // Four lanes keep the registered token, since their latency does not
+  // need it.
+  assign token_direct = (LANES < 4) & (token_fill == 2'd0);
+  assign token_push   = token_valid & ~stall;
+  assign token_pop    = lookup & ~candidate_final_step;
+  assign token_ready  = (token_fill != 2'd0) | (token_direct & token_valid);
+  assign token        = token_direct ? {token_next_final, token_next_equal, token_next_side, token_next_valid}
+                                     : token_entry[token_head];
 
   always_ff @(posedge clk) begin
     if (!reset_n | job_start) begin
@@ -192,38 +204,38 @@ module mrg_match (
   // --------------------------------------------------------------------------
 
   // A group with results holds the compaction for K cycles
-  logic [1:0] spacing;
-  logic [3:0] next_produce;
+  logic [1:0]       spacing;
+  logic [LANES-1:0] next_produce;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       spacing <= 2'd0;
     end
     else if (lookup) begin
-      spacing <= next_produce != 4'd0 ? k_minus_1 : 2'd0;
+      spacing <= next_produce != '0 ? k_minus_1 : 2'd0;
     end
     else if (!stall && spacing != 2'd0) begin
       spacing <= spacing - 2'd1;
     end
   end
 
-  assign lookup = candidate_valid & (candidate_final_step | (token_fill != 2'd0))
+  assign lookup = candidate_valid & (candidate_final_step | token_ready)
                 & (spacing == 2'd0) & ~stall;
 
   // --------------------------------------------------------------------------
   // Event window and run state
   // --------------------------------------------------------------------------
 
-  logic            next_valid;
-  logic            next_side;
-  logic            next_equal;
-  logic            is_last;
-  logic            previous_equal;
-  logic            previous_a;
-  logic            previous_b;
-  logic            include_a;
-  logic            include_b;
-  logic [3:0][3:0] entry;
+  logic                  next_valid;
+  logic                  next_side;
+  logic                  next_equal;
+  logic                  is_last;
+  logic                  previous_equal;
+  logic                  previous_a;
+  logic                  previous_b;
+  logic                  include_a;
+  logic                  include_b;
+  logic [LANES-1:0][3:0] entry;
 
   assign next_valid = ~candidate_final_step & token[0];
   assign next_side  = ~candidate_final_step & token[1];
@@ -234,17 +246,17 @@ module mrg_match (
                                       : (token[3] & ~token[0]);
 
   always_comb begin
-    logic [4:0] lane_valid_next;
-    logic [4:0] lane_side_next;
-    logic [4:0] lane_equal;
+    logic [LANES:0] lane_valid_next;
+    logic [LANES:0] lane_side_next;
+    logic [LANES:0] lane_equal;
 
-    lane_valid_next = {1'b0, next_valid, candidate_lane_valid[3:1]};
-    lane_side_next  = {1'b0, next_side, candidate_side[3:1]};
+    lane_valid_next = {1'b0, next_valid, candidate_lane_valid[LANES-1:1]};
+    lane_side_next  = {1'b0, next_side, candidate_side[LANES-1:1]};
     lane_equal      = {next_equal, candidate_equal, previous_equal};
     include_a       = previous_a;
     include_b       = previous_b;
 
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic       run_a;
       logic       run_b;
       logic [5:0] index;
@@ -290,7 +302,7 @@ module mrg_match (
       group_final <= candidate_final_step;
       event_valid <= candidate_lane_valid;
       event_side  <= candidate_side;
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         command_a[lane] <= entry[lane][1:0];
         command_b[lane] <= entry[lane][3:2];
         produce[lane]   <= next_produce[lane];

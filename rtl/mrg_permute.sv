@@ -3,43 +3,44 @@
 // ============================================================================
 
 module mrg_permute #(
+  parameter int LANES      = 4,
   parameter int VALUE_ROWS = 6
 ) (
-  input  logic              clk,
-  input  logic              reset_n,
-  input  logic              stall,
-  input  logic              job_start,
-  input  logic              scan_en,
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic                   stall,
+  input  logic                   job_start,
+  input  logic                   scan_en,
 
   // Default operands
-  input  logic [1:0]        default_write,
-  input  logic [31:0]       default_data,
+  input  logic [1:0]             default_write,
+  input  logic [31:0]            default_data,
 
   // Value rows, side 0 is A
-  input  logic [1:0]        value_capture,
-  input  logic [1:0][127:0] value_read_data,
-  output logic [1:0][3:0]   value_fill,
+  input  logic [1:0]             value_capture,
+  input  logic [1:0][127:0]      value_read_data,
+  output logic [1:0][3:0]        value_fill,
 
   // Group commands
-  input  logic              group_valid,
-  input  logic              group_last,
-  input  logic              group_final,
-  input  logic [3:0]        event_valid,
-  input  logic [3:0]        event_side,
-  input  logic [3:0][1:0]   command_a,
-  input  logic [3:0][1:0]   command_b,
-  input  logic [3:0]        produce,
+  input  logic                   group_valid,
+  input  logic                   group_last,
+  input  logic                   group_final,
+  input  logic [LANES-1:0]       event_valid,
+  input  logic [LANES-1:0]       event_side,
+  input  logic [LANES-1:0][1:0]  command_a,
+  input  logic [LANES-1:0][1:0]  command_b,
+  input  logic [LANES-1:0]       produce,
 
   // Lane operands
-  output logic [3:0][31:0]  operand_a,
-  output logic [3:0][31:0]  operand_b,
-  output logic [3:0]        a_present,
+  output logic [LANES-1:0][31:0] operand_a,
+  output logic [LANES-1:0][31:0] operand_b,
+  output logic [LANES-1:0]       a_present,
 
   // Group sideband
-  output logic              result_valid,
-  output logic              result_last,
-  output logic              result_final,
-  output logic [3:0]        result_produce
+  output logic                   result_valid,
+  output logic                   result_last,
+  output logic                   result_final,
+  output logic [LANES-1:0]       result_produce
 );
 
   localparam logic [1:0] PUSH_CURRENT     = 2'd1;
@@ -80,14 +81,14 @@ module mrg_permute #(
   // --------------------------------------------------------------------------
 
   // The two oldest rows of a side sit in fixed registers and the rest in a
-  // backing FIFO. A group takes at most four values of a side, so its values
-  // all come from the aligned head of the two fixed rows.
+  // backing FIFO. A group takes at most LANES values of a side, so its
+  // values all come from the aligned head of the two fixed rows.
   localparam int BACKING_ROWS = VALUE_ROWS - 2;
   localparam int BACKING_BITS = $clog2(BACKING_ROWS);
 
-  logic [1:0][3:0][31:0] aligned;
-  logic [1:0][1:0]       position;
-  logic [1:0][2:0]       consumed;
+  logic [1:0][LANES-1:0][31:0] aligned;
+  logic [1:0][1:0]             position;
+  logic [1:0][2:0]             consumed;
 
   for (genvar side = 0; side < 2; side++) begin : value_fifo
 
@@ -110,7 +111,7 @@ module mrg_permute #(
 
     always_comb begin
       consumed[side] = 3'd0;
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         consumed[side] = consumed[side] + {2'd0, event_valid[lane] & (event_side[lane] == side[0])};
       end
     end
@@ -201,7 +202,7 @@ module mrg_permute #(
       logic [7:0][31:0] both_rows;
 
       both_rows = {second_row, first_row};
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
         aligned[side][slot] = both_rows[{1'b0, position[side]} + 3'(slot)];
       end
     end
@@ -214,13 +215,13 @@ module mrg_permute #(
 
   // Lane l follows at most l events of its side in the group, so its value
   // is one of the first l+1 aligned values.
-  logic [3:0][31:0] event_value;
+  logic [LANES-1:0][31:0] event_value;
 
   always_comb begin
     logic [1:0][1:0] offset;
 
     offset = '0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic side;
 
       side              = event_side[lane];
@@ -238,17 +239,17 @@ module mrg_permute #(
   // Most recent values and operands
   // --------------------------------------------------------------------------
 
-  logic [1:0][31:0] most_recent;
-  logic [3:0][31:0] next_operand_a;
-  logic [3:0][31:0] next_operand_b;
-  logic [3:0]       next_a_present;
-  logic [1:0][31:0] group_recent;
+  logic [1:0][31:0]       most_recent;
+  logic [LANES-1:0][31:0] next_operand_a;
+  logic [LANES-1:0][31:0] next_operand_b;
+  logic [LANES-1:0]       next_a_present;
+  logic [1:0][31:0]       group_recent;
 
   always_comb begin
     logic [1:0][31:0] recent;
 
     recent = most_recent;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic from_b;
 
       from_b = event_side[lane];

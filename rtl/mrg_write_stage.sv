@@ -19,6 +19,7 @@ module mrg_write_stage #(
   // Buffer port use by the window
   input  logic [1:0]        key_read,
   input  logic [1:0]        value_read,
+  input  logic [1:0]        row_taken,
 
   // Buffer writes
   output logic [1:0]        write_force,
@@ -284,12 +285,15 @@ module mrg_write_stage #(
     // Credits
     // ------------------------------------------------------------------------
 
+    // A row is freed when the window takes it, not when its keys are read.
+    // Its value row is read at the take, and a credit returned earlier lets
+    // the source overwrite it while the row waits in the prefetch register.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         port_credit[side] <= 1'b0;
       end
       else begin
-        port_credit[side] <= key_read[side];
+        port_credit[side] <= row_taken[side];
       end
     end
 
