@@ -111,11 +111,11 @@ def plain_merge(pattern, operation, a_records, b_records, default_a, default_b,
     return sorted(delivered), len(order)
 
 
-def plain_beats(results, event_count, k):
+def plain_beats(results, event_count, k, step):
     groups = {}
     for place, key, value in results:
-        groups.setdefault(place // 4, []).append((key, value))
-    last_group = (event_count - 1) // 4
+        groups.setdefault(place // step, []).append((key, value))
+    last_group = (event_count - 1) // step
     beats = []
     for group in sorted(groups):
         members = groups[group]
@@ -233,7 +233,7 @@ def check_single(tally, name, pattern, operation, k, a_records, b_records, defau
     problem = first_difference([(r.event, r.key, r.value) for r in results], expected)
     if problem is None:
         problem = first_difference([(b.last, b.valid, b.elements) for b in beats],
-                                   plain_beats(expected, event_count, k))
+                                   plain_beats(expected, event_count, k, engine.lanes))
     if problem is None:
         for side, records in (("A", a_records), ("B", b_records)):
             try:
@@ -372,11 +372,13 @@ def main():
         corrupt_table()
         print(f"self-test: {SELF_TEST_PATTERN} entry {SELF_TEST_INDEX} set to (Default, Current)")
 
-    rng = random.Random(arguments.seed)
     tally = Tally()
-    directed_checks(tally)
-    random_checks(tally, rng, arguments.rounds)
-    split_checks(tally, rng, arguments.split_rounds)
+    for lanes in (4, 2):
+        engine.set_lanes(lanes)
+        rng = random.Random(arguments.seed)
+        directed_checks(tally)
+        random_checks(tally, rng, arguments.rounds)
+        split_checks(tally, rng, arguments.split_rounds)
 
     if arguments.self_test:
         detected = tally.failed > 0

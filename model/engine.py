@@ -18,6 +18,17 @@ SIDE_A = 0
 SIDE_B = 1
 
 GROUP_RECORDS = 4
+OUTPUT_SLOTS  = 4
+
+# Records per merge step, which is the engine's LANES parameter
+lanes = 4
+
+
+def set_lanes(count):
+    global lanes
+    if count not in (2, 4):
+        raise ValueError(f"LANES must be 2 or 4, not {count}")
+    lanes = count
 MASK32        = 0xFFFFFFFF
 
 
@@ -164,11 +175,12 @@ def in_bounds(job, key):
 
 
 def output_beats(job, results, event_count):
+    # The results of one merge step (LANES records) leave as K beats.
     groups = {}
     for result in results:
-        groups.setdefault(result.event // GROUP_RECORDS, []).append(result)
+        groups.setdefault(result.event // lanes, []).append(result)
 
-    group_count = (event_count + GROUP_RECORDS - 1) // GROUP_RECORDS
+    group_count = (event_count + lanes - 1) // lanes
     beats = []
     for group in range(group_count):
         members = groups.get(group, [])
@@ -178,12 +190,12 @@ def output_beats(job, results, event_count):
         valid = (1 << len(members)) - 1
         for field in range(job.k):
             elements = [element(result.key[field], result.value) for result in members]
-            elements += [0] * (GROUP_RECORDS - len(elements))
+            elements += [0] * (OUTPUT_SLOTS - len(elements))
             last = int(is_last and field == job.k - 1)
             beats.append(OutputBeat(last, valid, tuple(elements)))
 
     if group_count == 0 or not groups.get(group_count - 1):
-        beats.append(OutputBeat(1, 0, (0,) * GROUP_RECORDS))
+        beats.append(OutputBeat(1, 0, (0,) * OUTPUT_SLOTS))
     return beats
 
 

@@ -5,6 +5,7 @@
 
 import argparse
 import random
+import re
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -13,7 +14,8 @@ import engine
 import patterns
 import split
 
-CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ROOT  = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
 
 ENGINES = 4
 MASK32  = 0xFFFFFFFF
@@ -221,7 +223,8 @@ class Case:
         self.command(MEASURE_START)
 
     def measure_end(self):
-        self.command(MEASURE_END)
+        # The bench divides by every lane of the block
+        self.command(MEASURE_END, 4 * engine.lanes)
 
     def end(self):
         self.command(END)
@@ -751,6 +754,12 @@ def build_concurrent(case, rng):
     case.ring_read(DEFAULT_A, case.defaults[0])
 
     case.wait_done(case.job_count)
+
+    # Full buffers: a long job drained slowly fills both of its stream buffers
+    case.mode(90, 0, 0x3C)
+    case.single_job(1, "union", engine.ADD, 1, random_records(rng, 1400, 6000, True),
+                    random_records(rng, 1400, 6000, True))
+    case.wait_done(case.job_count)
     case.end()
 
 
@@ -890,11 +899,22 @@ RUNS = [
 ]
 
 
+def rtl_lanes():
+    # The expected beats follow the engine's LANES default in the RTL
+    text = (ROOT / "rtl" / "mrg_engine.sv").read_text()
+    match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", text)
+    if match is None:
+        raise SystemExit("no LANES parameter found in rtl/mrg_engine.sv")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--output", type=Path, default=CASES)
     parser.add_argument("runs", nargs="*", help="runs to write, all when none are named")
     arguments = parser.parse_args()
+
+    engine.set_lanes(rtl_lanes())
 
     names = [name for name, _, _ in RUNS]
     unknown = [name for name in arguments.runs if name not in names]

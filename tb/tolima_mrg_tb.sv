@@ -693,9 +693,14 @@ module tolima_mrg_tb;
             fail($sformatf("script line %0d: MEASURE_END without a measured window", script_pointer + 1));
             return;
           end
+          // The operand gives the lanes of the whole block
+          if (command[7:0] == 8'd0) begin
+            fail($sformatf("script line %0d: MEASURE_END without a lane count", script_pointer + 1));
+            return;
+          end
           measuring = 1'b0;
           $display("FIGURE elements_per_lane_cycle %.3f",
-                   real'(measure_elements) / real'(measure_cycles) / 16.0);
+                   real'(measure_elements) / real'(measure_cycles) / real'(command[7:0]));
           advance_script();
         end
 
