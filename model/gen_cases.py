@@ -90,7 +90,7 @@ def consumption_times(events, k, gap):
         arrival = (index // 4 + 1) * 2 * k / rate
         if index >= capacity:
             arrival = max(arrival, side_taken[index - capacity] + 2 * k / rate)
-        clock = max(clock + k / 4.0, arrival)
+        clock = max(clock + k / engine.lanes, arrival)
         side_taken.append(clock)
         times.append(clock)
     return times

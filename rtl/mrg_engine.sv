@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mrg_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
