@@ -1,0 +1,103 @@
+# ============================================================================
+# Makefile : Tolima-MRG technology set-up and implementation flows
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(CURDIR)/build
+
+.PHONY: platform check-withdrawn
+.PHONY: engine-synth engine-floorplan engine-gpl engine-place
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+PLATFORM_STAMP := $(BUILD)/platform/asap7.done
+
+# The platform's config.mk assigns DONT_USE_CELLS, so only the command line can extend it.
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): flow/setup_platform.sh
+	flow/setup_platform.sh $(BUILD)/platform/asap7
+	touch $@
+
+check-withdrawn: $(PLATFORM_STAMP)
+	scripts/check_withdrawn.sh $(BUILD)/platform $(wildcard $(BUILD)/mrg_engine)
+
+# ----------------------------------------------------------------------------
+# Merge engine partition
+# ----------------------------------------------------------------------------
+
+include flow/mrg_engine/sources.mk
+
+ENGINE_VARIANT ?= base
+ENGINE_WORK    := $(BUILD)/mrg_engine
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/mrg_engine/$(ENGINE_VARIANT)
+ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/mrg_engine/$(ENGINE_VARIANT)
+ENGINE_RTL     := $(foreach module,$(ENGINE_MODULES),rtl/$(module).sv)
+ENGINE_SDC     := $(wildcard constraints/mrg_engine_func.sdc)
+ENGINE_SETUP   := flow/mrg_engine/config.mk flow/mrg_engine/sources.mk flow/common/asap7.mk
+ENGINE_FP      := flow/mrg_engine/floorplan.mk flow/mrg_engine/macro_place.tcl flow/common/scan_replace.tcl
+ENGINE_PLACE   := flow/mrg_engine/place.mk flow/mrg_engine/pins.tcl flow/common/global_connect.tcl \
+                  flow/common/repair_placed.tcl
+
+ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/mrg_engine/config.mk \
+              WORK_HOME=$(ENGINE_WORK) \
+              FLOW_VARIANT=$(ENGINE_VARIANT) \
+              DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+engine-synth:     $(ENGINE_RESULTS)/1_synth.odb
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+engine-gpl:       $(ENGINE_REPORTS)/3_3_check_placed.rpt
+engine-place:     $(ENGINE_REPORTS)/3_5_timing.rpt $(ENGINE_WORK)/place.png
+
+# Synthesis
+$(ENGINE_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETUP)
+	$(ENGINE_ORFS) clean_synth
+	$(ENGINE_ORFS) synth
+
+# Floorplan, scan flops, memories and power grid
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_FP)
+	$(ENGINE_ORFS) do-floorplan
+
+# Global placement and pins
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_PLACE)
+	$(ENGINE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(ENGINE_REPORTS)/3_3_check_placed.rpt: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/common/check_placed.tcl
+	CHECK_ODB=$< CHECK_REPORT=$@ $(ENGINE_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check_placed
+
+# Repair and detailed placement
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_REPORTS)/3_3_check_placed.rpt
+	$(ENGINE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(ENGINE_REPORTS)/3_5_timing.rpt: $(ENGINE_RESULTS)/3_place.odb flow/common/report_timing.tcl
+	REPORT_ODB=$< TIMING_REPORT=$@ $(ENGINE_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_5_timing
+
+$(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture.tcl
+	PICTURE_ODB=$< PICTURE=$@ $(ENGINE_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl RUN_LOG_NAME_STEM=3_5_picture
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+include flow/tolima_mrg/targets.mk
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci engine-check-floorplan
+
+ci:
+	scripts/ci.sh
+
+engine-check-floorplan: $(ENGINE_RESULTS)/3_3_place_gp.odb scripts/check_floorplan.tcl
+	LEVEL=mrg_engine DATABASE=$< FLOORPLAN_DATABASE=$(ENGINE_RESULTS)/2_floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,14 @@
+# ============================================================================
+# place.mk : engine pins, placement and supply connections
+# ============================================================================
+
+export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+
+# Setup repair after buffering, legalized by detailed placement
+export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_placed.tcl
+
+# Repair buffers get their supplies before each database is written
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl

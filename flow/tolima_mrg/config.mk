@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for the top tolima_mrg
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW     := $(PROJECT_ROOT)/flow/tolima_mrg
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+
+include $(COMMON_FLOW)/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = tolima_mrg
+export DESIGN_NICKNAME = tolima_mrg
+
+include $(TOP_FLOW)/sources.mk
+
+export VERILOG_FILES      = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND = slang
+
+TOP_SDC      ?= $(PROJECT_ROOT)/constraints/tolima_mrg_func.sdc
+FALLBACK_SDC ?= $(PROJECT_ROOT)/build/tolima_mrg/minimal_func.sdc
+export SDC_FILE = $(if $(wildcard $(TOP_SDC)),$(TOP_SDC),$(FALLBACK_SDC))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------------
+# Partition abstract and sample memories
+# ----------------------------------------------------------------------------
+
+ENGINE_ABSTRACT ?= $(PROJECT_ROOT)/build/mrg_engine/results/asap7/mrg_engine/base
+MEMORY_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MEMORY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(MEMORY_LEF) $(ENGINE_ABSTRACT)/mrg_engine.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIB) $(ENGINE_ABSTRACT)/mrg_engine_slow.lib
+
+# The partition has a view per corner, so each corner takes its own.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(ENGINE_ABSTRACT)/mrg_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(ENGINE_ABSTRACT)/mrg_engine_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is solved from the partition size and the top's synthesized area.
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.62

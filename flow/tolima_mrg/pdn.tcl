@@ -1,0 +1,55 @@
+# ============================================================================
+# pdn.tcl : top grid, M9 mesh, partition and memory hookups
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps exist only in the strips and channels, since the
+# partitions obstruct M1 to M6. M7 to M9 run over the whole block.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+
+# Vias from M6 up use a wider cut pitch than pdngen's default, which breaks
+# the via spacing rules of the kit's deck.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Partition supply pins are M6 straps, reached by the top's M7 straps.
+define_pdn_grid -name partitions -macro -cells mrg_engine -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Sample memories
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,56 @@
+# ============================================================================
+# targets.mk : make targets for the top tolima_mrg
+# ============================================================================
+
+include flow/tolima_mrg/sources.mk
+
+.PHONY: top-synth top-floorplan top-place
+
+TOP_VARIANT     ?= base
+TOP_WORK        ?= $(BUILD)/tolima_mrg
+TOP_RESULTS     := $(TOP_WORK)/results/asap7/tolima_mrg/$(TOP_VARIANT)
+TOP_REPORTS     := $(TOP_WORK)/reports/asap7/tolima_mrg/$(TOP_VARIANT)
+TOP_ABSTRACT    ?= $(BUILD)/mrg_engine/results/asap7/mrg_engine/base
+
+TOP_RTL         := $(foreach module,$(TOP_MODULES),rtl/$(module).sv)
+TOP_CONSTRAINTS := $(wildcard constraints/tolima_mrg_func.sdc)
+TOP_VIEWS       := $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_ABSTRACT)/mrg_engine_slow.lib \
+                   $(TOP_ABSTRACT)/mrg_engine_fast.lib
+TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/common/asap7.mk
+TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/tolima_mrg/config.mk \
+           WORK_HOME=$(TOP_WORK) \
+           FLOW_VARIANT=$(TOP_VARIANT) \
+           ENGINE_ABSTRACT=$(TOP_ABSTRACT) \
+           DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_REPORTS)/3_5_timing.rpt $(TOP_REPORTS)/3_5_strips.rpt $(TOP_WORK)/place.png
+
+# Synthesis against the partition's abstract views
+$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_VIEWS) $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_SETUP)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+# Outline, pins, partitions, memories, scan flops and power grid
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN) flow/common/scan_replace.tcl
+	$(TOP_ORFS) do-floorplan
+
+# Global placement, repair at both corners and detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
+
+$(TOP_REPORTS)/3_5_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
+	REPORT_ODB=$< TIMING_REPORT=$@ $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_5_timing
+
+$(TOP_REPORTS)/3_5_strips.rpt: $(TOP_RESULTS)/3_place.odb flow/tolima_mrg/report_strips.tcl
+	STRIPS_ODB=$< STRIPS_REPORT=$@ CONGESTION_PICTURE=$(TOP_WORK)/west_congestion.png $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/tolima_mrg/report_strips.tcl RUN_LOG_NAME_STEM=3_5_strips
+
+$(TOP_WORK)/place.png: $(TOP_RESULTS)/3_place.odb flow/common/save_picture.tcl
+	PICTURE_ODB=$< PICTURE=$@ $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl RUN_LOG_NAME_STEM=3_5_picture
