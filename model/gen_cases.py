@@ -82,6 +82,17 @@ def consumption_times(events, k, gap):
     rate = 1.0 - gap
     capacity = BUFFER_ROWS * 4 // k
     taken = {engine.SIDE_A: [], engine.SIDE_B: []}
+
+    # A side's buffer has one port for its row writes and its reads. While
+    # the side's rows still arrive, the writes hold rate / 2 of the port. At
+    # four lanes the next key read shares the cycle of the value read. Below
+    # four a row takes two read cycles, so at two lanes and a full-rate source
+    # a run of one side's records is taken at half the engine's rate.
+    reads_per_row = 1 if engine.lanes >= 4 else 2
+    record_interval = k * reads_per_row / (4.0 - 2.0 * rate)
+    records = {side: sum(1 for event in events if event.side == side) for side in taken}
+    arrivals_end = {side: (count + 3) // 4 * 2 * k / rate for side, count in records.items()}
+
     clock = 0.0
     times = []
     for event in events:
@@ -90,7 +101,10 @@ def consumption_times(events, k, gap):
         arrival = (index // 4 + 1) * 2 * k / rate
         if index >= capacity:
             arrival = max(arrival, side_taken[index - capacity] + 2 * k / rate)
-        clock = max(clock + k / engine.lanes, arrival)
+        earliest = clock + k / engine.lanes
+        if side_taken and side_taken[-1] < arrivals_end[event.side]:
+            earliest = max(earliest, side_taken[-1] + record_interval)
+        clock = max(earliest, arrival)
         side_taken.append(clock)
         times.append(clock)
     return times
