@@ -31,7 +31,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Abstract views are written without a driver, so the top does not count it twice.
+if { ![info exists ::abstract_view] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set write_inputs   [get_ports {a_wr_valid a_wr_data[*] a_wr_elem_valid[*] a_wr_last

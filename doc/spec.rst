@@ -490,3 +490,64 @@ partition has four chains and its scan pins on its west edge. The top has two
 ``clk`` chains and one ``ring_clk`` chain, so the block has 19 chains. In the
 ``shift`` mode both clocks run at 100 MHz. The clock gates in
 ``mrg_clock_gate`` take ``scan_en`` on their test enable.
+
+8. Floorplan
+============
+
+8.1 Block
+---------
+
+The block is a rectangle of aspect 1.2 (height to width). The four partitions
+stack from south to north, ``u_engine_0`` at the south, each with its data
+flowing west to east. A west strip holds the west ports' registers at each
+engine's height, the sample memories, the splitter, the dispatcher, the ring
+node and the clock entry. An east strip holds only the port buffers, the
+``out_valid`` OR and the ``out_ready`` fan-out, so it needs no clock. Plain
+channels between partitions carry power and halos only and are at most 12 um
+wide. The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9
+carry the top's power mesh.
+
+8.2 Partition outline
+---------------------
+
+The outline is derived from the first synthesis at ``LANES`` = 2 (33,936 cells,
+4,548.7 um2 of cells and 5,617.9 um2 of memories). At the starting utilization
+of 52 % the core needs 19,551 um2. The height follows from the block's aspect:
+with four partitions of die height H, three channels of 5 um and strips about
+33.5 um wide in all, the block's height 4H + 15 um must be 1.2 times its width
+19,551 / (H - 2.16) + 2.16 + 33.5 um. This gives H of about 81.3 um, which is
+rounded up to 82.08 um, a multiple of the row height and the M4 and M6 track
+pitches (4.32 um). The core is then 296 rows tall and 4,531 sites wide, and the
+die is 246.834 x 82.08 um.
+
+8.3 Memory row
+--------------
+
+The eight memories of a partition (16.72 x 42 um each, every pin on the west
+edge on M4) form one row along the south edge in four mirrored pairs. The west
+memory of each pair is mirrored, so the pins of a pair face a shared channel of
+6.986 um between them. From west to east the pairs are A keys, B keys, A
+values and B values, so the key memories lie under the window and merge logic
+and the value memories under the permute. Pairs stand back to back, since a
+gap narrower than the grid pitch leaves rails that the grid cannot reach. Each
+memory has a keep-out of 3.6 um at its sides and 1.08 um at its ends, and a soft
+blockage keeps cells out of the pin channels.
+
+8.4 Pins
+--------
+
+The partition's inputs, the credit and status outputs and its scan pins are on
+the west edge, above the memory row on M4 and M6, grouped by bus. The output
+port and ``out_ready`` are on the east edge. At the top, every west and east
+port lies at the height of the partition pin that it feeds, and the clocks,
+resets, ring and scan ports are on the south edge, with ``clk`` below the west
+strip.
+
+8.5 Clock and power budgets
+---------------------------
+
+The insertion delay cap of 595 ps from the block's clock pin to every flop and
+memory clock pin is shared as 230 ps for the top's trunk up the west strip and
+300 ps inside a partition, leaving 65 ps of margin. The static IR-drop limit of
+3 % per rail is shared as 1 % inside a partition and 2 % in the top, because
+the drops of the two levels add. Each active memory is counted at 4 mW.

@@ -266,19 +266,32 @@ module mrg_compact #(
   logic [255:0] packed_data;
   logic [3:0]   packed_mask;
 
-  always_comb begin
-    logic [2:0]             position;
-    logic [LANES-1:0][31:0] keys;
+  logic [LANES-1:0][31:0] packed_keys;
+  logic [LANES-1:0][1:0]  lane_slot;
 
-    keys        = key_row[row_head];
-    packed_data = 256'd0;
-    packed_mask = 4'd0;
-    position    = 3'd0;
+  assign packed_keys = key_row[row_head];
+
+  // Slot of each delivered lane
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (deliver[lane]) begin
-        packed_data[64*position[1:0] +: 64] = {keys[lane], group_result[lane]};
-        packed_mask[position[1:0]]          = 1'b1;
-        position                            = position + 3'd1;
+      lane_slot[lane] = 2'd0;
+      for (int lower = 0; lower < lane; lower++) begin
+        lane_slot[lane] = lane_slot[lane] + {1'b0, deliver[lower]};
+      end
+    end
+  end
+
+  // Each output slot selects its lane with constant indices only, because
+  // a part-select moving inside the loop was read differently by synthesis.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      packed_data[64*slot +: 64] = 64'd0;
+      packed_mask[slot]          = 1'b0;
+      for (int lane = slot; lane < LANES; lane++) begin
+        if (deliver[lane] && lane_slot[lane] == 2'(slot)) begin
+          packed_data[64*slot +: 64] = {packed_keys[lane], group_result[lane]};
+          packed_mask[slot]          = 1'b1;
+        end
       end
     end
   end

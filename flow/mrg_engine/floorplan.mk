@@ -2,10 +2,13 @@
 # floorplan.mk : engine outline, memories, scan flops and power grid
 # ============================================================================
 
-# First synthesis: 7,148.8 um2 of cells and 5,617.9 um2 of memories at 52 %
-# need 24,551 um2 of core, 6,014 sites wide over 280 rows of 0.27 um.
-export DIE_AREA  = 0 0 326.916 77.76
-export CORE_AREA = 1.08 1.08 325.836 76.68
+# Synthesis at LANES = 2: 4,548.7 um2 of cells and 5,617.9 um2 of memories
+# at 52 % need 19,551 um2 of core. The height makes four stacked partitions,
+# 5 um channels and 33.5 um of strips a block of aspect 1.2: 82.08 um, a
+# multiple of the row height and the M4 and M6 pitches (4.32 um), leaves 296
+# rows, and 4,531 sites give the width.
+export DIE_AREA  = 0 0 246.834 82.08
+export CORE_AREA = 1.08 1.08 245.754 81.0
 
 export MAX_ROUTING_LAYER = M6
 
