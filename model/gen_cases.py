@@ -262,8 +262,7 @@ class Case:
             self.defaults[index] = value
 
     def load_pattern(self, pattern):
-        entries = patterns.table(pattern)
-        tie = patterns.tie_order(pattern)
+        entries, tie = pattern_table(pattern)
         for number, slot in enumerate(self.slots):
             if slot.entries == entries and slot.tie == tie:
                 return number
@@ -336,7 +335,8 @@ class Case:
         job0 = (p << 1) | (slot << 3) | (operation << 5) | ((k - 1) << 8)
         job = self.enqueue(slot, job0, 0)
 
-        model_job = engine.pattern_job(pattern, operation, k, *self.defaults)
+        entries, tie = pattern_table(pattern)
+        model_job = engine.EngineJob(entries, tie, operation, k, *self.defaults)
         _, beats, events = self.add_engine_lines(job, p, model_job, a_records, b_records)
         self.pending[job] = [(p, job_cycles(events, k, beats, self.gap, self.out_low))]
         if release:
@@ -398,7 +398,8 @@ class Case:
         for p, (lower, upper) in enumerate(split.engine_bounds(splitters)):
             a_start, a_stop = regions_a[p].span(len(a_records), 1 << stride_log_a)
             b_start, b_stop = regions_b[p].span(len(b_records), 1 << stride_log_b)
-            model_job = engine.pattern_job(pattern, operation, k, *self.defaults, lower, upper)
+            entries, tie = pattern_table(pattern)
+            model_job = engine.EngineJob(entries, tie, operation, k, *self.defaults, lower, upper)
             results, beats, events = self.add_engine_lines(job, p, model_job,
                                                            a_records[a_start:a_stop],
                                                            b_records[b_start:b_stop])
@@ -434,6 +435,13 @@ class Case:
         samples = len(self.samples["a"]) + len(self.samples["b"])
         return (f"{self.name:12s} {len(self.script):6d} {inputs:8d} {samples:7d} "
                 f"{outputs:8d} {self.job_count:5d} {self.now:9d}")
+
+
+def pattern_table(pattern):
+    # A pattern is a name of the model's table, or its own (entries, tie order)
+    if isinstance(pattern, str):
+        return patterns.table(pattern), patterns.tie_order(pattern)
+    return pattern
 
 
 def check_last_frame_toggle(case):
@@ -475,6 +483,11 @@ def random_records(rng, count, span, unique, floats=False, k=1, leading=(0,)):
 
 
 UNIQUE_KEYS = {"union", "intersection"}
+
+
+def random_table(rng, tie):
+    return [rng.randrange(16) for _ in range(patterns.TABLE_ENTRIES)], tie
+
 
 OPERATIONS = [engine.ADD, engine.MIN, engine.MAX, engine.SELECT, engine.FADD]
 
@@ -549,6 +562,29 @@ def build_patterns(case, rng):
             case.single_job(next_engine(), pattern, engine.SELECT, 1,
                             numbered([10, 20, 20, 30], 0xE0), numbered([5, 10, 15, 20, 25, 35], 0xF0))
 
+    # Random tables over dense keys, so that every window index occurs
+    for number in range(2 * ENGINES):
+        table = random_table(rng, number % 2)
+        k = 1 + number % 2
+        operation = rng.choice(OPERATIONS)
+        floats = operation == engine.FADD
+        case.single_job(number % ENGINES, table, operation, k,
+                        random_records(rng, rng.randrange(14, 30), 12, False, floats, k, (0, 9)),
+                        random_records(rng, rng.randrange(14, 30), 12, False, floats, k, (0, 9)))
+
+    # B-first slots, read back before their next jobs
+    tables = ["left_join", "difference", random_table(rng, 1), random_table(rng, 1)]
+    tie_sides = [(random_records(rng, 16, 10, False), random_records(rng, 16, 10, False))
+                 for _ in tables]
+    for p, (table, (a_records, b_records)) in enumerate(zip(tables, tie_sides)):
+        case.single_job(p, table, engine.SELECT, 1, a_records, b_records)
+    case.wait_done(case.job_count)
+    for table in tables:
+        slot = case.load_pattern(table)
+        case.ring_read(patterns.slot_tie_address(slot), 1)
+    for p, (table, (a_records, b_records)) in enumerate(zip(tables, tie_sides)):
+        case.single_job(3 - p, table, engine.ADD, 1, a_records, b_records)
+
     case.wait_done(case.job_count)
     case.ring_read(STATUS, 0, IDLE_MASK)
     case.ring_read(COMPLETED_JOBS, case.job_count, 0xFFFF)
@@ -596,6 +632,32 @@ def kfield_side(rng, k, size, unique, floats, prefixes):
     return keyed(keys, random_values(rng, len(keys), floats))
 
 
+EARLY_FIELD_PATTERNS = ["union", "intersection", "inner_join", "left_join", "difference", "range_match"]
+
+
+def early_field_sides(rng, k, field, a_size, b_size, unique):
+    # Sides alternate on one field with every other field shared, so each
+    # pair of neighbours differs before the last field. A few keys repeat
+    # on the other side as real ties.
+    shared = [rng.choice(LEADING_FIELDS) for _ in range(k)]
+
+    def key(step):
+        fields = list(shared)
+        fields[field] = step
+        return tuple(fields)
+
+    a_keys = [key(2 * index) for index in range(a_size)]
+    b_keys = [key(2 * index + 1) for index in range(b_size)]
+    for index in rng.sample(range(min(a_size, b_size)), 2):
+        b_keys[index] = a_keys[index]
+    if not unique:
+        a_keys.append(a_keys[-1])
+    a_keys.sort()
+    b_keys.sort()
+    return (keyed(a_keys, random_values(rng, len(a_keys))),
+            keyed(b_keys, random_values(rng, len(b_keys))))
+
+
 def build_kfields(case, rng):
     case.set_defaults(0x00000007, 0xBF800000)
     # Record counts give every last group size at every K.
@@ -610,6 +672,33 @@ def build_kfields(case, rng):
         case.single_job(number % ENGINES, pattern, operation, k,
                         kfield_side(rng, k, a_size, unique, floats, prefixes),
                         kfield_side(rng, k, b_size, unique, floats, prefixes))
+
+    # Neighbours equal in the last field only, on every engine, then again
+    # with output stalls and source gaps
+    number = 0
+    for stalled in range(2):
+        if stalled:
+            case.mode(50, 10, 0x2B)
+        for p in range(ENGINES):
+            for k in (2, 3, 4):
+                for field in range(k - 1):
+                    pattern = EARLY_FIELD_PATTERNS[number % len(EARLY_FIELD_PATTERNS)]
+                    a_records, b_records = early_field_sides(rng, k, field, 9 + number % 4, 7 + number % 3,
+                                                             pattern in UNIQUE_KEYS)
+                    case.single_job(p, pattern, engine.ADD, k, a_records, b_records)
+                    number += 1
+    case.wait_done(case.job_count)
+
+    # Tails tied at every vector, with an A key repeated across the boundary
+    case.mode(60, 0, 0x61)
+    a_steps = [1] + [3 + 2 * (index // 2) for index in range(12)]
+    b_steps = list(range(2, 15))
+    for p in range(ENGINES):
+        for k in (2, 3):
+            a_keys = [(5,) * (k - 1) + (step,) for step in a_steps]
+            b_keys = [(5,) * (k - 1) + (step,) for step in b_steps]
+            case.single_job(p, "inner_join", engine.ADD, k, keyed(a_keys, random_values(rng, len(a_keys))),
+                            keyed(b_keys, random_values(rng, len(b_keys))))
     case.wait_done(case.job_count)
     case.end()
 
@@ -693,6 +782,32 @@ def build_fadd(case, rng):
         b_records = keyed(sorted(order[half:]), [specials[index] for index in sorted(order[half:])])
         case.single_job(p, "sort", engine.FADD, 1, a_records, b_records, default_a, default_b)
 
+    # Every pair on both lanes of every engine, with cancellation at the top
+    # exponent and rounding of nearby exponents
+    lane_pairs = list(FADD_PAIRS)
+    for shift in range(24):
+        lane_pairs.append((LARGEST, 0xFF7FFFFF - (1 << shift) + 1))
+        lane_pairs.append((0xFF7FFFFF, LARGEST - (1 << shift)))
+        lane_pairs.append((0x7F7FFFFE, 0xFF000000 | rng.getrandbits(23)))
+    for _ in range(64):
+        exponent = rng.randrange(0x70, 0x90)
+        a = (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+        b = (rng.getrandbits(1) << 31) | ((exponent - rng.randrange(4)) << 23) | rng.getrandbits(23)
+        lane_pairs.append((a, b))
+    keys = [3 * index + 3 for index in range(len(lane_pairs))]
+    for p in range(ENGINES):
+        for lead in range(2):
+            a_records = keyed([1] * lead + keys, [ONE] * lead + [a for a, _ in lane_pairs])
+            b_records = keyed(keys, [b for _, b in lane_pairs])
+            case.single_job(p, "union", engine.FADD, 1, a_records, b_records)
+    case.wait_done(case.job_count)
+
+    # Output stalls while every lane stage holds a different sum
+    case.mode(60, 0, 0x77)
+    for p in range(ENGINES):
+        case.single_job(p, "union", engine.FADD, 1, random_records(rng, 300, 900, True, floats=True),
+                        random_records(rng, 300, 900, True, floats=True))
+
     case.wait_done(case.job_count)
     case.end()
 
@@ -733,6 +848,19 @@ def build_split(case, rng):
 
     case.split_job("inner_join", engine.MAX, 2, two_field_side(900, 0), two_field_side(1100, 3),
                    3, 3, default_a=0x80000000)
+
+    # K = 3 and 4 with fields 0 and 1 shared, so the bounds are decided in
+    # fields 2 and 3
+    def deep_field_side(k, count):
+        keys = set()
+        while len(keys) < count:
+            tail = (rng.getrandbits(32),) if k == 3 else (rng.choice((7, 8, 9)), rng.getrandbits(32))
+            keys.add((0x5A5A0001, 0xA5A50002) + tail)
+        keys = sorted(keys)
+        return keyed(keys, random_values(rng, len(keys)))
+
+    case.split_job("union", engine.ADD, 3, deep_field_side(3, 300), deep_field_side(3, 260), 3, 3)
+    case.split_job("sort", engine.SELECT, 4, deep_field_side(4, 280), deep_field_side(4, 320), 3, 3)
 
     case.wait_done(case.job_count)
     case.end()
