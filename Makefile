@@ -81,7 +81,8 @@ $(ENGINE_REPORTS)/3_5_timing.rpt: $(ENGINE_RESULTS)/3_place.odb flow/common/repo
 
 # Abstract views for the top, one corner a session
 .PHONY: engine-abstract
-engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib
+engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib \
+                 $(ENGINE_RESULTS)/mrg_engine_typical.lib
 
 $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine.lef: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
 	VIEW_CORNER=slow VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
@@ -90,6 +91,10 @@ $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine.lef: $(ENGINE
 $(ENGINE_RESULTS)/mrg_engine_fast.lib: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
 	VIEW_CORNER=fast VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=3_6_abstract_fast
+
+$(ENGINE_RESULTS)/mrg_engine_typical.lib: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
+	VIEW_CORNER=typical VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=3_6_abstract_typical
 
 $(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture.tcl
 	PICTURE_ODB=$< PICTURE=$@ $(ENGINE_ORFS) run \

@@ -39,7 +39,8 @@ is not yet in place.
      - High
      - Credits count free buffer rows and live in the top. The write FIFO only
        covers read and write collisions.
-     - Bench run ``workload`` (figure ``elements_per_lane_cycle``).
+     - Bench run ``workload``: ``elements_per_lane_cycle`` 1.000 at
+       ``LANES`` = 2.
    * - R3
      - Comparing the tails of the waiting vectors emits B = 4..7 before
        A = 1..3 for A = [1,2,3,100][101..104], B = [4..7][8..11].
@@ -69,29 +70,33 @@ is not yet in place.
      - The next event and the equalities are computed one step ahead in the
        merge stage, the K = 1 depth is 11 cycles and reads are issued no
        earlier than needed.
-     - Latency test (K = 1 to 4 idle, K = 1 sustained).
+     - Latency test: 11, 12, 14 and 16 cycles at K = 1 to 4 idle and 13 on
+       the K = 1 sustained stream, at ``LANES`` = 2.
    * - R7
      - A broadcast of every beat to every engine puts 1,052 wires through the
        middle of the west strip, beside the sample memories.
      - High
      - The static slot mapping brings each engine's inputs in at its own
        height.
-     - Top global route with no overflow in the west strip, and its congestion
-       map. Open: the top is placed but not yet routed.
+     - Run R04: global route of the placed top with no overflow on any layer,
+       and the west strip's congestion map in runs/pictures. Detailed routing
+       is open.
    * - R8
      - East-strip registers need clock, reset and scan that no layer can bring,
        and partition scan pins faced the channels.
      - High
      - The east strip has no registers, and partition scan pins are on the
        west edge.
-     - Top placement (no clocked cell in the east strip, scan pins west).
-       Routing of every partition pin is open.
+     - Run R04: no clocked cell in the east strip, partition scan pins on the
+       west edge, and every pin reached by the global route. Detailed routing
+       is open.
    * - R9
      - A carry loop through three compare-and-swap stages takes 1,072 ps in
        LVT.
      - Medium
      - The carry loop has one comparator level with rank selection.
-     - Placed timing of the partition at SS, loop reported in runs/.
+     - Run R03: no carry-loop endpoint among the failing ones at SS. The
+       loop's own slack is to be reported once the write-stage path is fixed.
    * - R10
      - A half-open range cannot include the key 0xFFFFFFFF.
      - Medium
@@ -113,7 +118,10 @@ is not yet in place.
      - With ``LANES`` = 2 only the lane ALUs shrank.
      - Medium
      - ``LANES`` scales every unit from the merge onwards.
-     - Open: no synthesis or bench run at ``LANES`` = 2 yet.
+     - ``LANES`` = 2 is the built design (all bench runs, run R03).
+       ``LANES`` = 4 was synthesized and placed in run R01 and passed the
+       engine-level scratch suite, but has no project bench run, since the
+       bench cannot override the parameter.
    * - R14
      - The kit's memory model ORs writes into the old word.
      - Medium

@@ -510,15 +510,16 @@ carry the top's power mesh.
 8.2 Partition outline
 ---------------------
 
-The outline is derived from the first synthesis at ``LANES`` = 2 (33,936 cells,
-4,548.7 um2 of cells and 5,617.9 um2 of memories). At the starting utilization
-of 52 % the core needs 19,551 um2. The height follows from the block's aspect:
-with four partitions of die height H, three channels of 5 um and strips about
-33.5 um wide in all, the block's height 4H + 15 um must be 1.2 times its width
-19,551 / (H - 2.16) + 2.16 + 33.5 um. This gives H of about 81.3 um, which is
-rounded up to 82.08 um, a multiple of the row height and the M4 and M6 track
-pitches (4.32 um). The core is then 296 rows tall and 4,531 sites wide, and the
-die is 246.834 x 82.08 um.
+The outline is derived from the first synthesis at ``LANES`` = 2: 33,936 cells
+with 4,548.7 um2 of cells, 530.3 um2 more once the 7,274 flops become
+``SDFHx1``, and 5,617.9 um2 of memories. At the starting utilization of 52 %
+the core needs 20,571 um2. The height follows from the block's aspect. With
+four partitions of die height H and strips about 33.5 um wide in all, the
+block's height 4H plus three channels must be 1.2 times its width
+20,571 / (H - 2.16) + 2.16 + 33.5 um, with channels of at most 12 um. The
+height of 82.08 um, a multiple of the row height and of the M4 and M6 track
+pitches (4.32 um), meets this with channels of about 8 um. The core is then 296
+rows tall and 4,767 sites wide, and the die is 259.578 x 82.08 um.
 
 8.3 Memory row
 --------------

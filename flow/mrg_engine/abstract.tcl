@@ -8,7 +8,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set corner $::env(VIEW_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+set libraries [dict create \
+  slow    $::env(SLOW_LIB_FILES) \
+  fast    $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)

@@ -1,0 +1,37 @@
+==========================================
+Tolima-MRG Runs
+==========================================
+
+.. ---------------------------------------------------------------------------
+.. README.rst : table of implementation runs
+.. ---------------------------------------------------------------------------
+
+1. Table of Runs
+================
+
+Each run that decided something has a record beside this file. Timing is at
+the SS corner with the specification's uncertainty and derates, ideal clocks
+and placement parasitics. Hold, global-route overflow and DRC are given only
+where the run reached the stage that measures them. The runs are listed in the
+following table.
+
+=====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
+Run    Level       Commit   Stage        WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Area um2
+=====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
+R01    mrg_engine  d7d98f3  placed       -208.7    -364,938.6   \-      \-        \-     13,329
+R02    both        d7d98f3  bench        \-        \-           \-      \-        \-     \-
+R03    mrg_engine  3fb5fca  placed       -193.8    -117,642.8   \-      \-        \-     10,829
+R04    tolima_mrg  fea725e  placed, GR   +28.8     0.0          \-      0         \-     87,046
+=====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
+
+R01 ran on an uncommitted working tree close to d7d98f3 (its record says
+how). R04's area counts the four partitions and the memories. Its first
+placement, against a stand-in partition, is in the same record.
+
+2. Records
+==========
+
+- R01: partition placement at ``LANES`` = 4, and the choice of ``LANES`` = 2.
+- R02: the bench on the RTL as synthesis reads it.
+- R03: partition placement at ``LANES`` = 2, and the write-stage path.
+- R04: top placement, with a stand-in and with the real partition.
