@@ -146,6 +146,7 @@ module mrg_engine #(
   logic [1:0]        boundary_valid;
   logic [1:0][8:0]   boundary_start;
   logic [1:0][2:0]   boundary_count;
+  logic [1:0][8:0]   boundary_end;
   logic [1:0]        boundary_pop;
   logic [1:0][2:0]   boundary_pop_rows;
   logic [1:0]        key_read;
@@ -164,6 +165,7 @@ module mrg_engine #(
     .clk                (clk),
     .reset_n            (reset_n),
     .scan_en            (scan_en),
+    .k_minus_1          (k_minus_1),
     .port_valid         ({b_wr_valid, a_wr_valid}),
     .port_data          ({b_wr_data, a_wr_data}),
     .port_element_valid ({b_wr_elem_valid, a_wr_elem_valid}),
@@ -180,6 +182,7 @@ module mrg_engine #(
     .boundary_valid     (boundary_valid),
     .boundary_start     (boundary_start),
     .boundary_count     (boundary_count),
+    .boundary_end       (boundary_end),
     .boundary_pop       (boundary_pop),
     .boundary_pop_rows  (boundary_pop_rows)
   );
@@ -261,6 +264,7 @@ module mrg_engine #(
     .boundary_valid     (boundary_valid),
     .boundary_start     (boundary_start),
     .boundary_count     (boundary_count),
+    .boundary_end       (boundary_end),
     .boundary_pop       (boundary_pop),
     .boundary_pop_rows  (boundary_pop_rows),
     .key_read           (key_read),

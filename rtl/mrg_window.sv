@@ -21,6 +21,7 @@ module mrg_window #(
   input  logic [1:0]             boundary_valid,
   input  logic [1:0][8:0]        boundary_start,
   input  logic [1:0][2:0]        boundary_count,
+  input  logic [1:0][8:0]        boundary_end,
   output logic [1:0]             boundary_pop,
   output logic [1:0][2:0]        boundary_pop_rows,
 
@@ -83,10 +84,12 @@ module mrg_window #(
 
   logic [1:0]             last_next;
   logic [1:0]             zero_row;
+  logic [1:0]             read_end;
+  logic [1:0]             take_next;
+  logic [1:0]             rows_unread;
+  logic [1:0]             group_written;
   logic [1:0]             ended;
-  logic [1:0][8:0]        job_end;
   logic [1:0][2:0]        group_count;
-  logic [1:0][9:0]        available;
   logic [1:0]             row_ready;
   logic [1:0]             value_room;
   logic [1:0][127:0]      current_row;
@@ -103,20 +106,15 @@ module mrg_window #(
   // it, so it marks the job's last group and the end of its reads.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      last_next[side]   = boundary_valid[side] & (boundary_start[side] == take_pointer[side]);
-      zero_row[side]    = last_next[side] & (boundary_count[side] == 3'd0);
       ended[side]       = finished[side] | zero_row[side];
-      job_end[side]     = boundary_start[side] + (boundary_count[side] == 3'd0 ? 9'd1 : {6'd0, k});
       group_count[side] = last_next[side] ? boundary_count[side] : 3'd4;
       row_ready[side]   = prefetch_state[side] != EMPTY;
-      available[side]   = {1'b0, unread[side]} + {9'd0, row_ready[side]};
-      value_room[side]  = {1'b0, value_fill[side]} + {4'd0, value_capture[side]} < 5'(VALUE_ROWS);
+      value_room[side]  = (value_capture[side] & (value_fill[side] < 4'(VALUE_ROWS - 1)))
+                        | (~value_capture[side] & (value_fill[side] < 4'(VALUE_ROWS)));
       current_row[side] = prefetch_state[side] == FULL ? prefetch_row[side] : key_read_data[side];
       // Reads stay inside the running job, so no row waits on a later job
-      readable[side]    = (unread[side] != 9'd0)
-                        & ~(boundary_valid[side] & (read_pointer[side] == job_end[side]));
-      side_ready[side]  = row_ready[side] & (available[side] >= {7'd0, k})
-                        & ~write_force[side] & value_room[side];
+      readable[side]    = rows_unread[side] & ~read_end[side];
+      side_ready[side]  = row_ready[side] & group_written[side] & ~write_force[side] & value_room[side];
       // A side's next vector is the stored half of its group, if one waits
       vector_ready[side] = pending[side] | side_ready[side];
       vector_count[side] = pending[side] ? pending_count[side]
@@ -140,6 +138,7 @@ module mrg_window #(
   logic [2:0] group_direct_slots;
   logic       group_first_step;
   logic [1:0] pass_index;
+  logic       pass_last;
   logic       first_step;
   logic [4:0] in_flight;
 
@@ -149,29 +148,42 @@ module mrg_window #(
 
   // One field a cycle. Field f of the side being taken settles once pass f
   // has been taken, so the last field compares in the decision cycle.
-  logic [1:0]  compare_state;
-  logic [2:0]  compare_field;
-  logic        compare_stable;
-  logic        compare_step;
-  logic [1:0]  compare_now;
-  logic [1:0]  compare_merged;
-  logic [1:0]  compare_result;
-  logic        compare_ready;
-  logic [31:0] tail_a;
-  logic [31:0] tail_b;
+  logic [1:0]      compare_state;
+  logic [2:0]      compare_field;
+  logic            compare_stable;
+  logic            compare_step;
+  logic [1:0]      compare_now;
+  logic [1:0]      compare_merged;
+  logic [1:0]      compare_result;
+  logic            compare_ready;
+  logic [3:0][1:0] field_compare;
 
-  assign tail_a = tail[0][compare_field[1:0]];
-  assign tail_b = tail[1][compare_field[1:0]];
+  // Tree compare of two key fields, high bits deciding first
+  function automatic logic [1:0] compare_keys(input logic [31:0] left, input logic [31:0] right);
+    logic [31:0] less;
+    logic [31:0] greater;
 
+    less    = ~left & right;
+    greater = left & ~right;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int index = 0; index < 32; index = index + 2 * span) begin
+        less[index]    = less[index + span] | (~greater[index + span] & less[index]);
+        greater[index] = greater[index + span] | (~less[index + span] & greater[index]);
+      end
+    end
+
+    return greater[0] ? GREATER : less[0] ? LESS : TIE;
+  endfunction
+
+  // Every field has its own comparator and the field counter selects among
+  // the results, so the counter does not steer 64 key bits in the decision
+  // cycle. The select is written as gates to keep synthesis from sharing
+  // one comparator behind a multiplexer.
   always_comb begin
-    if (tail_a < tail_b) begin
-      compare_now = LESS;
-    end
-    else if (tail_a > tail_b) begin
-      compare_now = GREATER;
-    end
-    else begin
-      compare_now = TIE;
+    compare_now = TIE;
+    for (int field = 0; field < 4; field++) begin
+      field_compare[field] = compare_keys(tail[0][field], tail[1][field]);
+      compare_now = compare_now | (field_compare[field] & {2{compare_field[1:0] == 2'(field)}});
     end
   end
 
@@ -196,6 +208,7 @@ module mrg_window #(
   logic       start_side;
   logic       decision_ready;
   logic       throttle_ok;
+  logic [4:0] flight_kept;
   logic       flush_ready;
   logic       start_normal;
   logic       start_flush;
@@ -206,16 +219,12 @@ module mrg_window #(
   assign choose_a   = ~ended[0] & (ended[1] | ~loaded[0] | (loaded[1] & a_first));
   assign chosen     = ~choose_a;
   assign dual       = ~loaded[0] & ~loaded[1] & ~ended[0] & ~ended[1] & side_ready[1];
-  assign start_side = chosen | dual;
 
   assign decision_ready = ~loaded[0] | ~loaded[1] | ended[0] | ended[1] | compare_ready;
-  assign throttle_ok    = {1'b0, in_flight} + {3'd0, k} <= 6'(KEY_ROWS);
+  assign flight_kept    = in_flight - {2'd0, row_retire};
   assign flush_ready    = (~zero_row[0] | row_ready[0]) & (~zero_row[1] | row_ready[1]);
 
-  assign start_normal = job_active & ~in_group & ~both_ended & decision_ready & ~stall
-                      & throttle_ok & vector_ready[chosen];
-  assign start_flush  = job_active & ~in_group & both_ended & throttle_ok & flush_ready & ~stall;
-  assign start        = start_normal | start_flush;
+  assign start_flush = job_active & ~in_group & both_ended & throttle_ok & flush_ready & ~stall;
 
   // --------------------------------------------------------------------------
   // Pass take
@@ -238,19 +247,11 @@ module mrg_window #(
   logic [WIDTH-1:0]           direct_row;
   logic [1:0][3:0][WIDTH-1:0] stored_row;
 
-  assign take = start
-              | (in_group & ~stall & (group_flush | group_stored
-                                      | (row_ready[group_side] & (~group_dual | row_ready[0]))));
-
-  assign take_side         = in_group ? group_side         : start_side;
   assign take_flush        = in_group ? group_flush        : start_flush;
-  assign take_dual         = in_group ? group_dual         : start_normal & dual;
-  assign take_stored       = in_group ? group_stored       : start_normal & pending[start_side];
   assign take_pass         = in_group ? pass_index         : 2'd0;
-  assign take_slots        = in_group ? group_slots        : start_flush ? 3'd0 : vector_count[start_side];
   assign take_direct_slots = in_group ? group_direct_slots : vector_count[0];
   assign take_first_step   = in_group ? group_first_step   : first_step;
-  assign take_last         = take_pass == k_minus_1;
+  assign take_last         = in_group ? pass_last          : k_minus_1 == 2'd0;
 
   assign vector_row = take_stored ? stored_row[take_side][take_pass] : current_row[take_side][WIDTH-1:0];
 
@@ -276,33 +277,98 @@ module mrg_window #(
   logic [1:0] consume_side;
   logic [1:0] starting;
   logic [1:0] rows_busy;
-  logic [1:0] split_after;
-  logic [1:0] release_store;
-  logic [1:0] defer;
 
-  assign row_taken = consume_side;
+  typedef struct packed {
+    logic       start_side;
+    logic       start_normal;
+    logic       take;
+    logic       take_side;
+    logic       take_dual;
+    logic       take_stored;
+    logic [2:0] take_slots;
+    logic [1:0] taken_side;
+    logic [1:0] consume_side;
+    logic [1:0] starting;
+    logic [1:0] key_read;
+    logic [1:0] value_read;
+  } decision_t;
+
+  // Start, take and reads for one outcome of the side decision
+  function automatic decision_t decide(input logic side_chosen);
+    decision_t outcome;
+    logic      split_after;
+    logic      release_store;
+    logic      defer;
+
+    outcome.start_side   = side_chosen | dual;
+    outcome.start_normal = job_active & ~in_group & ~both_ended & decision_ready & ~stall
+                         & throttle_ok & vector_ready[side_chosen];
+    outcome.take         = outcome.start_normal | start_flush
+                         | (in_group & ~stall & (group_flush | group_stored
+                                                 | (row_ready[group_side] & (~group_dual | row_ready[0]))));
+    outcome.take_side    = in_group ? group_side   : outcome.start_side;
+    outcome.take_dual    = in_group ? group_dual   : outcome.start_normal & dual;
+    outcome.take_stored  = in_group ? group_stored : outcome.start_normal & pending[outcome.start_side];
+    outcome.take_slots   = in_group ? group_slots  : start_flush ? 3'd0 : vector_count[outcome.start_side];
+
+    for (int side = 0; side < 2; side++) begin
+      outcome.taken_side[side]   = outcome.take & ~take_flush
+                                 & ((outcome.take_side == side[0]) | (outcome.take_dual & (side == 0)));
+      // The flush also takes the zero-record row of an empty side
+      outcome.consume_side[side] = (outcome.taken_side[side] & ~outcome.take_stored)
+                                 | (start_flush & zero_row[side]);
+      outcome.starting[side]     = outcome.start_normal
+                                 & ((outcome.start_side == side[0]) | (dual & (side == 0)));
+      split_after                = pending[side] | (outcome.starting[side] & (group_count[side] > 3'(LANES)));
+      release_store              = outcome.taken_side[side] & outcome.take_stored & take_last;
+      defer                      = ~release_store
+                                 & ((outcome.taken_side[side] & ~outcome.take_stored & take_last & split_after)
+                                    | (pending[side] & ~rows_busy[side])
+                                    | (in_group & group_stored & (group_side == side[0])));
+      outcome.key_read[side]     = ((prefetch_state[side] == EMPTY) | outcome.consume_side[side])
+                                 & ~defer & (job_active | (in_group & ~group_flush))
+                                 & readable[side] & ~write_force[side];
+      outcome.value_read[side]   = outcome.starting[side] & ~pending[side];
+    end
+
+    return outcome;
+  endfunction
+
+  // Both outcomes are formed and the tail compare picks one last, so the
+  // compare adds one gate to the reads. The pick is written as gates
+  // because synthesis folds a multiplexer back into the shared logic.
+  decision_t outcome_a;
+  decision_t outcome_b;
+  decision_t decision;
+
+  always_comb begin
+    outcome_a = decide(1'b0);
+    outcome_b = decide(1'b1);
+    decision  = (outcome_a & {$bits(decision_t){~chosen}}) | (outcome_b & {$bits(decision_t){chosen}});
+  end
+
+  assign start_side   = decision.start_side;
+  assign start_normal = decision.start_normal;
+  assign start        = start_normal | start_flush;
+  assign take         = decision.take;
+  assign take_side    = decision.take_side;
+  assign take_dual    = decision.take_dual;
+  assign take_stored  = decision.take_stored;
+  assign take_slots   = decision.take_slots;
+  assign taken_side   = decision.taken_side;
+  assign consume_side = decision.consume_side;
+  assign starting     = decision.starting;
+  assign key_read     = decision.key_read;
+  assign value_read   = decision.value_read;
+  assign row_taken    = consume_side;
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      taken_side[side]         = take & ~take_flush & ((take_side == side[0]) | (take_dual & (side == 0)));
-      // The flush also takes the zero-record row of an empty side
-      consume_side[side]       = (taken_side[side] & ~take_stored) | (start_flush & zero_row[side]);
-      starting[side]           = start_normal & ((start_side == side[0]) | (dual & (side == 0)));
       // A side whose next vector is in the store reads its next row only
       // with the store's last pass, so the row does not age in the prefetch
       rows_busy[side]          = in_group & ~group_stored & ~group_flush
                                & ((group_side == side[0]) | (group_dual & (side == 0)));
-      split_after[side]        = pending[side] | (starting[side] & (group_count[side] > 3'(LANES)));
-      release_store[side]      = taken_side[side] & take_stored & take_last;
-      defer[side]              = ~release_store[side]
-                               & ((taken_side[side] & ~take_stored & take_last & split_after[side])
-                                  | (pending[side] & ~rows_busy[side])
-                                  | (in_group & group_stored & (group_side == side[0])));
-      key_read[side]           = ((prefetch_state[side] == EMPTY) | consume_side[side]) & ~defer[side]
-                               & (job_active | (in_group & ~group_flush)) & readable[side]
-                               & ~write_force[side];
       key_read_address[side]   = read_pointer[side][7:0];
-      value_read[side]         = starting[side] & ~pending[side];
       value_read_address[side] = take_pointer[side][7:0];
       boundary_pop[side]       = start_flush;
       boundary_pop_rows[side]  = zero_row[side] ? 3'd1 : k;
@@ -315,6 +381,13 @@ module mrg_window #(
     logic             prefetch_clock;
     logic [127:0]     captured_row;
     logic [WIDTH-1:0] tail_row;
+    logic [8:0]       unread_less;
+    logic [8:0]       read_pointer_more;
+    logic [8:0]       unread_more;
+    logic             take_match;
+    logic             take_match_next;
+    logic             read_match;
+    logic             read_match_next;
 
     assign prefetch_capture = (prefetch_state[side] == IN_FLIGHT) & ~consume_side[side];
 
@@ -349,8 +422,48 @@ module mrg_window #(
           prefetch_state[side] <= FULL;
         end
         take_pointer[side] <= take_pointer[side] + {8'd0, consume_side[side]};
-        read_pointer[side] <= read_pointer[side] + {8'd0, key_read[side]};
-        unread[side]       <= unread[side] + {8'd0, row_written[side]} - {8'd0, key_read[side]};
+        // The steps are selected by gates after the sums, since key_read and
+        // row_written arrive late. A row is never written in a cycle that
+        // reads its buffer.
+        read_pointer[side] <= ({9{key_read[side]}} & read_pointer_more)
+                            | ({9{~key_read[side]}} & read_pointer[side]);
+        unread[side]       <= ({9{key_read[side]}} & unread_less)
+                            | ({9{row_written[side]}} & unread_more)
+                            | ({9{~key_read[side] & ~row_written[side]}} & unread[side]);
+      end
+    end
+
+    // Each pointer flag holds next cycle's compare, picked by this cycle's pointer
+    // step, so the read and take decisions start from registers. A new head
+    // run shows here one cycle after the write stage shows it, which is
+    // still before the first read or take that depends on it.
+    assign unread_less       = unread[side] - 9'd1;
+    assign unread_more       = unread[side] + 9'd1;
+    assign read_pointer_more = read_pointer[side] + 9'd1;
+    assign take_match        = boundary_valid[side] & (boundary_start[side] == take_pointer[side]);
+    assign take_match_next   = boundary_valid[side] & (boundary_start[side] == take_pointer[side] + 9'd1);
+    assign read_match        = boundary_valid[side] & (boundary_end[side] == read_pointer[side]);
+    assign read_match_next   = boundary_valid[side] & (boundary_end[side] == read_pointer_more);
+    assign take_next[side]   = (consume_side[side] & take_match_next) | (~consume_side[side] & take_match);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        last_next[side]     <= 1'b0;
+        zero_row[side]      <= 1'b0;
+        read_end[side]      <= 1'b0;
+        rows_unread[side]   <= 1'b0;
+        group_written[side] <= 1'b1;
+      end
+      else begin
+        last_next[side]     <= take_next[side];
+        zero_row[side]      <= take_next[side] & (boundary_count[side] == 3'd0);
+        read_end[side]      <= (key_read[side] & read_match_next) | (~key_read[side] & read_match);
+        rows_unread[side]   <= (key_read[side] & (unread[side] != 9'd1))
+                             | (~key_read[side] & (row_written[side] | (unread[side] != 9'd0)));
+        // With the prefetched row, K rows of the group are written
+        group_written[side] <= (key_read[side] & (unread_less >= {7'd0, k_minus_1}))
+                             | (row_written[side] & (unread_more >= {7'd0, k_minus_1}))
+                             | (~key_read[side] & ~row_written[side] & (unread[side] >= {7'd0, k_minus_1}));
       end
     end
 
@@ -453,11 +566,15 @@ module mrg_window #(
       compare_state <= TIE;
       compare_field <= 3'd0;
       in_flight     <= 5'd0;
+      throttle_ok   <= 1'b1;
       value_capture <= 2'b00;
     end
     else begin
       value_capture <= value_read;
-      in_flight     <= in_flight + (start ? {2'd0, k} : 5'd0) - {2'd0, row_retire};
+      in_flight     <= flight_kept + (start ? {2'd0, k} : 5'd0);
+      // Room for the next group, registered with this cycle's start
+      throttle_ok   <= (start & ({1'b0, flight_kept} + {2'd0, k, 1'b0} <= 6'(KEY_ROWS)))
+                     | (~start & ({1'b0, flight_kept} + {3'd0, k} <= 6'(KEY_ROWS)));
 
       if (start | job_start) begin
         compare_state <= TIE;
@@ -478,6 +595,7 @@ module mrg_window #(
       else if (start) begin
         in_group   <= k_minus_1 != 2'd0;
         pass_index <= 2'd1;
+        pass_last  <= k_minus_1 == 2'd1;
         first_step <= 1'b0;
         if (start_flush) begin
           job_active <= 1'b0;
@@ -489,6 +607,7 @@ module mrg_window #(
       end
       else if (take) begin
         pass_index <= pass_index + 2'd1;
+        pass_last  <= pass_index + 2'd1 == k_minus_1;
         if (take_last) begin
           in_group <= 1'b0;
         end

@@ -8,6 +8,7 @@ module mrg_write_stage #(
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
+  input  logic [1:0]        k_minus_1,
 
   // Partition write ports, side 0 is A
   input  logic [1:0]        port_valid,
@@ -32,6 +33,7 @@ module mrg_write_stage #(
   output logic [1:0]        boundary_valid,
   output logic [1:0][8:0]   boundary_start,
   output logic [1:0][2:0]   boundary_count,
+  output logic [1:0][8:0]   boundary_end,
   input  logic [1:0]        boundary_pop,
   input  logic [1:0][2:0]   boundary_pop_rows
 );
@@ -141,6 +143,7 @@ module mrg_write_stage #(
     logic [127:0] waiting_keys;
     logic [127:0] waiting_values;
     logic [7:0]   write_pointer;
+    logic [7:0]   write_pointer_next;
     logic         port_free;
     logic         write_now;
     logic         wait_load;
@@ -152,14 +155,16 @@ module mrg_write_stage #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        row_waiting   <= 1'b0;
-        write_pointer <= 8'd0;
+        row_waiting        <= 1'b0;
+        write_pointer      <= 8'd0;
+        write_pointer_next <= 8'd1;
       end
       else begin
         row_waiting <= wait_load | (row_waiting & ~write_now);
-        if (write_now) begin
-          write_pointer <= write_pointer + 8'd1;
-        end
+        // The next address has its own register, so the late write_now
+        // selects between registers instead of entering an incrementer.
+        write_pointer      <= ({8{write_now}} & write_pointer_next) | ({8{~write_now}} & write_pointer);
+        write_pointer_next <= ({8{write_now}} & (write_pointer + 8'd2)) | ({8{~write_now}} & write_pointer_next);
       end
     end
 
@@ -277,9 +282,53 @@ module mrg_write_stage #(
       end
     end
 
-    assign boundary_valid[side] = run_fill != '0;
-    assign boundary_start[side] = run_start[run_head] + head_offset;
-    assign boundary_count[side] = run_count[run_head];
+    // ------------------------------------------------------------------------
+    // Head run view
+    // ------------------------------------------------------------------------
+
+    // The window sees the head run through registers, with its job end row
+    // added here. A run pushed into an empty store shows on the next cycle,
+    // as the store does. After a pop or a write of K the view is one cycle
+    // late, which is safe because the window stays idle until the next job.
+    logic       head_valid;
+    logic [8:0] head_start;
+    logic [2:0] head_count;
+    logic [8:0] head_end;
+    logic       next_valid;
+    logic [8:0] next_start;
+    logic [2:0] next_count;
+    logic [8:0] next_rows;
+
+    always_comb begin
+      if (run_fill == '0) begin
+        next_valid = run_push;
+        next_start = assign_pointer;
+        next_count = row_count;
+      end
+      else begin
+        next_valid = 1'b1;
+        next_start = run_start[run_head] + head_offset;
+        next_count = run_count[run_head];
+      end
+      next_rows = next_count == 3'd0 ? 9'd1 : {7'd0, k_minus_1} + 9'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_valid <= 1'b0;
+      end
+      else begin
+        head_valid <= next_valid;
+      end
+      head_start <= next_start;
+      head_count <= next_count;
+      head_end   <= next_start + next_rows;
+    end
+
+    assign boundary_valid[side] = head_valid;
+    assign boundary_start[side] = head_start;
+    assign boundary_count[side] = head_count;
+    assign boundary_end[side]   = head_end;
 
     // ------------------------------------------------------------------------
     // Credits
