@@ -54,17 +54,30 @@ engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-gpl:       $(ENGINE_REPORTS)/3_3_check_placed.rpt
 engine-place:     $(ENGINE_REPORTS)/3_5_timing.rpt $(ENGINE_WORK)/place.png
 
+# Stages rerun when their inputs' content changes, not their dates
+.PHONY: content-stamps
+content-stamps:
+
+$(ENGINE_WORK)/stamps/synth: content-stamps
+	scripts/content_stamp.sh $@ $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETUP)
+
+$(ENGINE_WORK)/stamps/floorplan: content-stamps
+	scripts/content_stamp.sh $@ $(ENGINE_FP)
+
+$(ENGINE_WORK)/stamps/place: content-stamps
+	scripts/content_stamp.sh $@ $(ENGINE_PLACE)
+
 # Synthesis
-$(ENGINE_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SETUP)
+$(ENGINE_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(ENGINE_WORK)/stamps/synth
 	$(ENGINE_ORFS) clean_synth
 	$(ENGINE_ORFS) synth
 
 # Floorplan, scan flops, memories and power grid
-$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_FP)
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_WORK)/stamps/floorplan
 	$(ENGINE_ORFS) do-floorplan
 
 # Global placement and pins
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_PLACE)
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_WORK)/stamps/place
 	$(ENGINE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(ENGINE_REPORTS)/3_3_check_placed.rpt: $(ENGINE_RESULTS)/3_3_place_gp.odb flow/common/check_placed.tcl

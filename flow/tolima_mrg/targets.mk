@@ -30,13 +30,20 @@ top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_REPORTS)/3_5_timing.rpt $(TOP_REPORTS)/3_5_strips.rpt $(TOP_WORK)/place.png
 
+# Stages rerun when their inputs' content changes, not their dates
+$(TOP_WORK)/stamps/synth: content-stamps
+	scripts/content_stamp.sh $@ $(TOP_VIEWS) $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_SETUP)
+
+$(TOP_WORK)/stamps/floorplan: content-stamps
+	scripts/content_stamp.sh $@ $(TOP_PLAN) flow/common/scan_replace.tcl
+
 # Synthesis against the partition's abstract views
-$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_VIEWS) $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_SETUP)
+$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_VIEWS) $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
 # Outline, pins, partitions, memories, scan flops and power grid
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN) flow/common/scan_replace.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/stamps/floorplan
 	$(TOP_ORFS) do-floorplan
 
 # Global placement, repair at both corners and detailed placement

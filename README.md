@@ -1,0 +1,119 @@
+# Tolima-MRG
+
+Tolima-MRG is the sorted key-value merge engine of a sparse-tensor and
+database accelerator. It merges two sorted key-value arrays into one result
+stream, and a pattern table chosen per job makes the same hardware compute
+union, intersection, difference, sort, inner join, left join and range match,
+with INT32 add, minimum, maximum, select or FP32 add on the values. The block
+holds four identical merge engines, each hardened as the partition
+`mrg_engine`, and the top `tolima_mrg`, which splits long jobs into four key
+ranges, feeds the engines on the west edge and collects their results on the
+east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
+
+![Placed block, run R04](runs/pictures/tolima_mrg_place.png)
+
+## Targets and results
+
+The table gives each target of the specification against its measured
+result, with the run (records in `runs/`) and the commit that made it. Timing
+is at the SS corner with 30 ps of setup uncertainty and 5 % derates (10 % on
+the memories), with ideal clocks and placement parasitics, so it is an
+estimate until the clock tree and routing exist.
+
+| Target                                   | Limit               | Measured                                  | Run, commit         |
+|------------------------------------------|---------------------|-------------------------------------------|---------------------|
+| Core clock, partition, setup after place | 909 ps, WNS >= -45  | RESULT_ENGINE_WNS                         | RESULT_ENGINE_RUN   |
+| Core clock, top, setup after place       | 909 ps, WNS >= -45  | +28.8 ps, TNS 0                           | R04, fea725e        |
+| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, RESULT_COMMIT |
+| Latency, read to result                  | 16 cycles           | 11, 12, 14, 16 idle at K = 1 to 4; 13 sustained | latency test, RESULT_COMMIT |
+| Starting utilization, partition          | 52 %                | RESULT_ENGINE_UTIL                        | RESULT_ENGINE_RUN   |
+| Starting utilization, top strips         | 52 %                | 51.9 %                                    | R04, fea725e        |
+| Plain channels between partitions        | 12 um               | 2.97 um                                   | R04, fea725e        |
+| Block aspect (height to width)           | 1.2                 | 1.202 (281.3 x 338.3 um)                  | R04, fea725e        |
+| Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R04, fea725e        |
+| Withdrawn memory in netlists and databases | none              | none found                                | CI, RESULT_COMMIT   |
+| Partition cells at synthesis             | about 26,000        | 33,936 (LANES = 2); 54,095 at LANES = 4   | R03, R01            |
+| Top cells at synthesis                   | about 16,000        | 21,931                                    | R04, fea725e        |
+| Mutants caught, partition / top          | 85 % and 70 %       | RESULT_MUTANTS                            | RESULT_COMMIT       |
+| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff, 01:33 run on ef84a00 |
+| SLVT share of cells                      | 25 %                | not measured yet                          |                     |
+| Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
+| Clock skew                               | 100 ps              | not measured: no clock tree yet           |                     |
+| Static IR drop                           | 3 % per rail        | not measured: not routed                  |                     |
+| Setup and hold at SS and FF, routed      | no negative slack   | not measured: not routed                  |                     |
+
+
+## Status
+
+The design is not signed off. `signoff` has run its function and project
+checks on both levels: lock, design, bench, coverage, mutants, size (the
+partition) and goals pass; every check that needs the routed database fails,
+and each such miss stands in `signoff/pending` with its reason.
+
+Closed:
+- Specification, interface, memory map and review table in `doc/`.
+- Bit-exact model, checked against a plain merge at LANES = 4 and 2.
+- RTL of every unit at full size, LANES = 2 (nearest the planned size), and
+  LANES = 4 also builds.
+- Bench of eight runs, all passing, with the workload figure of 1.000; the
+  latency test; mutants at both levels above their bars.
+- Constraints for both levels and modes; both levels placed on the designed
+  floorplan with 36 memories.
+
+Open:
+- Scan chains are not stitched; the floorplan check's chain item fails and is
+  listed.
+- Clock trees, routing, GDS, abstract views from the routed partition, and the
+  whole sign-off of both levels.
+- The top's timing rests on a pre-layout abstract of the partition.
+- SLVT share, insertion delay, skew and IR drop are not measured yet.
+
+Known weaknesses:
+- At LANES = 2 a stretch of merged records taken from one side only runs at
+  half rate, because each of its rows needs a key read and a value read on the
+  side's single port while a full-rate source writes every other cycle. The
+  sustained workload on interleaved keys is unaffected.
+- At LANES = 2 the idle latency at K = 4 is exactly the 16-cycle limit.
+- The project bench runs at the RTL's default LANES only, because a bench may
+  not override parameters; LANES = 4 was checked on the engine-level suite
+  used during development, which is not in the repository.
+- Surviving mutants are listed in the mutant reports; those that no generated
+  case reaches are in the run table's notes.
+
+
+## Layout of the repository
+
+| Folder         | Contents                                                        |
+|----------------|-----------------------------------------------------------------|
+| `rtl/`         | SystemVerilog of the partition and the top, one module per file |
+| `tb/`          | Top-level testbench and the simulation models of kit cells      |
+| `model/`       | Bit-exact reference model and the generator of the bench cases  |
+| `tests/`       | Bench cases, latency test and memory-model test                 |
+| `constraints/` | SDC of both levels in the `func` and `shift` modes              |
+| `flow/`        | Technology set-up and the flow with the team's Tcl hooks        |
+| `scripts/`     | Project checks and the CI driver                                |
+| `signoff/`     | Sign-off configurations, locked limits and the pending list     |
+| `designs/`     | Design descriptions read by sign-off                            |
+| `doc/`         | Specification, interface, memory map and design review          |
+| `runs/`        | Table of runs, run records, pictures and report excerpts        |
+
+## Tools
+
+The project needs the tools of the machine image: OpenROAD with
+OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, Verilator, Icarus Verilog,
+KLayout, OpenSTA and Python 3, and the ASAP7 kit. Sign-off is the installed
+`signoff` command, which the project needs and does not contain. `.ci/run`
+installs the Debian packages it uses and checks that the other tools are
+present.
+
+## Building and testing
+
+The test command is `make ci`. It checks the model, runs the sign-off
+function checks (lock, design, bench and mutants) at both levels, the latency
+test, the memory-model test, the flow through global placement of the
+partition with its placement and floorplan checks, the early sign-off of both
+levels and the withdrawn-memory check, and ends with a line
+`N passed, M failed`. Checks that fail while listed in `signoff/pending` are
+reported as listed misses.
+
+Other targets: `make platform`, `make engine-place`, `make top-place`.
