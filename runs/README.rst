@@ -22,6 +22,8 @@ R01    mrg_engine  d7d98f3  placed       -208.7    -364,938.6   \-      \-      
 R02    both        d7d98f3  bench        \-        \-           \-      \-        \-     \-
 R03    mrg_engine  3fb5fca  placed       -193.8    -117,642.8   \-      \-        \-     10,829
 R04    tolima_mrg  fea725e  placed, GR   +28.8     0.0          \-      0         \-     87,046
+R05    mrg_engine  f6e7ad7  placed       +33.9     0.0          \-      \-        \-     10,889
+R06    both        f6e7ad7  mutants      \-        \-           \-      \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -35,3 +37,5 @@ placement, against a stand-in partition, is in the same record.
 - R02: the bench on the RTL as synthesis reads it.
 - R03: partition placement at ``LANES`` = 2, and the write-stage path.
 - R04: top placement, with a stand-in and with the real partition.
+- R05: partition placement after the job-end registers, meeting setup.
+- R06: mutants at both levels and the survivors.

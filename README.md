@@ -34,7 +34,7 @@ estimate until the clock tree and routing exist.
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, RESULT_COMMIT   |
 | Partition cells at synthesis             | about 26,000        | 33,936 (LANES = 2); 54,095 at LANES = 4   | R03, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,931                                    | R04, fea725e        |
-| Mutants caught, partition / top          | 85 % and 70 %       | RESULT_MUTANTS                            | RESULT_COMMIT       |
+| Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
 | Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff, 01:33 run on ef84a00 |
 | SLVT share of cells                      | 25 %                | not measured yet                          |                     |
 | Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
@@ -77,8 +77,8 @@ Known weaknesses:
 - The project bench runs at the RTL's default LANES only, because a bench may
   not override parameters; LANES = 4 was checked on the engine-level suite
   used during development, which is not in the repository.
-- Surviving mutants are listed in the mutant reports; those that no generated
-  case reaches are in the run table's notes.
+- The surviving mutants, which no generated case reaches yet, are listed in
+  run record R06.
 
 
 ## Layout of the repository
