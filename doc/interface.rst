@@ -33,7 +33,9 @@ Port                   Dir    Width    Clock      Function
 ``out_valid``          out    1        clk        Some engine presents a beat
 ``out_ready``          in     1        clk        Consumer takes the beat
 ``out_data``           out    1024     clk        Sixteen elements, engine p
-                                                  owns elements 4p to 4p+3
+                                                  owns elements 4p to 4p+3,
+                                                  of which the low ``LANES``
+                                                  carry results
 ``out_elem_valid``     out    16       clk        Valid bit of each element
 ``out_last``           out    4        clk        Last beat of engine p's job
 ``ring_in_valid``      in     1        ring_clk   Ring byte valid

@@ -73,8 +73,10 @@ two beats for three. A side with no elements for the job sends one beat with
 
 Engine p owns output elements 4p to 4p+3 of the east port. Results leave in the
 same field-sliced form as the inputs. Each output beat of engine p carries up
-to four results in the low element positions, packed, with per-element valid.
-For K > 1 the results of one merged group leave as K consecutive beats with the
+to ``LANES`` results in the low element positions, packed, with per-element
+valid. With ``LANES`` = 2 elements 4p+2 and 4p+3 are never valid.
+A merged group is the ``LANES`` records of one merge step. For K > 1 the
+results of one merged group leave as K consecutive beats with the
 same valid mask, beat f carrying key field f of each result and the result
 value in every beat. ``out_last[p]`` is set on the last beat of engine p's job.
 When the last group of a job gives no result, the engine sends one beat with no
@@ -323,7 +325,10 @@ Unit                    Function
 5.2 Window rule
 ---------------
 
-A vector is one group (K rows). The window keeps, for each side, the tail key
+A vector is ``LANES`` records of one side over K rows. With ``LANES`` = 4 it is
+a whole group of the buffer. With ``LANES`` = 2 it is the low or the high half
+of the group's rows, and the window keeps the high half of each key row it has
+read until that half is taken, so every row is read once. The window keeps, for each side, the tail key
 (the largest record) of the vector most recently taken into the merge. Each
 step loads the next vector of the side whose tail is smaller in the order of
 section 2.2. A side not yet loaded in the job counts as smaller than any key,
@@ -339,13 +344,15 @@ element smaller than the carry's largest.
 5.3 Carry and bitonic network
 -----------------------------
 
-The carry holds the four largest records seen so far, sorted. Each step
-compares the four carry records with the four loaded records (sixteen
-comparisons). The ranks of the eight records follow from these comparisons,
-since each input is sorted, and the four with ranks 4 to 7 become the new carry
-in one comparator level. The old carry and the loaded vector are registered and
-the three-stage bitonic merge network (four compare-and-swap elements a stage)
-sorts them feed-forward. Its lower four outputs form the emitted group.
+The carry holds the ``LANES`` largest records seen so far, sorted. Each step
+compares every carry record with every loaded record (sixteen comparisons at
+``LANES`` = 4, four at 2). The ranks of all the records follow from these
+comparisons, since each input is sorted, and the upper ``LANES`` become the new
+carry in one comparator level. The old carry and the loaded vector are
+registered and a bitonic merge network sorts them feed-forward: three stages of
+four compare-and-swap elements at ``LANES`` = 4, and at ``LANES`` = 2 a half
+cleaner of two elements and one more for the lower pair. Its lower ``LANES``
+outputs form the emitted group.
 
 For K > 1 each comparison runs one field per pass, field 0 first. Each
 comparator keeps a two-bit state (tie, less, greater). A tie defers to the next
@@ -510,16 +517,17 @@ carry the top's power mesh.
 8.2 Partition outline
 ---------------------
 
-The outline is derived from the first synthesis at ``LANES`` = 2: 33,936 cells
-with 4,548.7 um2 of cells, 530.3 um2 more once the 7,274 flops become
-``SDFHx1``, and 5,617.9 um2 of memories. At the starting utilization of 52 %
-the core needs 20,571 um2. The height follows from the block's aspect. With
-four partitions of die height H and strips about 33.5 um wide in all, the
-block's height 4H plus three channels must be 1.2 times its width
-20,571 / (H - 2.16) + 2.16 + 33.5 um, with channels of at most 12 um. The
-height of 82.08 um, a multiple of the row height and of the M4 and M6 track
-pitches (4.32 um), meets this with channels of about 8 um. The core is then 296
-rows tall and 4,767 sites wide, and the die is 259.578 x 82.08 um.
+The outline is derived from the synthesis at ``LANES`` = 2: 35,103 cells with
+4,654.4 um2 of cells, 535.9 um2 more once the 7,351 flops become ``SDFHx1``,
+about 110 um2 of repair buffers at the floorplan, and 5,617.9 um2 of memories.
+At the starting utilization of 52 % the core needs 20,785 um2. The height
+follows from the block's aspect. With four partitions of die height H and
+strips about 33.5 um wide in all, the block's height 4H plus three channels
+must be 1.2 times its width 20,785 / (H - 2.16) + 2.16 + 33.5 um, with channels
+of at most 12 um. The height of 82.08 um, a multiple of the row height and of
+the M4 and M6 track pitches (4.32 um), meets this with channels of about 9 um.
+The core is then 296 rows tall and 4,816 sites wide, and the die is
+262.224 x 82.08 um.
 
 8.3 Memory row
 --------------
