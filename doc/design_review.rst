@@ -78,25 +78,25 @@ is not yet in place.
      - High
      - The static slot mapping brings each engine's inputs in at its own
        height.
-     - Run R04: global route of the placed top with no overflow on any layer,
-       and the west strip's congestion map in runs/pictures. Detailed routing
-       is open.
+     - Runs R04 and R07: global route of the placed top with no overflow on
+       any layer, and the west strip's congestion map in runs/pictures.
+       Detailed routing is open.
    * - R8
      - East-strip registers need clock, reset and scan that no layer can bring,
        and partition scan pins faced the channels.
      - High
      - The east strip has no registers, and partition scan pins are on the
        west edge.
-     - Run R04: no clocked cell in the east strip, partition scan pins on the
-       west edge, and every pin reached by the global route. Detailed routing
-       is open.
+     - Runs R04 and R07: no clocked cell in the east strip, partition scan
+       pins on the west edge, and every pin reached by the global route.
+       Detailed routing is open.
    * - R9
      - A carry loop through three compare-and-swap stages takes 1,072 ps in
        LVT.
      - Medium
      - The carry loop has one comparator level with rank selection.
-     - Run R03: no carry-loop endpoint among the failing ones at SS. The
-       loop's own slack is to be reported once the write-stage path is fixed.
+     - Run R05: the carry loop's bank load is the partition's worst path at
+       SS after placement, with +33.9 ps (+33.4 ps in run R07).
    * - R10
      - A half-open range cannot include the key 0xFFFFFFFF.
      - Medium
@@ -118,7 +118,7 @@ is not yet in place.
      - With ``LANES`` = 2 only the lane ALUs shrank.
      - Medium
      - ``LANES`` scales every unit from the merge onwards.
-     - ``LANES`` = 2 is the built design (all bench runs, run R03).
+     - ``LANES`` = 2 is the built design (all bench runs, runs R03 to R07).
        ``LANES`` = 4 was synthesized and placed in run R01 and passed the
        engine-level scratch suite, but has no project bench run, since the
        bench cannot override the parameter.

@@ -525,7 +525,7 @@ follows from the block's aspect. With four partitions of die height H and
 strips about 33.5 um wide in all, the block's height 4H plus three channels
 must be 1.2 times its width 20,785 / (H - 2.16) + 2.16 + 33.5 um, with channels
 of at most 12 um. The height of 82.08 um, a multiple of the row height and of
-the M4 and M6 track pitches (4.32 um), meets this with channels of about 9 um.
+the M4 and M6 track pitches (4.32 um), meets this with channels of about 8.4 um.
 The core is then 296 rows tall and 4,816 sites wide, and the die is
 262.224 x 82.08 um.
 

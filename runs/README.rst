@@ -24,6 +24,8 @@ R03    mrg_engine  3fb5fca  placed       -193.8    -117,642.8   \-      \-      
 R04    tolima_mrg  fea725e  placed, GR   +28.8     0.0          \-      0         \-     87,046
 R05    mrg_engine  f6e7ad7  placed       +33.9     0.0          \-      \-        \-     10,889
 R06    both        f6e7ad7  mutants      \-        \-           \-      \-        \-     \-
+R07    mrg_engine  4cb31fb  placed       +33.4     0.0          \-      \-        \-     10,885
+R07    tolima_mrg  4cb31fb  placed, GR   -7.4      -12.3        \-      0         \-     92,113
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -39,3 +41,4 @@ placement, against a stand-in partition, is in the same record.
 - R04: top placement, with a stand-in and with the real partition.
 - R05: partition placement after the job-end registers, meeting setup.
 - R06: mutants at both levels and the survivors.
+- R07: both levels placed on the final outline.

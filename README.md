@@ -22,20 +22,20 @@ estimate until the clock tree and routing exist.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup after place | 909 ps, WNS >= -45  | RESULT_ENGINE_WNS                         | RESULT_ENGINE_RUN   |
-| Core clock, top, setup after place       | 909 ps, WNS >= -45  | +28.8 ps, TNS 0                           | R04, fea725e        |
-| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, RESULT_COMMIT |
-| Latency, read to result                  | 16 cycles           | 11, 12, 14, 16 idle at K = 1 to 4; 13 sustained | latency test, RESULT_COMMIT |
-| Starting utilization, partition          | 52 %                | RESULT_ENGINE_UTIL                        | RESULT_ENGINE_RUN   |
-| Starting utilization, top strips         | 52 %                | 51.9 %                                    | R04, fea725e        |
-| Plain channels between partitions        | 12 um               | 2.97 um                                   | R04, fea725e        |
-| Block aspect (height to width)           | 1.2                 | 1.202 (281.3 x 338.3 um)                  | R04, fea725e        |
-| Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R04, fea725e        |
-| Withdrawn memory in netlists and databases | none              | none found                                | CI, RESULT_COMMIT   |
-| Partition cells at synthesis             | about 26,000        | 33,936 (LANES = 2); 54,095 at LANES = 4   | R03, R01            |
-| Top cells at synthesis                   | about 16,000        | 21,931                                    | R04, fea725e        |
+| Core clock, partition, setup after place | 909 ps, WNS >= -45  | +33.4 ps, TNS 0                           | R07, 4cb31fb        |
+| Core clock, top, setup after place       | 909 ps, WNS >= -45  | -7.4 ps, TNS -12.3 ps (estimate)          | R07, 4cb31fb        |
+| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, f6e7ad7 |
+| Latency, read to result                  | 16 cycles           | 11, 12, 14, 16 idle at K = 1 to 4; 13 sustained | latency test, f6e7ad7 |
+| Starting utilization, partition          | 52 %                | 52.5 % at the floorplan                   | R07, 4cb31fb        |
+| Starting utilization, top strips         | 52 %                | 51.9 %                                    | R07, 4cb31fb        |
+| Plain channels between partitions        | 12 um               | 8.37 um                                   | R07, 4cb31fb        |
+| Block aspect (height to width)           | 1.2                 | 1.201 (295.2 x 354.5 um)                  | R07, 4cb31fb        |
+| Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R07, 4cb31fb        |
+| Withdrawn memory in netlists and databases | none              | none found                                | CI of this landing  |
+| Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
+| Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
 | Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
-| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff, 01:33 run on ef84a00 |
+| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff whole run, ef84a00 |
 | SLVT share of cells                      | 25 %                | not measured yet                          |                     |
 | Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
 | Clock skew                               | 100 ps              | not measured: no clock tree yet           |                     |
@@ -74,6 +74,11 @@ Known weaknesses:
   side's single port while a full-rate source writes every other cycle. The
   sustained workload on interleaved keys is unaffected.
 - At LANES = 2 the idle latency at K = 4 is exactly the 16-cycle limit.
+- The top's register read from the configuration crossing into the
+  dispatcher is 7.4 ps short after placement (run R07), within the placement
+  goal but not yet closed.
+- The partition's routability estimate after global placement (weighted
+  congestion 1.14) leaves little room, and detailed routing is untried.
 - The project bench runs at the RTL's default LANES only, because a bench may
   not override parameters; LANES = 4 was checked on the engine-level suite
   used during development, which is not in the repository.
