@@ -392,6 +392,14 @@ Cycle  Stage
 Every lane operation takes three lane stages, so the keys and the results of
 one group stay aligned whatever the operation.
 
+At K > 1 a group takes K passes in the window, the carry and the network, and
+the lookup waits for the last pass. Reading both sides' first groups together
+at the start of a job keeps the first side from waiting for the second side's
+passes. At ``LANES`` = 2 the depth from a key row's read to its first result
+at the port is 11, 12, 14 and 16 cycles at K = 1 to 4 on an idle engine, and
+at most 13 cycles on the K = 1 sustained workload (latency test, commit
+f6e7ad7).
+
 The limit is 16 cycles at every K on an idle engine and on the K = 1 sustained
 workload, with window and carry waits included.
 
@@ -560,3 +568,27 @@ memory clock pin is shared as 230 ps for the top's trunk up the west strip and
 300 ps inside a partition, leaving 65 ps of margin. The static IR-drop limit of
 3 % per rail is shared as 1 % inside a partition and 2 % in the top, because
 the drops of the two levels add. Each active memory is counted at 4 mW.
+
+8.6 Partition port budgets
+--------------------------
+
+The partition registers every port, so each of its ports lies on one path
+that starts and ends at a register or at a port of the block. A port's delay
+is the part of that path outside the partition, estimated at the slow corner
+from the first outline with 50 ps for skew, and the partition keeps the rest of
+the 879 ps left after the setup uncertainty. The budgets are listed in the
+following table. The timing constraints' notes give each estimate's terms.
+
+======================================  ==========  ===========
+Ports                                   Delay (ps)  Inside (ps)
+======================================  ==========  ===========
+``a_wr_*``, ``b_wr_*`` (inputs)         220         659
+``rst_n``, ``cfg_*``                    430         449
+``out_ready``                           570         309
+``scan_en``, ``scan_in``                680         199
+``a_wr_credit``, ``b_wr_credit``        310         569
+``status``                              470         409
+``out_data``, ``out_elem_valid``, last  550         329
+``out_valid``                           690         189
+``scan_out``                            770         109
+======================================  ==========  ===========

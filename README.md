@@ -36,7 +36,7 @@ estimate until the clock tree and routing exist.
 | Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
 | Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
 | Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff whole run, ef84a00 |
-| SLVT share of cells                      | 25 %                | not measured yet                          |                     |
+| SLVT share of cells                      | 25 %                | 15.3 % partition, 11.9 % top (placed)     | R07, scripts/check_vt_share.tcl |
 | Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
 | Clock skew                               | 100 ps              | not measured: no clock tree yet           |                     |
 | Static IR drop                           | 3 % per rail        | not measured: not routed                  |                     |
@@ -66,7 +66,7 @@ Open:
 - Clock trees, routing, GDS, abstract views from the routed partition, and the
   whole sign-off of both levels.
 - The top's timing rests on a pre-layout abstract of the partition.
-- SLVT share, insertion delay, skew and IR drop are not measured yet.
+- Insertion delay, skew and IR drop are not measured yet.
 
 Known weaknesses:
 - At LANES = 2 a stretch of merged records taken from one side only runs at
