@@ -121,4 +121,20 @@ levels and the withdrawn-memory check, and ends with a line
 `N passed, M failed`. Checks that fail while listed in `signoff/pending` are
 reported as listed misses.
 
-Other targets: `make platform`, `make engine-place`, `make top-place`.
+Other targets: `make platform`, `make engine-place`, `make engine-abstract`,
+`make top-place`.
+
+## Project checks
+
+The project's own checks cover what `signoff` does not measure. Each was run
+once on a planted fault and failed, as the table says.
+
+| Check                          | What it holds                                   | Seen to fail on                         |
+|--------------------------------|-------------------------------------------------|-----------------------------------------|
+| `model/check_model.py`         | Model against a plain merge, LANES = 4 and 2    | `--self-test`: one corrupted table entry (in CI) |
+| `tests/memory_model/run.sh`    | Write over write on the corrected memory model  | `--kit`: the kit's model, which ORs writes (in CI) |
+| `tests/latency/run.sh`         | Read-to-result latency, 16 cycles at most       | `--limit 8` (in CI)                     |
+| `scripts/check_withdrawn.sh`   | No fakeram_256x128 in any netlist, LEF list or database | the kit's own platform folder (in CI) |
+| `flow/common/check_placed.tcl` | Unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | a planted SDC line that matches nothing, and a moved memory |
+| `scripts/check_floorplan.tcl`  | Utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers, channels | a moved macro, an unmirrored memory, a plain flop, a pin and a wire on M7, a cell in a halo, a moved partition |
+| `scripts/check_vt_share.tcl`   | SLVT share at most 25 %                          | `LIMIT=10` on the placed partition      |
