@@ -15,7 +15,7 @@ TOP_ABSTRACT    ?= $(BUILD)/mrg_engine/results/asap7/mrg_engine/base
 TOP_RTL         := $(foreach module,$(TOP_MODULES),rtl/$(module).sv)
 TOP_CONSTRAINTS := $(wildcard constraints/tolima_mrg_func.sdc)
 TOP_VIEWS       := $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_ABSTRACT)/mrg_engine_slow.lib \
-                   $(TOP_ABSTRACT)/mrg_engine_fast.lib
+                   $(TOP_ABSTRACT)/mrg_engine_fast.lib $(TOP_ABSTRACT)/mrg_engine_typical.lib
 TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/common/asap7.mk
 TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
 
