@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Placed block, run R04](runs/pictures/tolima_mrg_place.png)
+![Placed block, run R07](runs/pictures/tolima_mrg_place.png)
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ estimate until the clock tree and routing exist.
 | Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
 | Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
-| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff whole run, ef84a00 |
+| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff whole run, f6e7ad7 |
 | SLVT share of cells                      | 25 %                | 15.3 % partition, 11.9 % top (placed)     | R07, scripts/check_vt_share.tcl |
 | Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
 | Clock skew                               | 100 ps              | not measured: no clock tree yet           |                     |
@@ -56,7 +56,7 @@ Closed:
 - RTL of every unit at full size, LANES = 2 (nearest the planned size), and
   LANES = 4 also builds.
 - Bench of eight runs, all passing, with the workload figure of 1.000; the
-  latency test; mutants at both levels above their bars.
+  latency test; mutants at both levels at or above their bars.
 - Constraints for both levels and modes; both levels placed on the designed
   floorplan with 36 memories.
 
