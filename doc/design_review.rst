@@ -9,8 +9,8 @@ Tolima-MRG Merge Engine: Design Review
 1. Findings
 ===========
 
-The architecture was reviewed before design work against the requirements, by
-working concrete cases through it. The findings are listed in the following
+The findings below come from concrete cases worked through the architecture
+against the requirements before design work. They are listed in the following
 table with the case that fails, the severity, the fix now in the
 specification, and the test or run that covers the fix. A cover marked open
 is not yet in place.

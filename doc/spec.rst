@@ -24,8 +24,8 @@ on the east edge. Configuration and status use a byte-wide ring on the south
 edge.
 
 The design is built in ASAP7. The core clock ``clk`` runs at 1.1 GHz (period
-909 ps) and the ring clock ``ring_clk`` at 100 MHz. Every timing target is met
-at the SS corner (0.63 V, 100 C), with hold also met at FF.
+909 ps) and the ring clock ``ring_clk`` at 100 MHz. Every timing target applies
+at the SS corner (0.63 V, 100 C), and hold applies at FF as well.
 
 2. Data Format
 ==============
