@@ -23,7 +23,8 @@ Port                   Dir    Width    Clock      Function
 ``ring_clk``           in     1                   Ring clock, 100 MHz
 ``ring_rst_n``         in     1        async      Ring reset, active low
 ``a_in_valid``         in     1        clk        Side A beat valid
-``a_in_ready``         out    4        clk        Side A room, bit p for engine p
+``a_in_ready``         out    4        clk        Side A takes engine p's slots,
+                                                  bit p for engine p
 ``a_in_data``          in     512      clk        Eight elements, slot s at
                                                   bits 64s+63:64s
 ``a_in_elem_valid``    in     8        clk        Valid bit of each slot
@@ -50,23 +51,37 @@ Port                   Dir    Width    Clock      Function
 2. West Port
 ============
 
-A beat is taken at every rising edge of ``clk`` with ``a_in_valid`` high. The
-source may fill engine p's slots (2p and 2p+1) only in a cycle where
-``a_in_ready[p]`` is high, and ignores the bit otherwise. Slots of an engine
-whose ready bit is low must have their valid bits clear. ``a_in_ready[p]`` is
-a register output. Because ``rst_n`` passes a two-stage synchronizer, it
-falls within three ``clk`` cycles after ``rst_n`` falls, stays low while the
-core is in reset, and rises no earlier than two cycles after the reset ends.
-``out_valid`` falls within five cycles, once the reset has passed the top's
-engine reset register and the engine's own input register.
+Engine p's slots of side A (slots 2p and 2p+1, their element valid bits and
+``a_in_last[p]``) are taken at a rising edge of ``clk`` where ``a_in_valid``
+and ``a_in_ready[p]`` are both high. A source presents a beat and holds engine
+p's slots unchanged until they are taken. Slots whose ready bit is low are not
+taken, so a held beat is neither overrun nor lost. ``a_in_ready[p]`` is a
+register output. It is high while engine p runs a job whose side A stream has
+not ended and the engine's buffer has room.
+
+Once side A's stream for engine p's running job has ended, with the K-th beat
+with ``a_in_last[p]`` set or with the single last beat of an empty side,
+``a_in_ready[p]`` stays low until the next job starts on engine p. An engine's
+data therefore never arrives before its job has started, and the engine
+always knows the K of the data it receives. A source may present the next
+job's slots at once, and they are taken after that job starts.
+
+Because ``rst_n`` passes a two-stage synchronizer, ``a_in_ready[p]`` falls
+within three ``clk`` cycles after ``rst_n`` falls. It stays low while the core
+is in reset and after it, until the first job starts on engine p. ``out_valid``
+falls within five cycles, once the reset has passed the top's engine reset
+register and the engine's own input register.
 
 A beat with ``a_in_sample`` set carries one sample key in slots 0 to K-1 and
-no engine data. Its element valid bits are ignored. Sample beats need no ready
-and are taken whenever the core is out of reset. Samples beyond 256 per side
-are dropped.
+no engine data. Its element valid bits are ignored and no engine slot is taken
+from it. Sample beats need no ready and are taken whenever ``a_in_valid`` and
+``a_in_sample`` are high and the core is out of reset. Samples beyond 256 per
+side are dropped.
 
 The stream rules of the specification (Data Format, Input streams) apply to
-each engine's slots. A beat may carry data for several engines at once.
+each engine's slots. A beat may carry data for several engines at once, and
+each engine's slots are taken under its own ready bit. Side B works the same
+way with the ``b_in_*`` ports.
 
 3. East Port
 ============
@@ -172,6 +187,13 @@ Write to ``JOB1`` with four jobs queued                Job dropped,
 Sample beat while an engine's region is streaming      Both are taken. A sample
                                                        beat carries no engine
                                                        data
+Engine slots presented while their ready bit is low    Not taken. The source
+                                                       holds them until they are
+                                                       taken
+Next job's slots presented before that job starts      Not taken. Ready stays low
+                                                       from the end of the
+                                                       running job's stream until
+                                                       the next job starts
 ``out_ready`` low while every engine has results       Every engine holds its
                                                        beat. West ready bits fall
                                                        as the buffers fill
@@ -182,15 +204,23 @@ Ring frame during a ring reset                         Not taken. The ring node
                                                        is cleared
 Core reset alone                                       Engines, buffers, queue,
                                                        settings and splitter are
-                                                       cleared, ready and
-                                                       ``out_valid`` held low
+                                                       cleared and ``out_valid``
+                                                       held low. West ready bits
+                                                       stay low until a job
+                                                       starts on their engine,
+                                                       and the settings must be
+                                                       written again
 Ring reset alone                                       Ring node and ring
                                                        registers return to their
-                                                       defaults. Core settings and
-                                                       a running job are kept
-Access in the first cycle after a reset ends           Taken normally, except the
-                                                       west ready bits, which
-                                                       rise two cycles later
+                                                       defaults. Core settings,
+                                                       queued jobs and a running
+                                                       job are kept
+Ring reset with a job queued                           The job starts with the
+                                                       settings written before
+                                                       the ring reset
+Access in the first cycle after a reset ends           Taken normally. After a
+                                                       core reset the west ready
+                                                       bits wait for a job start
 =====================================================  ==========================
 
 6. Partition Ports

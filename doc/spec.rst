@@ -68,6 +68,13 @@ holds the same number of records, sent as one beat for one or two records and
 two beats for three. A side with no elements for the job sends one beat with
 ``x_in_last[p]`` set and both valid bits clear, whatever K is.
 
+Engine p's slots of side x are taken at a rising edge of ``clk`` where
+``x_in_valid`` and ``x_in_ready[p]`` are both high. The source presents a beat
+and holds engine p's slots unchanged until they are taken. A side's stream for
+a job ends with its K-th last beat, or with the single last beat of an empty
+side. ``x_in_ready[p]`` then stays low until the next job starts on engine p,
+so the slots of the next job wait at the port until that job has started.
+
 2.4 Output stream
 -----------------
 
@@ -289,9 +296,13 @@ needs.
 ---------------------
 
 A single-engine job starts its engine with both bounds open. Four single-engine
-jobs can run at once, one per engine. Data for a job can arrive before the job
-starts, since the engine's buffers are first-in first-out and each side's
-stream ends with its ``last`` beat.
+jobs can run at once, one per engine. An engine's data never arrives before its
+job has started. The ready bits of engine p rise when the dispatcher starts a
+job on it, after the engine's registers, K among them, have been written. Each
+side's bit falls again once that side's stream has ended (section 2.3), so the
+engine's write stage always knows the K of the rows it receives. A split job
+starts its four engines after the search, so their ready bits rise together
+then. Sample beats need no ready bit and are not held back.
 
 5. Merge Engine Architecture
 ============================
@@ -489,12 +500,17 @@ no transfer is created or replayed, and a sender never changes its toggle or
 held data under a reset that the receiver cannot see.
 
 A core reset alone clears the engines, buffers, settings, job queue and
-splitter, and holds every ``*_in_ready`` bit and ``out_valid`` low until it
-ends. Ring frames aimed at core registers during a core reset are dropped and
-flagged in ring status. A ring reset alone clears the ring node and returns
-ring registers to their defaults, while core settings and a running job are
-kept. The outcome of each case is listed in the interface specification,
-section Meeting Requests.
+splitter, and holds ``out_valid`` low until it ends. The settings must be
+written again after it. Every ``*_in_ready`` bit falls within three ``clk``
+cycles after ``rst_n`` falls and stays low until the first job starts on its
+engine, so the core takes no slot while it is in reset. Ring frames aimed at
+core registers during a core reset are dropped and flagged in ring status. A
+ring reset alone clears the ring node and returns ring registers to their
+defaults. It leaves the core registers untouched, so the pattern slots, tie
+orders, default operands, the job queue and a running job are kept, and a
+queued job starts with the settings written before the ring reset. The outcome
+of each case is listed in the interface specification, section Meeting
+Requests.
 
 7.3 Scan
 --------

@@ -20,6 +20,7 @@ module mrg_dispatch (
   output logic [4:0]           cfg_address,
   output logic [31:0]          cfg_data,
   input  logic [3:0][1:0]      engine_status,
+  output logic [3:0]           engine_start,
 
   // sample tables and splitter
   input  logic [8:0]           a_sample_count,
@@ -113,6 +114,8 @@ module mrg_dispatch (
   logic [1:0]           bound_field;
   logic [1:0]           bound_key;
   logic [1:0]           control_engine;
+  logic                 read_pending;
+  logic [6:0]           read_address;
   logic [31:0]          read_word;
   logic [3:0]           key_word;
   logic [31:0]          status;
@@ -483,6 +486,18 @@ module mrg_dispatch (
     end
   end
 
+  // The input stages latch K from the job register with this pulse. That
+  // register loads the next job at the end of the pulse's cycle at the
+  // earliest, so K is still this job's.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      engine_start <= 4'd0;
+    end
+    else begin
+      engine_start <= job_engines & {4{phase == START}};
+    end
+  end
+
   // ==========================================================================
   // Read mux
   // ==========================================================================
@@ -495,7 +510,24 @@ module mrg_dispatch (
     assign region_words[index] = region[index];
   end
 
-  assign key_word = 4'(request_address - 7'h58);
+  // Reads take one more cycle. The address is registered here, off the wide
+  // fan-out of the write decode, and the ring waits far longer for the reply.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_pending <= 1'b0;
+    end
+    else begin
+      read_pending <= request_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_read) begin
+      read_address <= request_address;
+    end
+  end
+
+  assign key_word = 4'(read_address - 7'h58);
   assign status   = {22'd0,
                      job_split & ((phase == CONFIGURE) | (phase == SAMPLE) | (phase == SEARCH)),
                      split_done,
@@ -505,22 +537,22 @@ module mrg_dispatch (
 
   always_comb begin
     read_word = 32'd0;
-    if (request_address < 7'h40) begin
-      if (!request_address[3]) begin
-        read_word = pattern[{request_address[5:4], request_address[2:0]}];
+    if (read_address < 7'h40) begin
+      if (!read_address[3]) begin
+        read_word = pattern[{read_address[5:4], read_address[2:0]}];
       end
-      else if (request_address[2:0] == 3'd0) begin
-        read_word = {31'd0, tie_order[request_address[5:4]]};
+      else if (read_address[2:0] == 3'd0) begin
+        read_word = {31'd0, tie_order[read_address[5:4]]};
       end
     end
-    else if ((request_address >= 7'h50) & (request_address < 7'h58)) begin
-      read_word = {15'd0, region_words[request_address[2:0]]};
+    else if ((read_address >= 7'h50) & (read_address < 7'h58)) begin
+      read_word = {15'd0, region_words[read_address[2:0]]};
     end
-    else if ((request_address >= 7'h58) & (request_address < 7'h64)) begin
+    else if ((read_address >= 7'h58) & (read_address < 7'h64)) begin
       read_word = key_words[key_word];
     end
     else begin
-      case (request_address)
+      case (read_address)
         ADDRESS_DEFAULT_A: read_word = default_a;
         ADDRESS_DEFAULT_B: read_word = default_b;
         ADDRESS_JOB0:      read_word = {22'd0, job0};
@@ -538,7 +570,7 @@ module mrg_dispatch (
       response_data  <= 32'd0;
     end
     else begin
-      response_valid <= request_read;
+      response_valid <= read_pending;
       response_data  <= read_word;
     end
   end

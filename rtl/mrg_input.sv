@@ -6,6 +6,10 @@ module mrg_input (
   input  logic         clk,
   input  logic         reset_n,
 
+  // job start from the dispatcher
+  input  logic         job_start,
+  input  logic [1:0]   key_fields_minus1,
+
   // west port, this engine's slots
   input  logic         a_in_valid,
   input  logic [127:0] a_in_data,
@@ -40,10 +44,10 @@ module mrg_input (
   input  logic         b_wr_credit
 );
 
-  // Ready falls while this many key rows are still free. Two rows cover the
-  // beat in the input register and the beat sent under the registered ready,
-  // the rest is margin.
-  localparam logic [8:0] READY_MARGIN = 9'd4;
+  // Ready falls when fewer than two key rows are free. The beat in the input
+  // register and the beat taken under the registered ready are not counted
+  // yet, and each closes at most one row.
+  localparam logic [8:0] READY_MARGIN = 9'd2;
   localparam logic [8:0] BUFFER_ROWS  = 9'd256;
 
   logic [1:0]         in_valid;
@@ -59,12 +63,18 @@ module mrg_input (
   logic [1:0]         last_q;
   logic [1:0]         sample_q;
 
+  logic [1:0]         taken;
+  logic [1:0]         stream_end;
+  logic [1:0]         stream_open;
+  logic [1:0]         open_next;
+  logic [1:0][1:0]    last_rows;
+  logic [1:0]         fields_minus1;
+
   logic [1:0]         half_pending;
   logic [1:0][8:0]    credits;
   logic [1:0][8:0]    credits_next;
   logic [1:0]         row_done;
   logic [1:0]         ready_q;
-  logic [1:0]         settle;
   logic               engine_reset_q;
 
   // side A is index 0, side B index 1
@@ -90,12 +100,42 @@ module mrg_input (
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
 
+    assign taken[side] = in_valid[side] & ready_q[side] & ~in_sample[side] & ((|in_elem_valid[side]) | in_last[side]);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         beat_q[side] <= 1'b0;
       end
       else begin
-        beat_q[side] <= in_valid[side] & ~in_sample[side] & ((|in_elem_valid[side]) | in_last[side]);
+        beat_q[side] <= taken[side];
+      end
+    end
+
+    // ========================================================================
+    // Job boundary
+    // ========================================================================
+
+    // The stream ends on its K-th last beat, or on the last beat of an empty
+    // side. Ready falls at that edge, so the next job's data waits for its
+    // start and reaches the engine after its K.
+    assign stream_end[side] = taken[side] & in_last[side] & (~(|in_elem_valid[side]) | (last_rows[side] == fields_minus1));
+    assign open_next[side]  = job_start | (stream_open[side] & ~stream_end[side]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stream_open[side] <= 1'b0;
+      end
+      else begin
+        stream_open[side] <= open_next[side];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_start) begin
+        last_rows[side] <= 2'd0;
+      end
+      else if (taken[side] & in_last[side]) begin
+        last_rows[side] <= last_rows[side] + 2'd1;
       end
     end
 
@@ -119,27 +159,25 @@ module mrg_input (
           half_pending[side] <= ~half_pending[side] & ~last_q[side];
         end
         credits[side] <= credits_next[side];
-        ready_q[side] <= settle[1] & (credits_next[side] >= READY_MARGIN);
+        ready_q[side] <= open_next[side] & (credits_next[side] >= READY_MARGIN);
       end
     end
 
   end
 
   // ==========================================================================
-  // Reset settling
+  // Job fields and engine reset
   // ==========================================================================
 
-  // Ready stays low for two cycles after the synchronized reset ends, so the
-  // engine, reset one register later, is out of reset before the first beat.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      settle <= 2'd0;
-    end
-    else if (!settle[1]) begin
-      settle <= settle + 2'd1;
+    if (job_start) begin
+      fields_minus1 <= key_fields_minus1;
     end
   end
 
+  // Ready needs no settling time after a reset. It waits for a job start,
+  // and the engine configuration before a start outlasts the engine's own
+  // reset registers.
   always_ff @(posedge clk) begin
     engine_reset_q <= reset_n;
   end
