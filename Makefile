@@ -41,7 +41,8 @@ ENGINE_SDC     := $(wildcard constraints/mrg_engine_func.sdc)
 ENGINE_SETUP   := flow/mrg_engine/config.mk flow/mrg_engine/sources.mk flow/common/asap7.mk
 ENGINE_FP      := flow/mrg_engine/floorplan.mk flow/mrg_engine/macro_place.tcl flow/common/scan_replace.tcl
 ENGINE_PLACE   := flow/mrg_engine/place.mk flow/mrg_engine/pins.tcl flow/common/global_connect.tcl \
-                  flow/common/repair_placed.tcl
+                  flow/common/repair_placed.tcl flow/common/scan_stitch.tcl
+ENGINE_CTS     := flow/mrg_engine/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
 
 ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/mrg_engine/config.mk \
@@ -66,6 +67,9 @@ $(ENGINE_WORK)/stamps/floorplan: content-stamps
 
 $(ENGINE_WORK)/stamps/place: content-stamps
 	scripts/content_stamp.sh $@ $(ENGINE_PLACE)
+
+$(ENGINE_WORK)/stamps/cts: content-stamps
+	scripts/content_stamp.sh $@ $(ENGINE_CTS)
 
 # Synthesis
 $(ENGINE_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(ENGINE_WORK)/stamps/synth
@@ -92,22 +96,61 @@ $(ENGINE_REPORTS)/3_5_timing.rpt: $(ENGINE_RESULTS)/3_place.odb flow/common/repo
 	REPORT_ODB=$< TIMING_REPORT=$@ $(ENGINE_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_5_timing
 
+# Clock tree, routing and GDS
+.PHONY: engine-cts engine-grt engine-route engine-final
+engine-cts:   $(ENGINE_RESULTS)/4_cts.odb
+engine-grt:   $(ENGINE_RESULTS)/5_1_grt.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-final: $(ENGINE_RESULTS)/6_final.gds
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_WORK)/stamps/cts
+	$(ENGINE_ORFS) do-cts
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) do-5_1_grt
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_ORFS) do-finish
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
+	$(ENGINE_ORFS) do-gds
+
 # Abstract views for the top, one corner a session
 .PHONY: engine-abstract
 engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib \
-                 $(ENGINE_RESULTS)/mrg_engine_typical.lib
+                 $(ENGINE_RESULTS)/mrg_engine_typical.lib $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt
 
-$(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine.lef: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
-	VIEW_CORNER=slow VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=3_6_abstract_slow
+# The top's early runs take views of the placed partition (ENGINE_VIEW_STAGE=place),
+# everything after them the routed partition's.
+ENGINE_VIEW_STAGE ?= final
+ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,6_final).odb
+ENGINE_VIEW_SPEF  := $(if $(filter place,$(ENGINE_VIEW_STAGE)),,$(ENGINE_RESULTS)/6_final.spef)
+ENGINE_VIEW_DEPS  := $(ENGINE_VIEW_ODB) flow/mrg_engine/abstract.tcl $(ENGINE_WORK)/stamps/views
+ENGINE_VIEW        = VIEW_ODB=$(ENGINE_VIEW_ODB) VIEW_SPEF=$(ENGINE_VIEW_SPEF) \
+                     VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS)
 
-$(ENGINE_RESULTS)/mrg_engine_fast.lib: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
-	VIEW_CORNER=fast VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=3_6_abstract_fast
+$(ENGINE_WORK)/stamps/views: content-stamps
+	@mkdir -p $(dir $@)
+	@[ -f $@ ] && [ "$$(cat $@)" = "$(ENGINE_VIEW_STAGE)" ] || echo $(ENGINE_VIEW_STAGE) > $@
 
-$(ENGINE_RESULTS)/mrg_engine_typical.lib: $(ENGINE_RESULTS)/3_place.odb flow/mrg_engine/abstract.tcl
-	VIEW_CORNER=typical VIEW_ODB=$< VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=3_6_abstract_typical
+$(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine.lef: $(ENGINE_VIEW_DEPS)
+	VIEW_CORNER=slow $(ENGINE_VIEW) \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+
+# Written with the slow view of the routed partition only
+$(ENGINE_RESULTS)/mrg_engine_clock_latency.txt: $(ENGINE_RESULTS)/mrg_engine_slow.lib
+	test -f $@
+
+$(ENGINE_RESULTS)/mrg_engine_fast.lib: $(ENGINE_VIEW_DEPS)
+	VIEW_CORNER=fast $(ENGINE_VIEW) \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
+
+$(ENGINE_RESULTS)/mrg_engine_typical.lib: $(ENGINE_VIEW_DEPS)
+	VIEW_CORNER=typical $(ENGINE_VIEW) \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
 
 $(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture.tcl
 	PICTURE_ODB=$< PICTURE=$@ $(ENGINE_ORFS) run \

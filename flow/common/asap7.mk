@@ -23,5 +23,5 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Repair
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 0

@@ -17,16 +17,60 @@ foreach library [dict get $libraries $corner] {
 }
 read_db $::env(VIEW_ODB)
 
+# The view is written without a driving cell, so the top does not count it twice.
 set ::abstract_view 1
+set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# Before the tree the clock is ideal, so the view carries no tree delay
-set_ideal_network [get_ports clk]
-set_clock_latency -source 0 [all_clocks]
+if { $routed } {
+  read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  # Before the tree the clock is ideal, so the view carries no tree delay
+  estimate_parasitics -placement
+  set_ideal_network [get_ports clk]
+  set_clock_latency -source 0 [all_clocks]
+}
 
 write_timing_model -library_name mrg_engine_$corner $::env(VIEW_DIR)/mrg_engine_$corner.lib
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/mrg_engine.lef
+  file delete -force $::env(VIEW_DIR)/mrg_engine_clock_latency.txt
+}
+
+# ----------------------------------------------------------------------------
+# Clock latency inside the partition
+# ----------------------------------------------------------------------------
+
+# The top balances its own tree against this window, the earliest and latest
+# clock arrival at a register or memory, in ps at SS.
+proc clock_window { } {
+  report_worst_slack -max > /dev/null
+  set low  1e30
+  set high -1e30
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { ![string match "SDF*" $master] && $master != "fakeram_256x64" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set low  [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  if { $high <= 0 } {
+    utl::error FLW 961 "abstract: no clock arrival at the registers"
+  }
+  return [list $low $high]
+}
+
+if { $corner == "slow" && $routed } {
+  lassign [clock_window] low high
+  set latency [open $::env(VIEW_DIR)/mrg_engine_clock_latency.txt w]
+  puts $latency [format "%.1f %.1f" $low $high]
+  close $latency
+  utl::info FLW 962 [format "abstract: register clock arrival %.1f to %.1f ps at SS" $low $high]
 }

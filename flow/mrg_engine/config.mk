@@ -7,6 +7,9 @@ ENGINE_FLOW  := $(PROJECT_ROOT)/flow/mrg_engine
 COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
 
 include $(COMMON_FLOW)/asap7.mk
+
+# The partition's runs take eight threads, the top's four.
+export NUM_CORES = 8
 include $(ENGINE_FLOW)/sources.mk
 
 # ----------------------------------------------------------------------------
@@ -44,3 +47,4 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 include $(ENGINE_FLOW)/floorplan.mk
 include $(ENGINE_FLOW)/place.mk
+include $(ENGINE_FLOW)/route.mk

@@ -41,6 +41,7 @@ MEMORY_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 MEMORY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(MEMORY_LEF) $(ENGINE_ABSTRACT)/mrg_engine.lef
+export ADDITIONAL_GDS  = $(ENGINE_ABSTRACT)/6_final.gds
 export ADDITIONAL_LIBS = $(MEMORY_LIB) $(ENGINE_ABSTRACT)/mrg_engine_slow.lib
 
 # The partition has a view per corner, so each corner takes its own.
@@ -66,3 +67,4 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.62
+include $(TOP_FLOW)/route.mk

@@ -18,6 +18,9 @@ TOP_VIEWS       := $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_ABSTRACT)/mrg_engine_slo
                    $(TOP_ABSTRACT)/mrg_engine_fast.lib $(TOP_ABSTRACT)/mrg_engine_typical.lib
 TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/common/asap7.mk
 TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
+TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl
+TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_mrg/clock_trunk.tcl \
+                   $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/tolima_mrg/config.mk \
@@ -37,6 +40,12 @@ $(TOP_WORK)/stamps/synth: content-stamps
 $(TOP_WORK)/stamps/floorplan: content-stamps
 	scripts/content_stamp.sh $@ $(TOP_PLAN) flow/common/scan_replace.tcl
 
+$(TOP_WORK)/stamps/place: content-stamps
+	scripts/content_stamp.sh $@ $(TOP_PLACE)
+
+$(TOP_WORK)/stamps/cts: content-stamps $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
+	scripts/content_stamp.sh $@ $(TOP_CTS)
+
 # Synthesis against the partition's abstract views
 $(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_VIEWS) $(TOP_WORK)/stamps/synth
 	$(TOP_ORFS) clean_synth
@@ -47,8 +56,30 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/stamps/fl
 	$(TOP_ORFS) do-floorplan
 
 # Global placement, repair at both corners and detailed placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/stamps/place
 	$(TOP_ORFS) do-place
+
+# Clock tree and trunk, routing and GDS
+.PHONY: top-cts top-grt top-route top-final
+top-cts:   $(TOP_RESULTS)/4_cts.odb
+top-grt:   $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/6_final.gds
+	$(TOP_ORFS) do-gds
 
 $(TOP_REPORTS)/3_5_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	REPORT_ODB=$< TIMING_REPORT=$@ $(TOP_ORFS) run \

@@ -1,0 +1,111 @@
+# ============================================================================
+# cts_post.tcl : memory pins on the tree, constraints again, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Held clock pins on the nearest ungated leaf of their own tree
+# ----------------------------------------------------------------------------
+
+# Root net of a clock net, or "" when the path passes a clock gate
+proc cts_root { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks  0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match "SDF*" [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      incr sinks
+    }
+  }
+  if { $driver == "" || $sinks == 0 || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set root [cts_root $net]
+  if { $root == "" } {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  lappend leaves [list $net $root $x $y]
+}
+
+# Masters that an own trunk clocks are left to it
+set trunk_masters {}
+if { [info exists ::env(CLOCK_TRUNK_MASTERS)] } {
+  set trunk_masters $::env(CLOCK_TRUNK_MASTERS)
+}
+
+set used {}
+foreach held $::cts_held_pins {
+  lassign $held inst_name pin_name root_name
+  if { [[[$block findInst $inst_name] getMaster] getName] in $trunk_masters } {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if { !$found } {
+    lassign [[$block findInst $inst_name] getLocation] pin_x pin_y
+  }
+
+  # Nearest leaf first, a leaf that already feeds a macro last
+  set best ""
+  set best_cost 0
+  foreach leaf $leaves {
+    lassign $leaf net root x y
+    if { $root != $root_name } {
+      continue
+    }
+    set cost [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { [lsearch -exact $used [$net getName]] >= 0 } {
+      set cost [expr { $cost + 100000000 }]
+    }
+    if { $best == "" || $cost < $best_cost } {
+      set best      $net
+      set best_cost $cost
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 942 "cts_post: no leaf of $root_name for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  lappend used [$best getName]
+  utl::info FLW 943 "cts_post: $inst_name/$pin_name on [$best getName]"
+}
+
+if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree, then repair
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,213 @@
+# ============================================================================
+# clock_trunk.tcl : partition clock trunk and balance of the top's tree
+# ============================================================================
+
+# The tree builder has clocked the top's own registers and memories. Here the
+# partitions' clock pins, held out by cts_pre.tcl, get a trunk of their own up
+# the west strip, split in two at each level so every partition sees the same
+# number of stages and the same wire. The top's tree then gets delay stages at
+# its root until its registers are clocked with the partitions' registers,
+# whose internal latency comes from the routed partition.
+
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set db          [ord::get_db]
+set root_bterm  [$block findBTerm clk]
+set root_net    [$root_bterm getNet]
+
+set ::trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ::trunk_count 0
+
+proc trunk_buffer { master x y input_net } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set name  "clock_trunk_$::trunk_count"
+  incr ::trunk_count
+
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block "${name}_out"]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+
+proc output_net { inst } {
+  return [[$inst findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+set trunk_pins {}
+foreach held $::cts_held_pins {
+  lassign $held inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if { [[$inst getMaster] getName] ni $::env(CLOCK_TRUNK_MASTERS) } {
+    continue
+  }
+  if { $net_name != [$root_net getName] } {
+    utl::error FLW 951 "clock_trunk: $inst_name/$pin_name was on $net_name, not on the clock port"
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lappend trunk_pins [list $iterm [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]]
+}
+if { [llength $trunk_pins] == 0 } {
+  utl::error FLW 952 "clock_trunk: no partition clock pin"
+}
+set trunk_pins [lsort -real -index 2 $trunk_pins]
+
+# Trunk column a few microns west of the partitions' pins
+set pin_x   [lindex $trunk_pins 0 1]
+set trunk_x [expr { $pin_x - $::env(CLOCK_TRUNK_OFFSET) }]
+
+# ----------------------------------------------------------------------------
+# Spine from the port to the pins' centre
+# ----------------------------------------------------------------------------
+
+proc mean_y { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [lindex $pin 2] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+set port_y   [expr { [[$root_bterm getBBox] yMax] / double($dbu) }]
+set centre_y [mean_y $trunk_pins]
+set spine_stages [expr { int(ceil(($centre_y - $port_y) / $::env(CLOCK_TRUNK_SPAN))) }]
+
+set spine_root [trunk_buffer $::trunk_master $trunk_x [expr { $port_y + 2.0 }] $root_net]
+set spine_head [$spine_root findITerm A]
+set spine_net  [output_net $spine_root]
+for { set stage 1 } { $stage <= $spine_stages } { incr stage } {
+  set y [expr { $port_y + ($centre_y - $port_y) * $stage / $spine_stages }]
+  set spine_net [output_net [trunk_buffer $::trunk_master $trunk_x $y $spine_net]]
+}
+
+# ----------------------------------------------------------------------------
+# Binary split to the pins
+# ----------------------------------------------------------------------------
+
+proc trunk_split { pins input_net x } {
+  if { [llength $pins] == 1 } {
+    lassign [lindex $pins 0] iterm pin_x pin_y
+    set leaf [trunk_buffer $::trunk_master $x $pin_y $input_net]
+    $iterm connect [output_net $leaf]
+    return
+  }
+  set half [expr { [llength $pins] / 2 }]
+  foreach group [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] {
+    if { [llength $group] == 1 } {
+      trunk_split $group $input_net $x
+      continue
+    }
+    set branch [trunk_buffer $::trunk_master $x [mean_y $group] $input_net]
+    trunk_split $group [output_net $branch] $x
+  }
+}
+trunk_split $trunk_pins $spine_net $trunk_x
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# The partition's own latency, measured on its routed database at SS
+set latency_file [open $::env(ENGINE_CLOCK_LATENCY) r]
+lassign [split [string trim [read $latency_file]]] partition_min partition_max
+close $latency_file
+
+proc sink_window { pins } {
+  set low  1e30
+  set high -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low  [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  return [list $low $high]
+}
+
+proc top_sinks { } {
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend sinks $pin
+    }
+  }
+  foreach held $::cts_held_pins {
+    lassign $held inst_name pin_name net_name
+    if { $net_name == "clk" && [[[[ord::get_db_block] findInst $inst_name] getMaster] getName] ni $::env(CLOCK_TRUNK_MASTERS) } {
+      lappend sinks [get_pins "$inst_name/$pin_name"]
+    }
+  }
+  return $sinks
+}
+
+proc clk_domain_sinks { sinks } {
+  set kept {}
+  foreach pin $sinks {
+    set clocks [get_property $pin clocks]
+    if { [lsearch -exact [lmap clock $clocks { get_name $clock }] clk] >= 0 } {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set partition_pins [lmap pin $trunk_pins { get_pins "[[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]" }]
+set top_pins       [clk_domain_sinks [top_sinks]]
+
+lassign [sink_window $partition_pins] pin_low pin_high
+set partition_centre [expr { ($pin_low + $pin_high) / 2.0 + ($partition_min + $partition_max) / 2.0 }]
+lassign [sink_window $top_pins] top_low top_high
+set top_centre [expr { ($top_low + $top_high) / 2.0 }]
+utl::info FLW 953 [format "clock_trunk: partition pins %.1f to %.1f ps, partition registers about %.1f ps, top registers %.1f to %.1f ps" \
+  $pin_low $pin_high $partition_centre $top_low $top_high]
+
+# Delay stages at the root of whichever side is early
+set early_loads {}
+if { $top_centre < $partition_centre } {
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm getInst] != $spine_root } {
+      lappend early_loads $iterm
+    }
+  }
+  set side top
+} else {
+  set early_loads [list $spine_head]
+  set side partition
+}
+
+set delay_x [expr { [[$root_bterm getBBox] xMin] / double($dbu) }]
+set delay_y [expr { $port_y + 4.0 }]
+set stages  0
+while { 1 } {
+  set gap [expr { abs($partition_centre - $top_centre) }]
+  if { $gap < $::env(CLOCK_TRUNK_TOLERANCE) || $stages >= 40 } {
+    break
+  }
+  set stage [trunk_buffer $delay_master $delay_x $delay_y $root_net]
+  foreach iterm $early_loads {
+    $iterm disconnect
+    $iterm connect [output_net $stage]
+  }
+  set early_loads [list [$stage findITerm A]]
+  set delay_y [expr { $delay_y + 1.0 }]
+  incr stages
+
+  estimate_parasitics -placement
+  lassign [sink_window $partition_pins] pin_low pin_high
+  set partition_centre [expr { ($pin_low + $pin_high) / 2.0 + ($partition_min + $partition_max) / 2.0 }]
+  lassign [sink_window $top_pins] top_low top_high
+  set top_centre [expr { ($top_low + $top_high) / 2.0 }]
+}
+utl::info FLW 954 [format "clock_trunk: %d delay stages on the %s side, partition registers about %.1f ps, top registers %.1f to %.1f ps" \
+  $stages $side $partition_centre $top_low $top_high]

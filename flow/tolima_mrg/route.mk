@@ -1,0 +1,37 @@
+# ============================================================================
+# route.mk : top scan chains, clock trunk and routing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS                   = clk:16 clk:17 ring_clk:18
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and partition trunk
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
+export PROJECT_SDC            = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Trunk buffers stand 6 um west of the partitions' clock pins, at most 120 um
+# apart, and the top's tree is delayed until its registers' mean clock arrival
+# is within 10 ps of the partitions'.
+export CLOCK_TRUNK_TCL        = $(TOP_FLOW)/clock_trunk.tcl
+export CLOCK_TRUNK_MASTERS    = mrg_engine
+export CLOCK_TRUNK_OFFSET     = 6
+export CLOCK_TRUNK_SPAN       = 120
+export CLOCK_TRUNK_TOLERANCE  = 10
+export ENGINE_CLOCK_LATENCY   = $(ENGINE_ABSTRACT)/mrg_engine_clock_latency.txt
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
