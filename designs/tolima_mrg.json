@@ -46,7 +46,11 @@
       "+test=concurrent",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=last_groups",
+      "+test=held_beats",
+      "+test=job_boundary",
+      "+test=port_hold"
     ]
   },
   "spec": "doc/spec.rst",

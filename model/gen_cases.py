@@ -40,6 +40,7 @@ MEASURE_START      = 0x0C
 MEASURE_END        = 0x0D
 RING_WRITE_RAW     = 0x0E
 FIRST_CYCLE_ACCESS = 0x0F
+STALL              = 0x10
 
 DEFAULT_A       = 0x40
 DEFAULT_B       = 0x41
@@ -228,10 +229,14 @@ class Case:
         self.started_through = max(self.started_through, job)
         self.done_through = max(self.done_through, job)
 
-    def mode(self, out_low, gap, seed):
-        self.command(MODE, (seed << 16) | (gap << 8) | out_low)
+    def mode(self, out_low, gap, seed, engine_gap=0, hold=False):
+        self.command(MODE, (int(hold) << 32) | (engine_gap << 24) | (seed << 16) | (gap << 8) | out_low)
         self.out_low = out_low / 100.0
-        self.gap = gap / 100.0
+        self.gap = 1.0 - (1.0 - gap / 100.0) * (1.0 - engine_gap / 100.0)
+
+    def stall(self, cycles):
+        self.command(STALL, cycles)
+        self.now += cycles
 
     def measure_start(self):
         self.command(MEASURE_START)
@@ -261,13 +266,14 @@ class Case:
             self.ring_write(address, value)
             self.defaults[index] = value
 
-    def load_pattern(self, pattern):
+    def load_pattern(self, pattern, number=None):
         entries, tie = pattern_table(pattern)
-        for number, slot in enumerate(self.slots):
-            if slot.entries == entries and slot.tie == tie:
-                return number
+        for index, slot in enumerate(self.slots):
+            if slot.entries == entries and slot.tie == tie and number in (None, index):
+                return index
 
-        number = min(range(len(self.slots)), key=lambda index: self.slots[index].user)
+        if number is None:
+            number = min(range(len(self.slots)), key=lambda index: self.slots[index].user)
         slot = self.slots[number]
         self.settle(slot.user)
         old_words = patterns.table_words(slot.entries)
@@ -327,10 +333,10 @@ class Case:
     # ------------------------------------------------------------------
 
     def single_job(self, p, pattern, operation, k, a_records, b_records,
-                   default_a=None, default_b=None, release=True):
+                   default_a=None, default_b=None, release=True, slot=None):
         check_sorted(a_records, k)
         check_sorted(b_records, k)
-        slot = self.load_pattern(pattern)
+        slot = self.load_pattern(pattern, slot)
         self.set_defaults(default_a, default_b)
         job0 = (p << 1) | (slot << 3) | (operation << 5) | ((k - 1) << 8)
         job = self.enqueue(slot, job0, 0)
@@ -988,6 +994,24 @@ def build_ring_reset(case, rng):
                            random_records(rng, 40, 60, False))
     case.wait_done(last)
     case.ring_read(STATUS, 0, IDLE_MASK)
+
+    # Queued job across a ring reset, with slot 2 written before it
+    case.set_defaults(0x00000707, 0x00000808)
+    case.load_pattern("left_join", 2)
+    case.single_job(0, "union", engine.ADD, 1, random_records(rng, 3000, 12000, True),
+                    random_records(rng, 3000, 12000, True), release=False, slot=0)
+    queued = case.single_job(0, "left_join", engine.SELECT, 2,
+                             random_records(rng, 90, 40, False, k=2, leading=(0, 3)),
+                             random_records(rng, 70, 40, False, k=2, leading=(0, 3)), release=False, slot=2)
+    case.release(queued)
+    case.wait(100)
+    case.ring_reset(12)
+    case.ring_read(STATUS, 0x11, STATUS_QUEUE | STATUS_BUSY)
+    case.wait_done(queued)
+    case.ring_read(patterns.slot_word_address(2, 0), patterns.table_words(patterns.table("left_join"))[0])
+    case.ring_read(patterns.slot_tie_address(2), patterns.B_FIRST)
+    case.ring_read(DEFAULT_B, 0x00000808)
+    case.ring_read(STATUS, 0, IDLE_MASK)
     case.end()
 
 
@@ -1025,6 +1049,158 @@ def build_workload(case, rng):
     case.end()
 
 
+
+# ----------------------------------------------------------------------------
+# Run 9: last_groups
+# ----------------------------------------------------------------------------
+
+LAST_GROUP_SIZES     = [(1, 2), (5, 6), (9, 0), (0, 10), (22, 13), (6, 1), (14, 17), (0, 0),
+                        (18, 21), (2, 5), (13, 26), (10, 9)]
+LAST_GROUP_PATTERNS  = ["sort", "union", "inner_join", "range_match", "left_join", "difference"]
+
+
+def sized_side(rng, count, k, unique, span=24):
+    # Exactly count records, so that the size of the last group is known
+    keys = set() if unique else []
+    while len(keys) < count:
+        key = tuple(rng.choice((0, 7, MASK32)) for _ in range(k - 1)) + (rng.randrange(span),)
+        if unique:
+            keys.add(key)
+        else:
+            keys.append(key)
+    return keyed(sorted(keys), random_values(rng, count))
+
+
+def build_last_groups(case, rng):
+    case.set_defaults(0x00000005, 0x00000050)
+
+    # Four jobs, one per engine, are released together. Each engine's slots
+    # stay empty in some cycles while the others carry data, so beats of
+    # other engines fall between the rows of a last group.
+    passes = [(0, 0, 50, False), (30, 10, 60, True)]
+    number = 0
+    for out_low, gap, engine_gap, hold in passes:
+        case.mode(out_low, gap, 0x90 + number % 7, engine_gap, hold)
+        for k in (2, 3):
+            for a_size, b_size in LAST_GROUP_SIZES:
+                pattern = LAST_GROUP_PATTERNS[number % len(LAST_GROUP_PATTERNS)]
+                unique = pattern in UNIQUE_KEYS
+                job = case.single_job(number % ENGINES, pattern, OPERATIONS[number % 4], k,
+                                      sized_side(rng, a_size, k, unique), sized_side(rng, b_size, k, unique),
+                                      release=False)
+                number += 1
+                if number % ENGINES == 0:
+                    case.release(job)
+        case.wait_done(case.job_count)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 10: held_beats
+# ----------------------------------------------------------------------------
+
+def build_held_beats(case, rng):
+    case.set_defaults(0x00000009, 0x00000090)
+    case.mode(0, 0, 0x31, 0, True)
+
+    # Next job's data offered while the running job holds the engine
+    for p in range(ENGINES):
+        k_first = 1 + p % 2
+        k_second = 3 - p % 2
+        case.single_job(p, "sort", engine.ADD, k_first, sized_side(rng, 150, k_first, False, 400),
+                        sized_side(rng, 130, k_first, False, 400), release=False)
+        second = case.single_job(p, "union", engine.MAX, k_second, sized_side(rng, 41, k_second, True, 400),
+                                 sized_side(rng, 38, k_second, True, 400), release=False)
+        case.release(second)
+    case.wait_done(case.job_count)
+
+    # Data of a job that is not yet queued, offered across a core reset
+    case.mode(0, 0, 0x33, 0, True)
+    running = case.single_job(1, "sort", engine.ADD, 1, sized_side(rng, 1600, 1, False, 6000),
+                              sized_side(rng, 1600, 1, False, 6000))
+    case.release(running + 1)
+    case.wait(300)
+    case.core_reset(600, running)
+    case.wait(640)
+    after = case.single_job(3, "inner_join", engine.ADD, 2, sized_side(rng, 45, 2, False, 30),
+                            sized_side(rng, 51, 2, False, 30), default_a=0x00000077, default_b=0x00000099)
+    if after != running + 1:
+        raise RuntimeError(f"{case.name}: job {after} follows the reset, expected {running + 1}")
+    case.single_job(1, "difference", engine.ADD, 1, sized_side(rng, 30, 1, False, 20),
+                    sized_side(rng, 20, 1, False, 20))
+    case.wait_done(case.job_count)
+
+    # Full buffers and source gaps
+    case.mode(85, 20, 0x32, 30, True)
+    case.single_job(1, "union", engine.ADD, 2, sized_side(rng, 600, 2, True, 5000),
+                    sized_side(rng, 600, 2, True, 5000))
+    case.single_job(2, "sort", engine.MIN, 1, sized_side(rng, 700, 1, False, 5000),
+                    sized_side(rng, 500, 1, False, 5000))
+    case.wait_done(case.job_count)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 11: job_boundary
+# ----------------------------------------------------------------------------
+
+def build_job_boundary(case, rng):
+    case.set_defaults(0x00000003, 0x00000030)
+
+    for seed, out_low, hold in ((0x41, 0, False), (0x42, 30, True)):
+        case.mode(out_low, 0, seed, 0, hold)
+
+        # K = 1 then 2, and 2 then 1, with both jobs released together
+        pairs = [
+            (0, ("sort", engine.ADD, 1, 300, 280), ("union", engine.ADD, 2, 150, 170)),
+            (1, ("inner_join", engine.MIN, 2, 200, 250), ("sort", engine.ADD, 1, 300, 300)),
+            # Side A ends early while side B still streams
+            (2, ("sort", engine.MAX, 1, 3, 500), ("sort", engine.ADD, 3, 90, 110)),
+            (3, ("range_match", engine.SELECT, 2, 0, 400), ("left_join", engine.ADD, 1, 402, 2)),
+        ]
+        for p, first, second in pairs:
+            jobs = []
+            for pattern, operation, k, a_size, b_size in (first, second):
+                unique = pattern in UNIQUE_KEYS
+                jobs.append(case.single_job(p, pattern, operation, k, sized_side(rng, a_size, k, unique, 900),
+                                            sized_side(rng, b_size, k, unique, 900), release=False))
+            case.release(jobs[-1])
+        case.wait_done(case.job_count)
+
+        # Every K in turn on one engine
+        jobs = []
+        for k in (1, 2, 3, 4):
+            jobs.append(case.single_job(1, "sort", engine.ADD, k, sized_side(rng, 30 + 7 * k, k, False, 60),
+                                        sized_side(rng, 45 - 6 * k, k, False, 60), release=False))
+        case.release(jobs[-1])
+        case.wait_done(case.job_count)
+    case.ring_read(STATUS, 0, IDLE_MASK)
+    case.end()
+
+
+# ----------------------------------------------------------------------------
+# Run 12: port_hold
+# ----------------------------------------------------------------------------
+
+def build_port_hold(case, rng):
+    case.set_defaults(0x00000002, 0x00000020)
+
+    # Engine 0 presents results while out_ready is held low, and another
+    # engine's first results come up behind the stall
+    case.single_job(0, "sort", engine.ADD, 1, sized_side(rng, 2400, 1, False, 9000),
+                    sized_side(rng, 2400, 1, False, 9000))
+    case.wait(200)
+    for p, k in ((1, 1), (2, 2), (3, 3)):
+        job = case.single_job(p, "sort", engine.ADD, k, sized_side(rng, 40, k, False, 50),
+                              sized_side(rng, 36, k, False, 50), release=False)
+        case.wait(80)
+        case.release(job)
+        case.stall(150)
+    case.wait_done(case.job_count)
+    case.end()
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -1038,6 +1214,10 @@ RUNS = [
     ("core_reset", build_core_reset, 106),
     ("ring_reset", build_ring_reset, 107),
     ("workload",   build_workload,   108),
+    ("last_groups",  build_last_groups,  109),
+    ("held_beats",   build_held_beats,   110),
+    ("job_boundary", build_job_boundary, 111),
+    ("port_hold",    build_port_hold,    112),
 ]
 
 

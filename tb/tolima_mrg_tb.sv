@@ -41,6 +41,7 @@ module tolima_mrg_tb;
   localparam logic [7:0] OP_MEASURE_END        = 8'h0D;
   localparam logic [7:0] OP_RING_WRITE_RAW     = 8'h0E;
   localparam logic [7:0] OP_FIRST_CYCLE_ACCESS = 8'h0F;
+  localparam logic [7:0] OP_STALL              = 8'h10;
 
   localparam logic [7:0] FRAME_WRITE    = 8'h01;
   localparam logic [7:0] FRAME_READ     = 8'h02;
@@ -154,7 +155,19 @@ module tolima_mrg_tb;
   // Traffic mode
   int            ready_low_percent;
   int            gap_percent;
+  int            engine_gap_percent;
+  bit            hold_mode;
+  int            stall_remaining;
   logic [31:0]   random_state;
+
+  // West slots presented in hold mode, and the ready bits at the next edge
+  bit            presented      [2][4];
+  bit            holding        [2][4];
+  logic [3:0]    ready_at_edge  [2];
+  int            hold_length    [2][4];
+  longint        held_cycles;
+  int            longest_hold;
+  int            held_in_reset;
 
   // Output port
   bit            stall_pending;
@@ -453,6 +466,7 @@ module tolima_mrg_tb;
         while (input_pointer[side][engine] < input_length[side][engine] &&
                int'(input_lines[input_index(side, engine, input_pointer[side][engine])][159:152]) <= job) begin
           input_pointer[side][engine]++;
+          holding[side][engine] = 1'b0;
         end
       end
       skipped = 0;
@@ -675,10 +689,27 @@ module tolima_mrg_tb;
         end
 
         OP_MODE: begin
-          ready_low_percent = int'(command[7:0]);
-          gap_percent       = int'(command[15:8]);
-          random_state      = {8'hA5, command[23:16], 8'h5A, ~command[23:16]};
+          ready_low_percent  = int'(command[7:0]);
+          gap_percent        = int'(command[15:8]);
+          random_state       = {8'hA5, command[23:16], 8'h5A, ~command[23:16]};
+          engine_gap_percent = int'(command[31:24]);
+          hold_mode          = command[32];
           advance_script();
+        end
+
+        OP_STALL: begin
+          if (!command_active) begin
+            stall_remaining = int'(command[31:0]);
+            command_active  = 1'b1;
+          end
+          if (stall_remaining <= 0) begin
+            $display("BENCH out_ready held low for %0d cycles until clk cycle %0d",
+                     int'(command[31:0]), cycle_count);
+            advance_script();
+          end
+          else begin
+            blocked = 1'b1;
+          end
         end
 
         OP_MEASURE_START: begin
@@ -744,6 +775,10 @@ module tolima_mrg_tb;
     end
     for (int engine = 0; engine < 4; engine++) begin
       $display("BENCH engine %0d: %0d beats checked", engine, output_pointer[engine]);
+    end
+    if (held_cycles > 0) begin
+      $display("BENCH west row halves held for %0d cycles in all, %0d during core reset, longest %0d",
+               held_cycles, held_in_reset, longest_hold);
     end
     if (port_latency >= 0) begin
       $display("FIGURE port_latency_cycles %0d", port_latency);
@@ -846,7 +881,7 @@ module tolima_mrg_tb;
         return;
       end
       for (int element = 0; element < 16; element++) begin
-        if (held_elem_valid[element] && out_data[64 * element +: 64] != held_data[64 * element +: 64]) begin
+        if (out_data[64 * element +: 64] != held_data[64 * element +: 64]) begin
           fail($sformatf("element %0d changed while out_ready was low: %016h, held %016h",
                          element, out_data[64 * element +: 64], held_data[64 * element +: 64]));
           return;
@@ -894,6 +929,45 @@ module tolima_mrg_tb;
     end
   endtask
 
+  // A row half of engine P goes to the DUT at an edge with valid and the
+  // ready bit high. In hold mode the line stays on the slots until then.
+  task automatic take_presented();
+    logic [159:0] line;
+    int           job;
+
+    for (int side = 0; side < 2; side++) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        holding[side][engine] = 1'b0;
+        if (presented[side][engine]) begin
+          if (ready_at_edge[side][engine]) begin
+            line = input_lines[input_index(side, engine, input_pointer[side][engine])];
+            job  = int'(line[159:152]);
+            input_pointer[side][engine]++;
+            if (first_west_cycle[engine][job] < 0) begin
+              first_west_cycle[engine][job] = int'(cycle_count) - 1;
+            end
+            progress = 1'b1;
+          end
+          else begin
+            holding[side][engine] = 1'b1;
+            hold_length[side][engine]++;
+            held_cycles++;
+            if (hold_length[side][engine] > longest_hold) begin
+              longest_hold = hold_length[side][engine];
+            end
+            if (reset_history[0] == 1'b0) begin
+              held_in_reset++;
+            end
+          end
+        end
+        if (!holding[side][engine]) begin
+          hold_length[side][engine] = 0;
+        end
+        presented[side][engine] = 1'b0;
+      end
+    end
+  endtask
+
   task automatic drive_source(input bit core_running);
     logic [511:0] data        [2];
     logic [7:0]   elem_valid  [2];
@@ -903,6 +977,8 @@ module tolima_mrg_tb;
     logic [3:0]   ready;
     logic [159:0] line;
     int           job;
+    bit           source_gap;
+    bit           offered;
 
     for (int side = 0; side < 2; side++) begin
       data[side]       = '0;
@@ -924,12 +1000,30 @@ module tolima_mrg_tb;
         sample_pending[side]--;
         progress = 1'b1;
       end
+      else if (hold_mode) begin
+        source_gap = chance(gap_percent);
+        for (int engine = 0; engine < 4; engine++) begin
+          if (input_pointer[side][engine] < input_length[side][engine]) begin
+            line    = input_lines[input_index(side, engine, input_pointer[side][engine])];
+            job     = int'(line[159:152]);
+            offered = holding[side][engine] ||
+                      (job <= released_job && !source_gap && !chance(engine_gap_percent));
+            if (offered) begin
+              data[side][128 * engine +: 128]   = line[127:0];
+              elem_valid[side][2 * engine +: 2] = line[129:128];
+              last[side][engine]                = line[132];
+              valid[side]                       = 1'b1;
+              presented[side][engine]           = 1'b1;
+            end
+          end
+        end
+      end
       else if (core_running && !chance(gap_percent)) begin
         for (int engine = 0; engine < 4; engine++) begin
           if (ready[engine] && input_pointer[side][engine] < input_length[side][engine]) begin
             line = input_lines[input_index(side, engine, input_pointer[side][engine])];
             job  = int'(line[159:152]);
-            if (job <= released_job) begin
+            if (job <= released_job && !chance(engine_gap_percent)) begin
               data[side][128 * engine +: 128]     = line[127:0];
               elem_valid[side][2 * engine +: 2]   = line[129:128];
               last[side][engine]                  = line[132];
@@ -957,11 +1051,19 @@ module tolima_mrg_tb;
     b_in_sample     = sample[1];
   endtask
 
+  // Ready is a register output, so its value between the edges is the one
+  // that the next edge sees
+  always @(negedge clk) begin
+    ready_at_edge[0] = a_in_ready;
+    ready_at_edge[1] = b_in_ready;
+  end
+
   task automatic core_cycle();
     bit core_running;
 
     cycle_count++;
     progress = 1'b0;
+    take_presented();
 
     // Script
     if (!script_started && reset_remaining == 0 && ring_started) begin
@@ -983,7 +1085,14 @@ module tolima_mrg_tb;
     if (bench_failed) return;
 
     // Consumer
-    out_ready = !chance(ready_low_percent);
+    if (stall_remaining > 0) begin
+      out_ready = 1'b0;
+      stall_remaining--;
+      progress = 1'b1;
+    end
+    else begin
+      out_ready = !chance(ready_low_percent);
+    end
     check_output_port(core_running);
     if (bench_failed || bench_passed) return;
     if (measuring) begin
@@ -1039,6 +1148,12 @@ module tolima_mrg_tb;
     reset_history      = 6'b111110;
     ready_low_percent  = 0;
     gap_percent        = 0;
+    engine_gap_percent = 0;
+    hold_mode          = 1'b0;
+    stall_remaining    = 0;
+    held_cycles        = 0;
+    longest_hold       = 0;
+    held_in_reset      = 0;
     random_state       = 32'hA500_5AFF;
     stall_pending      = 1'b0;
     held_data          = '0;
@@ -1057,9 +1172,13 @@ module tolima_mrg_tb;
       sample_pointer[side] = 0;
       sample_pending[side] = 0;
       sample_length[side]  = 0;
+      ready_at_edge[side]  = '0;
       for (int engine = 0; engine < 4; engine++) begin
         input_pointer[side][engine] = 0;
         input_length[side][engine]  = 0;
+        presented[side][engine]     = 1'b0;
+        holding[side][engine]       = 1'b0;
+        hold_length[side][engine]   = 0;
       end
     end
     for (int engine = 0; engine < 4; engine++) begin

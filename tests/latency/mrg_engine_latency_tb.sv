@@ -437,8 +437,10 @@ module mrg_engine_latency_tb;
     end
 
     // Sustained stream into a running job
-    start_job(1, SUSTAINED_GROUPS, 1'b0);
-    run_job("sustained_k1", 1'b0);
+    for (int k = 1; k <= 4; k++) begin
+      start_job(k, SUSTAINED_GROUPS, 1'b0);
+      run_job($sformatf("sustained_k%0d", k), 1'b0);
+    end
 
     $display("LATENCY DONE");
     $finish;

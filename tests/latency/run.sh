@@ -51,7 +51,7 @@ if [ $status -ne 0 ] || grep -q '^LATENCY ERROR' "$build/run.log" || ! grep -q '
   echo "bench did not finish cleanly (exit status $status)"
   failed=$((failed + 1))
 fi
-for name in idle_k1 idle_k2 idle_k3 idle_k4 sustained_k1; do
+for name in idle_k1 idle_k2 idle_k3 idle_k4 sustained_k1 sustained_k2 sustained_k3 sustained_k4; do
   value=$(awk -v name="$name" '$1 == "LATENCY" && $2 == name { print $3 }' "$build/run.log")
   case "$value" in
     ''|*[!0-9]*)
