@@ -129,3 +129,63 @@ is not yet in place.
        ports.
      - Memory model test (tests/memory_model), which fails on the kit's
        model and passes on the corrected one.
+
+2. Second Review
+================
+
+A second reading of the plan against the requirements gave the cases in the
+following table. Each has a directed bench run or test, run on the design as
+it stood, and a fix where the run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 26 34
+
+   * - Item
+     - Case
+     - Outcome
+     - Cover
+   * - S1
+     - At K > 1 a last group of one or two records could not be told from
+       beats that carry data for other engines only.
+     - Already handled. A row of a short last group is one beat with
+       ``x_in_last[p]`` set, and an empty side is one such beat with both
+       valid bits clear.
+     - Bench run ``last_groups`` (K = 2 and 3, record counts leaving one or
+       two records, other engines' beats inside the group, empty sides).
+       Passed before and after the west-port change.
+   * - S2
+     - The west port took engine slots on valid alone, so a source holding a
+       beat under low ready had it taken several times, or lost in a core
+       reset.
+     - Fixed. Engine p's slots are taken only when valid and
+       ``x_in_ready[p]`` are both high.
+     - Bench run ``held_beats``, whose source holds every row half until it
+       is taken. It failed on the previous port (a held beat taken twice)
+       and passes now.
+   * - S3
+     - At K = 3 and 4, sustained latency exceeds 16 cycles, because a
+       vector waits in the window for the earlier groups' passes.
+     - Open. Measured 26 and 36 cycles at K = 3 and 4, 13 and 16 at
+       K = 1 and 2. Listed in signoff/pending.
+     - Latency test, sustained runs at every K.
+   * - S4
+     - Data for the next job could reach the write stage while it still held
+       the running job's K.
+     - Fixed. After a side's stream ends, ``x_in_ready[p]`` stays low until
+       the engine's next job starts.
+     - Bench run ``job_boundary`` (K = 1 then 2 and the reverse, released
+       together, early side ends, empty sides).
+   * - S5
+     - The east payload could change while ``out_valid`` is high and
+       ``out_ready`` low.
+     - Already handled. An engine starts a beat only while the port is idle
+       or moving.
+     - Bench run ``port_hold`` and the bench's check of every east bit while
+       stalled, which was seen to fail on a stall broken on purpose.
+   * - S6
+     - A ring reset alone left the settings of queued jobs undefined.
+     - Already handled, and now stated. Settings and the queue are core
+       registers that a ring reset does not change.
+     - Bench run ``ring_reset`` (a queued job on a written pattern slot
+       across a ring reset).

@@ -473,7 +473,10 @@ job at K = 1 runs at 90 % of the engine's rate or more when it keeps the engine
 busy for nine times that gap, which is 288 cycles or 1,152 elements, and the
 ring keeps up with one such job per 154 cycles. Four single-engine jobs in
 parallel need one descriptor for each, so each must last at least 616 cycles
-(2,464 elements) for the ring to keep all four engines busy.
+(2,464 elements) for the ring to keep all four engines busy. Since a side's
+ready bit rises only when its job starts, the gap also holds the source's
+response to ready and the west path into the buffers, so these job lengths
+are lower bounds.
 
 7. Clocks, Resets and Test
 ==========================
