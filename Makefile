@@ -42,7 +42,8 @@ ENGINE_SETUP   := flow/mrg_engine/config.mk flow/mrg_engine/sources.mk flow/comm
 ENGINE_FP      := flow/mrg_engine/floorplan.mk flow/mrg_engine/macro_place.tcl flow/common/scan_replace.tcl
 ENGINE_PLACE   := flow/mrg_engine/place.mk flow/mrg_engine/pins.tcl flow/common/global_connect.tcl \
                   flow/common/repair_placed.tcl flow/common/scan_stitch.tcl
-ENGINE_CTS     := flow/mrg_engine/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
+ENGINE_CTS     := flow/mrg_engine/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+                  flow/common/clock_balance.tcl
 
 ENGINE_ORFS = $(MAKE) -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/mrg_engine/config.mk \

@@ -92,6 +92,10 @@ foreach held $::cts_held_pins {
   utl::info FLW 943 "cts_post: $inst_name/$pin_name on [$best getName]"
 }
 
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
   source $::env(CLOCK_TRUNK_TCL)
 }

@@ -20,6 +20,14 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
 export PROJECT_SDC            = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# The tree builder leaves gated and free branches about 110 ps apart at SS.
+# Early leaves get BUFx4 stages, counted at 22 ps each, until the spread is within 40 ps.
+export CLOCK_BALANCE_TCL       = $(COMMON_FLOW)/clock_balance.tcl
+export CLOCK_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 40
+export CLOCK_BALANCE_STEP      = 22
+export CLOCK_BALANCE_ROUNDS    = 3
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -19,6 +19,13 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
 export PROJECT_SDC            = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Early leaves of the top's own tree get BUFx4 stages, as in the partition.
+export CLOCK_BALANCE_TCL       = $(COMMON_FLOW)/clock_balance.tcl
+export CLOCK_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 40
+export CLOCK_BALANCE_STEP      = 22
+export CLOCK_BALANCE_ROUNDS    = 3
+
 # Trunk buffers stand 6 um west of the partitions' clock pins, at most 120 um
 # apart, and the top's tree is delayed until its registers' mean clock arrival
 # is within 10 ps of the partitions'.

@@ -20,6 +20,7 @@ TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/com
 TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
 TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl
 TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_mrg/clock_trunk.tcl \
+                   flow/common/clock_balance.tcl \
                    $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
