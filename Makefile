@@ -129,9 +129,9 @@ engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_eng
 ENGINE_VIEW_STAGE ?= final
 ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,6_final).odb
 ENGINE_VIEW_SPEF  := $(if $(filter place,$(ENGINE_VIEW_STAGE)),,$(ENGINE_RESULTS)/6_final.spef)
-ENGINE_VIEW_DEPS  := $(ENGINE_VIEW_ODB) flow/mrg_engine/abstract.tcl $(ENGINE_WORK)/stamps/views
+ENGINE_VIEW_DEPS  := $(ENGINE_VIEW_ODB) flow/common/abstract.tcl $(ENGINE_WORK)/stamps/views
 ENGINE_VIEW        = VIEW_ODB=$(ENGINE_VIEW_ODB) VIEW_SPEF=$(ENGINE_VIEW_SPEF) \
-                     VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS)
+                     VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) VIEW_NAME=mrg_engine
 
 $(ENGINE_WORK)/stamps/views: content-stamps
 	@mkdir -p $(dir $@)
@@ -139,7 +139,7 @@ $(ENGINE_WORK)/stamps/views: content-stamps
 
 $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine.lef: $(ENGINE_VIEW_DEPS)
 	VIEW_CORNER=slow $(ENGINE_VIEW) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
 
 # Written with the slow view of the routed partition only
 $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt: $(ENGINE_RESULTS)/mrg_engine_slow.lib
@@ -147,11 +147,11 @@ $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt: $(ENGINE_RESULTS)/mrg_engine_slo
 
 $(ENGINE_RESULTS)/mrg_engine_fast.lib: $(ENGINE_VIEW_DEPS)
 	VIEW_CORNER=fast $(ENGINE_VIEW) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
 
 $(ENGINE_RESULTS)/mrg_engine_typical.lib: $(ENGINE_VIEW_DEPS)
 	VIEW_CORNER=typical $(ENGINE_VIEW) \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mrg_engine/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
 
 $(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture.tcl
 	PICTURE_ODB=$< PICTURE=$@ $(ENGINE_ORFS) run \
@@ -162,6 +162,39 @@ $(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture
 # ----------------------------------------------------------------------------
 
 include flow/tolima_mrg/targets.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff signoff own-checks
+
+handoff: $(ENGINE_RESULTS)/6_final.gds engine-abstract $(TOP_RESULTS)/6_final.gds \
+         $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg_fast.lib
+	mkdir -p $(HANDOFF)/mrg_engine $(HANDOFF)/tolima_mrg
+	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
+	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
+	cp $(ENGINE_RESULTS)/mrg_engine.lef $(ENGINE_RESULTS)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
+	cp constraints/mrg_engine_func.sdc constraints/mrg_engine_shift.sdc $(HANDOFF)/mrg_engine/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tolima_mrg/tolima_mrg.spef
+	cp $(TOP_RESULTS)/tolima_mrg.lef $(TOP_RESULTS)/tolima_mrg_*.lib $(HANDOFF)/tolima_mrg/
+	cp constraints/tolima_mrg_func.sdc constraints/tolima_mrg_shift.sdc $(HANDOFF)/tolima_mrg/
+
+# Every level to GDS, sign-off of each level, then the project's own checks
+signoff: handoff
+	status=0; \
+	signoff run signoff/mrg_engine.toml --out build/signoff/mrg_engine || status=1; \
+	signoff run signoff/tolima_mrg.toml --out build/signoff/tolima_mrg || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh
 
 # ----------------------------------------------------------------------------
 # Checks

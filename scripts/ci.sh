@@ -79,9 +79,9 @@ step memory_model_kit fails tests/memory_model/run.sh --kit
 # ----------------------------------------------------------------------------
 
 step engine_bench signoff_verdict "$log_dir/engine_bench.signoff" \
-  run signoff/mrg_engine.toml --only lock,design,bench --out build/ci/signoff_engine_bench
+  run signoff/mrg_engine.toml --only lock,design,bench,coverage --out build/ci/signoff_engine_bench
 step top_bench signoff_verdict "$log_dir/top_bench.signoff" \
-  run signoff/tolima_mrg.toml --only lock,design,bench --out build/ci/signoff_top_bench
+  run signoff/tolima_mrg.toml --only lock,design,bench,coverage --out build/ci/signoff_top_bench
 step engine_mutants signoff_verdict "$log_dir/engine_mutants.signoff" \
   run signoff/mrg_engine.toml --only mutants --out build/ci/signoff_engine_mutants
 step top_mutants signoff_verdict "$log_dir/top_mutants.signoff" \
@@ -102,6 +102,11 @@ step platform         make platform
 step withdrawn_kit    fails scripts/check_withdrawn.sh "$FLOW_HOME/platforms/asap7"
 step engine_gpl       make engine-gpl
 step engine_floorplan make engine-check-floorplan
+step engine_utilization env LEVEL=mrg_engine DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl
+step engine_utilization_bad fails env LEVEL=mrg_engine TARGET=40 \
+  DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl
 step engine_early     signoff_verdict "$log_dir/engine_early.signoff" \
   run signoff/mrg_engine.toml --early build/mrg_engine/results/asap7/mrg_engine/base/3_3_place_gp.odb
 step top_synth        make top-synth ENGINE_VIEW_STAGE=place

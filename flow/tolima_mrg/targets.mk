@@ -93,3 +93,15 @@ $(TOP_REPORTS)/3_5_strips.rpt: $(TOP_RESULTS)/3_place.odb flow/tolima_mrg/report
 $(TOP_WORK)/place.png: $(TOP_RESULTS)/3_place.odb flow/common/save_picture.tcl
 	PICTURE_ODB=$< PICTURE=$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl RUN_LOG_NAME_STEM=3_5_picture
+
+# Views of the whole block, one corner a session
+TOP_VIEW = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+           VIEW_SDC=$(CURDIR)/constraints/tolima_mrg_func.sdc VIEW_DIR=$(TOP_RESULTS) VIEW_NAME=tolima_mrg
+
+$(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg.lef: $(TOP_RESULTS)/6_final.odb flow/common/abstract.tcl
+	VIEW_CORNER=slow $(TOP_VIEW) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+
+$(TOP_RESULTS)/tolima_mrg_fast.lib: $(TOP_RESULTS)/6_final.odb flow/common/abstract.tcl
+	VIEW_CORNER=fast $(TOP_VIEW) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast

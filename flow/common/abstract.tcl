@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : one corner's timing view and the partition LEF
+# abstract.tcl : one corner's timing view and the block's LEF
 # ============================================================================
 
 # One corner a session, because with both loaded the fast view takes the slow
@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set corner $::env(VIEW_CORNER)
+set name   $::env(VIEW_NAME)
 set libraries [dict create \
   slow    $::env(SLOW_LIB_FILES) \
   fast    $::env(FAST_LIB_FILES) \
@@ -36,10 +37,10 @@ if { $routed } {
   set_clock_latency -source 0 [all_clocks]
 }
 
-write_timing_model -library_name mrg_engine_$corner $::env(VIEW_DIR)/mrg_engine_$corner.lib
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/mrg_engine.lef
-  file delete -force $::env(VIEW_DIR)/mrg_engine_clock_latency.txt
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  file delete -force $::env(VIEW_DIR)/${name}_clock_latency.txt
 }
 
 # ----------------------------------------------------------------------------
@@ -69,7 +70,7 @@ proc clock_window { } {
 
 if { $corner == "slow" && $routed } {
   lassign [clock_window] low high
-  set latency [open $::env(VIEW_DIR)/mrg_engine_clock_latency.txt w]
+  set latency [open $::env(VIEW_DIR)/${name}_clock_latency.txt w]
   puts $latency [format "%.1f %.1f" $low $high]
   close $latency
   utl::info FLW 962 [format "abstract: register clock arrival %.1f to %.1f ps at SS" $low $high]
