@@ -37,6 +37,12 @@ export CLOCK_TRUNK_TOLERANCE  = 10
 export ENGINE_CLOCK_LATENCY   = $(ENGINE_ABSTRACT)/mrg_engine_clock_latency.txt
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/remove_dangling.tcl
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+# ============================================================================
+# chains.py : chain lengths from the stitcher and netlist faults
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+REPORT_LINE = re.compile(
+    r"^chain\s+(\d+)\s+domain\s+(\S+)\s+length\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)\s*$")
+
+RESULT_LINE = re.compile(
+    r"^(mrg_engine|tolima_mrg) chain\s+(\d+)(?: \(u_engine_\d chain \d\))?\s+length\s+(\d+)\s+(passed|FAILED)\s+(.*)$")
+
+CONTENTION = re.compile(
+    r"^%Warning-MULTIDRIVEN: (\S+?):\d+:\d+: Bits? \[(\d+)(?::(\d+))?\] of signal '([^']+)'")
+
+SCAN_INPUT = re.compile(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+# Chains and domains that the specification gives each level
+ENGINE_CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk"}
+TOP_OWN_CHAINS = {16: "clk", 17: "clk", 18: "ring_clk"}
+PARTITIONS = 4
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path, wanted):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+
+    lengths = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        match = REPORT_LINE.match(line)
+        if not match:
+            raise ReportError(f"{path}:{number}: unparsed line: {line}")
+        chain = int(match.group(1))
+        domain = match.group(2)
+        length = int(match.group(3))
+        if chain in lengths:
+            raise ReportError(f"{path}:{number}: chain {chain} listed twice")
+        if chain not in wanted:
+            raise ReportError(f"{path}:{number}: chain {chain} is not a chain of this level")
+        if domain != wanted[chain]:
+            raise ReportError(f"{path}:{number}: chain {chain} is in domain {domain}, not {wanted[chain]}")
+        if length < 1:
+            raise ReportError(f"{path}:{number}: chain {chain} is empty")
+        lengths[chain] = length
+
+    absent = sorted(set(wanted) - set(lengths))
+    if absent:
+        raise ReportError(f"{path}: no line for chain {', '.join(str(chain) for chain in absent)}")
+    return lengths
+
+
+def chain_lengths(arguments):
+    engine = read_report(arguments.engine_report, ENGINE_CHAINS)
+    if arguments.level == "mrg_engine":
+        lengths = engine
+    else:
+        lengths = read_report(arguments.top_report, TOP_OWN_CHAINS)
+        for partition in range(PARTITIONS):
+            for chain, length in engine.items():
+                lengths[len(ENGINE_CHAINS) * partition + chain] = length
+
+    # Hierarchical Verilator models lose plusargs, so the lengths are compiled in
+    values = ", ".join(str(lengths[chain]) for chain in sorted(lengths))
+    with open(arguments.output, "w") as handle:
+        handle.write("package scan_chain_lengths;\n")
+        handle.write(f"  localparam int COUNT = {len(lengths)};\n")
+        handle.write(f"  localparam int LENGTH [COUNT] = '{{{values}}};\n")
+        handle.write("endpackage\n")
+
+
+def break_netlist(arguments):
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+
+    pins = list(SCAN_INPUT.finditer(text))
+    if len(pins) < 3:
+        raise ReportError(f"{arguments.netlist}: fewer than three scan inputs to swap")
+
+    # Two flops a third and two thirds of the way down the netlist
+    first = pins[len(pins) // 3]
+    second = pins[2 * len(pins) // 3]
+    first_net = first.group(1).strip()
+    second_net = second.group(1).strip()
+    if first_net == second_net:
+        raise ReportError(f"{arguments.netlist}: chosen scan inputs share net {first_net}")
+
+    broken = (text[:first.start()] + f".SI({second_net} )" +
+              text[first.end():second.start()] + f".SI({first_net} )" +
+              text[second.end():])
+    with open(arguments.output, "w") as handle:
+        handle.write(broken)
+    print(f"swapped scan inputs {first_net} and {second_net} in {arguments.output}")
+
+
+def contended_outputs(build_log, engine_netlist, top_netlist):
+    # Scan outputs with two drivers by level, and other contended nets
+    outputs = {"mrg_engine": set(), "tolima_mrg": set()}
+    others = set()
+    with open(build_log) as handle:
+        for line in handle:
+            match = CONTENTION.match(line)
+            if not match:
+                continue
+            path, high, low, signal = match.groups()
+            path = os.path.realpath(path)
+            if path == os.path.realpath(engine_netlist):
+                level = "mrg_engine"
+            elif top_netlist and path == os.path.realpath(top_netlist):
+                level = "tolima_mrg"
+            else:
+                continue
+            high = int(high)
+            low = high if low is None else int(low)
+            for bit in range(min(high, low), max(high, low) + 1):
+                if signal == "scan_out":
+                    outputs[level].add(bit)
+                else:
+                    others.add(f"{signal}[{bit}] in {path}")
+    return outputs, others
+
+
+def judge(arguments):
+    chains = len(ENGINE_CHAINS) if arguments.level == "mrg_engine" else (
+        PARTITIONS * len(ENGINE_CHAINS) + len(TOP_OWN_CHAINS))
+    outputs, others = contended_outputs(arguments.build_log, arguments.engine_netlist,
+                                        arguments.top_netlist)
+
+    # A two-state simulator settles a contended net on one driver, so the
+    # simulator's own warning is what fails such a chain
+    contended = {}
+    for bit in outputs["mrg_engine"]:
+        if arguments.level == "mrg_engine":
+            contended[bit] = f"scan_out[{bit}] of mrg_engine has two drivers"
+        else:
+            for partition in range(PARTITIONS):
+                contended[len(ENGINE_CHAINS) * partition + bit] = (
+                    f"scan_out[{bit}] of mrg_engine has two drivers")
+    for bit in outputs["tolima_mrg"]:
+        if arguments.level == "tolima_mrg":
+            contended[bit] = f"scan_out[{bit}] of tolima_mrg has two drivers"
+
+    results = {}
+    finished = False
+    with open(arguments.sim_log) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            match = RESULT_LINE.match(line)
+            if match and match.group(1) == arguments.level:
+                results[int(match.group(2))] = (line, match.group(4) == "passed")
+            elif line.startswith(f"SCAN RESULT {arguments.level} "):
+                finished = True
+
+    passed = 0
+    failed = 0
+    for chain in range(chains):
+        if chain not in results:
+            print(f"{arguments.level} chain {chain:2d}  FAILED  no result from the simulation")
+            failed += 1
+            continue
+        line, good = results[chain]
+        if chain in contended:
+            print(f"{line.replace(' passed ', ' FAILED ')}, but {contended[chain]}")
+            good = False
+        else:
+            print(line)
+        if good:
+            passed += 1
+        else:
+            failed += 1
+    if not finished or len(results) != chains:
+        print(f"{arguments.level}: the simulation did not finish with one result per chain")
+        failed += 1
+    for net in sorted(others):
+        print(f"{arguments.level}: {net} has two drivers")
+        failed += 1
+
+    print(f"{arguments.level}: {passed} passed, {failed} failed")
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    lengths = commands.add_parser("lengths")
+    lengths.add_argument("--level", choices=["mrg_engine", "tolima_mrg"], required=True)
+    lengths.add_argument("--engine-report", required=True)
+    lengths.add_argument("--top-report")
+    lengths.add_argument("--output", required=True)
+
+    fault = commands.add_parser("break")
+    fault.add_argument("netlist")
+    fault.add_argument("output")
+
+    verdict = commands.add_parser("judge")
+    verdict.add_argument("--level", choices=["mrg_engine", "tolima_mrg"], required=True)
+    verdict.add_argument("--sim-log", required=True)
+    verdict.add_argument("--build-log", required=True)
+    verdict.add_argument("--engine-netlist", required=True)
+    verdict.add_argument("--top-netlist", default="")
+
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "lengths":
+            if arguments.level == "tolima_mrg" and not arguments.top_report:
+                raise ReportError("the top level needs --top-report")
+            chain_lengths(arguments)
+        elif arguments.command == "judge":
+            passed, failed = judge(arguments)
+            return 1 if failed or not passed else 0
+        else:
+            break_netlist(arguments)
+    except (ReportError, OSError) as error:
+        print(f"chains: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

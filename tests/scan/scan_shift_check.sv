@@ -1,0 +1,122 @@
+// ============================================================================
+// scan_shift_check.sv : scan shift driver and chain checker
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module scan_shift_check #(
+  parameter int    CHAINS = 4,
+  parameter int    EXTRA  = 256,
+  parameter string LEVEL  = "mrg_engine"
+) (
+  output logic              shift_clk,
+  output logic              scan_en,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
+
+  // Shift mode runs both clocks at 100 MHz
+  localparam real PERIOD_NS = 10.0;
+  localparam real SAMPLE_NS = 1.0;
+
+  int lengths    [CHAINS];
+  int compared   [CHAINS];
+  int mismatches [CHAINS];
+  int first_bad  [CHAINS];
+
+  // Stateless pattern so that any bit can be recomputed at the output
+  function automatic logic pattern_bit(int chain, int cycle);
+    logic [31:0] mix;
+    mix = 32'h9E37_79B9 ^ (32'(chain) * 32'h85EB_CA6B) ^ 32'(cycle);
+    mix = mix ^ (mix >> 16);
+    mix = mix * 32'h7FEB_352D;
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h846C_A68B;
+    mix = mix ^ (mix >> 16);
+    return mix[0];
+  endfunction
+
+  function automatic string chain_name(int chain);
+    if (LEVEL == "tolima_mrg" && chain < 16) begin
+      return $sformatf("tolima_mrg chain %2d (u_engine_%0d chain %0d)", chain, chain / 4, chain % 4);
+    end
+    return $sformatf("%s chain %2d", LEVEL, chain);
+  endfunction
+
+  initial begin
+    int longest;
+    int cycles;
+    int passed;
+    int failed;
+    logic expected;
+
+    // Lengths from the stitcher's report
+    if (scan_chain_lengths::COUNT != CHAINS) begin
+      $display("SCAN ERROR %0d chain lengths given for %0d chains", scan_chain_lengths::COUNT, CHAINS);
+      $fatal(1);
+    end
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      lengths[chain]    = scan_chain_lengths::LENGTH[chain];
+      compared[chain]   = 0;
+      mismatches[chain] = 0;
+      first_bad[chain]  = -1;
+      if (lengths[chain] > longest) begin
+        longest = lengths[chain];
+      end
+    end
+
+    // Shift
+    cycles    = longest + EXTRA;
+    shift_clk = 1'b0;
+    scan_en   = 1'b1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = pattern_bit(chain, 0);
+    end
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(PERIOD_NS / 2 - SAMPLE_NS);
+
+      // Output before the edge is the bit shifted in a chain length earlier,
+      // inverted once per stage because the scan flop has only QN
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= lengths[chain]) begin
+          expected = pattern_bit(chain, cycle - lengths[chain]) ^ lengths[chain][0];
+          compared[chain]++;
+          if (scan_out[chain] !== expected) begin
+            mismatches[chain]++;
+            if (first_bad[chain] < 0) begin
+              first_bad[chain] = cycle;
+            end
+          end
+        end
+      end
+
+      #(SAMPLE_NS);
+      shift_clk = 1'b1;
+      #(PERIOD_NS / 2);
+      shift_clk = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = pattern_bit(chain, cycle + 1);
+      end
+    end
+
+    // Results
+    passed = 0;
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (mismatches[chain] == 0 && compared[chain] >= EXTRA) begin
+        $display("%s  length %5d  passed  %0d bits compared", chain_name(chain), lengths[chain], compared[chain]);
+        passed++;
+      end
+      else begin
+        $display("%s  length %5d  FAILED  %0d of %0d bits differ, first at shift %0d",
+                 chain_name(chain), lengths[chain], mismatches[chain], compared[chain], first_bad[chain]);
+        failed++;
+      end
+    end
+    $display("SCAN RESULT %s %0d passed, %0d failed", LEVEL, passed, failed);
+    $finish;
+  end
+
+endmodule
