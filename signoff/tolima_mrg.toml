@@ -46,3 +46,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into chains by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset enters every domain that it clears through a two-stage synchronizer (mrg_reset_sync)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizers' flops take the chain through their scan input, and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request_toggle", "u_config_cdc.response_toggle"]
+reason = "toggle handshakes of the configuration crossing, two stages in mrg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.request_operation_held", "u_config_cdc.request_address_held",
+          "u_config_cdc.request_data_held", "u_config_cdc.response_data_held"]
+reason = "held request and response words, loaded in the other domain only on a change of the synchronized toggle"

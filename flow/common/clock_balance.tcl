@@ -39,7 +39,28 @@ proc balance_arrival { iterm } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Sink groups by driver, each with its latest arrival
+# Clock port at the root of a driver's branch
+proc balance_root { driver } {
+  set inst $driver
+  while { 1 } {
+    set net [[balance_input $inst] getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set upper [$iterm getInst]
+      }
+    }
+    if { $upper == "" || [balance_input $upper] == "NULL" } {
+      return ""
+    }
+    set inst $upper
+  }
+}
+
+# Sink groups by driver, each with its latest arrival and its clock port
 proc balance_groups { } {
   set groups {}
   foreach net [[ord::get_db_block] getNets] {
@@ -62,7 +83,7 @@ proc balance_groups { } {
       set latest   [expr { max($latest, $arrival) }]
       set earliest [expr { min($earliest, $arrival) }]
     }
-    lappend groups [list $driver $earliest $latest]
+    lappend groups [list $driver $earliest $latest [balance_root $driver]]
   }
   return $groups
 }
@@ -108,6 +129,44 @@ proc balance_insert { driver stages } {
   }
 }
 
+# Nearest clock gate above a driver, or the driver itself when it is a gate
+proc balance_gate { driver } {
+  set inst $driver
+  while { 1 } {
+    set master [[$inst getMaster] getName]
+    if { [string match "ICG*" $master] } {
+      return $inst
+    }
+    if { ![regexp {^BUF} $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set upper [$iterm getInst]
+      }
+    }
+    if { $upper == "" } {
+      return ""
+    }
+    set inst $upper
+  }
+}
+
+# Stages ahead of a clock gate's clock input delay its whole branch, and its
+# enable then sets up against a later edge.
+proc balance_gate_insert { gate stages } {
+  lassign [$gate getLocation] x y
+  set input [$gate findITerm CLK]
+  set net   [$input getNet]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set net [balance_buffer $::balance_master $x $y $net]
+  }
+  $input disconnect
+  $input connect $net
+}
+
 set ::balance_master       $delay_master
 set ::balance_drive_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
@@ -116,30 +175,64 @@ set_propagated_clock [all_clocks]
 # Rounds of insertion, each from fresh arrivals
 # ----------------------------------------------------------------------------
 
-# The target is the latest arrival before any insertion, so that a stage that
-# overshoots does not raise it for the next round.
-set target -1e30
+# Each clock's target is its latest arrival before any insertion, so that a
+# stage that overshoots does not raise it for the next round.
+set targets [dict create]
 for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
   estimate_parasitics -placement
   set groups [balance_groups]
-  set first  1e30
+  set firsts [dict create]
   foreach group $groups {
-    lassign $group driver earliest latest
-    if { $round == 1 } {
-      set target [expr { max($target, $latest) }]
+    lassign $group driver earliest latest root
+    if { $round == 1 && (![dict exists $targets $root] || $latest > [dict get $targets $root]) } {
+      dict set targets $root $latest
     }
-    set first  [expr { min($first, $earliest) }]
+    if { ![dict exists $firsts $root] || $earliest < [dict get $firsts $root] } {
+      dict set firsts $root $earliest
+    }
   }
-  utl::info FLW 971 [format "clock_balance: round %d, %d drivers, sinks from %.1f to %.1f ps" \
-    $round [llength $groups] $first $target]
-  if { $target - $first <= $tolerance } {
+  set spread 0.0
+  dict for { root target } $targets {
+    set first [dict get $firsts $root]
+    set spread [expr { max($spread, $target - $first) }]
+    utl::info FLW 971 [format "clock_balance: round %d, %s, sinks from %.1f to %.1f ps" \
+      $round $root $first $target]
+  }
+  if { $spread <= $tolerance } {
     break
   }
 
-  set inserted 0
+  # Stages each leaf needs, and the least of them under each clock gate
+  set needs      [dict create]
+  set gate_needs [dict create]
   foreach group $groups {
-    lassign $group driver earliest latest
-    set stages [expr { int(floor(($target - $latest - $tolerance / 2.0) / $::env(CLOCK_BALANCE_STEP))) }]
+    lassign $group driver earliest latest root
+    set target [dict get $targets $root]
+    set stages [expr { max(0, int(floor(($target - $latest - $tolerance / 2.0) / $::env(CLOCK_BALANCE_STEP)))) }]
+    dict set needs $driver $stages
+    set gate [balance_gate $driver]
+    if { $gate == "" } {
+      continue
+    }
+    if { ![dict exists $gate_needs $gate] || $stages < [dict get $gate_needs $gate] } {
+      dict set gate_needs $gate $stages
+    }
+  }
+
+  set inserted 0
+  dict for { gate stages } $gate_needs {
+    if { $stages > 0 } {
+      balance_gate_insert $gate $stages
+      incr inserted $stages
+    }
+  }
+  foreach group $groups {
+    set driver [lindex $group 0]
+    set stages [dict get $needs $driver]
+    set gate   [balance_gate $driver]
+    if { $gate != "" } {
+      set stages [expr { $stages - [dict get $gate_needs $gate] }]
+    }
     if { $stages > 0 } {
       balance_insert $driver $stages
       incr inserted $stages
@@ -152,13 +245,12 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
 }
 
 estimate_parasitics -placement
-set groups [balance_groups]
-set target -1e30
-set first  1e30
-foreach group $groups {
-  lassign $group driver earliest latest
-  set target [expr { max($target, $latest) }]
-  set first  [expr { min($first, $earliest) }]
+foreach group [balance_groups] {
+  lassign $group driver earliest latest root
+  dict lappend final_arrivals $root $earliest $latest
 }
-utl::info FLW 973 [format "clock_balance: %d buffers in all, sinks from %.1f to %.1f ps" \
-  $::balance_count $first $target]
+dict for { root arrivals } $final_arrivals {
+  utl::info FLW 973 [format "clock_balance: %s, sinks from %.1f to %.1f ps" \
+    $root [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+utl::info FLW 974 "clock_balance: $::balance_count buffers in all"

@@ -109,7 +109,7 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
