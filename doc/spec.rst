@@ -525,6 +525,21 @@ partition has four chains and its scan pins on its west edge. The top has two
 ``shift`` mode both clocks run at 100 MHz. The clock gates in
 ``mrg_clock_gate`` take ``scan_en`` on their test enable.
 
+Each chain ends at its ``scan_out`` bit through an AND gate with ``scan_en``,
+so functional mode has no path from a chain's last register to the port.
+Because ``SDFHx1`` has only an inverting output, a chain of odd length
+inverts. The chains and their lengths are given in the following table, as
+the flow stitched them (scan_chains.rpt of each level).
+
+=============  =================  ========  ==========================
+Chains         Scan ports         Domain    Length
+=============  =================  ========  ==========================
+Partition 0-3  ``scan_in[4p+i]``  ``clk``   1,837 for chain 0, 1,838
+               ``scan_out[4p+i]``           for chains 1 to 3
+Top            bits 16 and 17     ``clk``   1,950 each
+Top            bit 18             ring_clk  371
+=============  =================  ========  ==========================
+
 8. Floorplan
 ============
 

@@ -5,8 +5,9 @@
 # Synthesis drives each tied-off scan output through a tie and a buffer. Once
 # the chain's gate drives the port, that buffer's net keeps the port's name
 # and nothing else, and the written netlist would show two drivers on the
-# port. Buffers, inverters and ties whose outputs reach no pin and no port
-# are removed here, with the nets that only they used.
+# port. Buffers, inverters and ties whose output net reaches no pin and no
+# port are removed here, with that net. The tree builder's dummy loads have
+# no output net and stay.
 set block   [ord::get_db_block]
 set removed 0
 
@@ -38,26 +39,13 @@ while { $changed } {
       continue
     }
     set net [$output getNet]
-    if { $net != "NULL" && [dangling_loads $net] > 0 } {
+    if { $net == "NULL" || [dangling_loads $net] > 0 } {
       continue
     }
 
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        lappend inputs [$iterm getNet]
-      }
-    }
     utl::info FLW 981 "remove_dangling: [$inst getName] ($master)"
     odb::dbInst_destroy $inst
-    if { $net != "NULL" } {
-      odb::dbNet_destroy $net
-    }
-    foreach input $inputs {
-      if { [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0 } {
-        odb::dbNet_destroy $input
-      }
-    }
+    odb::dbNet_destroy $net
     incr removed
     set changed 1
   }

@@ -121,8 +121,13 @@ levels and the withdrawn-memory check, and ends with a line
 `N passed, M failed`. Checks that fail while listed in `signoff/pending` are
 reported as listed misses.
 
-Other targets: `make platform`, `make engine-place`, `make engine-abstract`,
-`make top-place`.
+`make signoff` builds both levels from the checkout to GDS with their
+hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
+and SDC of each level, gathered in `build/handoff/`), runs `signoff` on the
+partition and then on the top, and ends with the project's own checks
+(`scripts/own_checks.sh`). Stages rerun when their inputs' content changes.
+Other targets: `make platform`, `make engine-place`, `make engine-final`,
+`make engine-abstract`, `make top-place`, `make top-final`.
 
 ## Project checks
 
@@ -138,3 +143,9 @@ once on a planted fault and failed, as the table says.
 | `flow/common/check_placed.tcl` | Unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | a planted SDC line that matches nothing, and a moved memory |
 | `scripts/check_floorplan.tcl`  | Utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers, channels | a moved macro, an unmirrored memory, a plain flop, a pin and a wire on M7, a cell in a halo, a moved partition |
 | `scripts/check_vt_share.tcl`   | SLVT share at most 25 %                          | `LIMIT=10` on the placed partition      |
+| `scripts/check_utilization.tcl` | Starting utilization 52 %, partition core and the top's two strips | `TARGET=40` on the partition's floorplan (in CI) |
+| `scripts/check_channels.tcl`   | Plain channels at most 12 um                     | `LIMIT=8` on the placed top             |
+| `scripts/check_clock_tree.tcl` | Flat insertion delay at most 595 ps and skew at most 100 ps over all five levels, SS | `LIMIT_INSERTION=400` |
+| `scripts/flat_sta.sh`          | Flat setup and hold of both netlists with their parasitics, func and shift, SS and FF | negative slack on the placed netlists |
+| `tests/scan/run.sh`            | Every chain of both levels flushes at the gates  | `--break`: two shift inputs swapped     |
+| `tests/reset_x/run.sh`         | No control output unknown after reset, four-state gates in Icarus | `--no-reset`                 |
