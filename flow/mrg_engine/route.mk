@@ -32,6 +32,6 @@ export CLOCK_BALANCE_ROUNDS    = 3
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/remove_dangling.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_route.tcl
 
 export MIN_ROUTING_LAYER = M2

@@ -40,7 +40,7 @@ export ENGINE_CLOCK_LATENCY   = $(ENGINE_ABSTRACT)/mrg_engine_clock_latency.txt
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/remove_dangling.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
