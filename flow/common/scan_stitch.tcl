@@ -4,8 +4,8 @@
 
 # SCAN_CHAINS lists one chain per word as DOMAIN:INDEX, the clock port that
 # clocks its flops and the bit of scan_in and scan_out that it uses. Flops of
-# one domain are shared among its chains in horizontal bands, and each chain
-# runs east along the upper half of its band and back west along the lower
+# one domain are shared among its chains in horizontal bands. In a wide band
+# the chain runs east along the upper half and back west along the lower
 # half, so that it starts and ends at the west pins.
 
 set ::scan_block [ord::get_db_block]
@@ -165,9 +165,22 @@ foreach domain [dict keys $chains_by_domain] {
     set last   [expr { ($band + 1) * $total / $count - 1 }]
     set slice  [lrange $flops $first $last]
     set half   [expr { [llength $slice] / 2 }]
-    set upper  [lsort -real -index 1 [lrange $slice 0 [expr { $half - 1 }]]]
-    set lower  [lsort -real -decreasing -index 1 [lrange $slice $half end]]
-    set order  [lmap entry [concat $upper $lower] { lindex $entry 0 }]
+    set xs     [lmap entry $slice { lindex $entry 1 }]
+    set ys     [lmap entry $slice { lindex $entry 2 }]
+    set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $width >= $height } {
+      set upper [lsort -real -index 1 [lrange $slice 0 [expr { $half - 1 }]]]
+      set lower [lsort -real -decreasing -index 1 [lrange $slice $half end]]
+      set order [lmap entry [concat $upper $lower] { lindex $entry 0 }]
+    } else {
+      # A band taller than it is wide, as in the top's west strip, runs north
+      # along its west half and back south along its east half.
+      set by_x  [lsort -real -index 1 $slice]
+      set west  [lsort -real -index 2 [lrange $by_x 0 [expr { $half - 1 }]]]
+      set east  [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+      set order [lmap entry [concat $west $east] { lindex $entry 0 }]
+    }
 
     # A chain must not end on a synchronizer's first stage
     while { [string match "*/stage1*" [[lindex $order end] getName]] } {
