@@ -211,3 +211,13 @@ while { 1 } {
 }
 utl::info FLW 954 [format "clock_trunk: %d delay stages on the %s side, partition registers about %.1f ps, top registers %.1f to %.1f ps" \
   $stages $side $partition_centre $top_low $top_high]
+
+# ----------------------------------------------------------------------------
+# Delay cells for hold
+# ----------------------------------------------------------------------------
+
+# The west inputs have 0 ps of minimum input delay and registers clocked
+# after the mean arrival, so each needs tens of ps of hold delay. With buffers
+# alone the repair added 8,449 cells to the west strip and global routing
+# overflowed. The kit's delay cells give the same delay with fewer cells.
+unset_dont_use [get_lib_cells */HB*xp67*]
