@@ -411,8 +411,12 @@ at the port is 11, 12, 14 and 16 cycles at K = 1 to 4 on an idle engine, and
 at most 13 cycles on the K = 1 sustained workload (latency test, commit
 f6e7ad7).
 
-The limit is 16 cycles at every K on an idle engine and on the K = 1 sustained
-workload, with window and carry waits included.
+The requirement is 16 cycles at most. The latency test measures it on an
+idle engine and on a sustained stream of evenly interleaved keys at every K.
+Sustained latency is 13 and 16 cycles at K = 1 and 2, and 26 and 36 cycles
+at K = 3 and 4 (latency test, commit 7426ad4), because in steady running a
+vector waits in the window while the earlier groups take their K passes.
+K = 3 and 4 in steady running miss the limit and are listed as open.
 
 The pattern lookup needs the next event of the last record of a group. The
 merge stage computes it one step ahead: the first record of step n+1 is the
@@ -602,6 +606,14 @@ memory clock pin is shared as 230 ps for the top's trunk up the west strip and
 300 ps inside a partition, leaving 65 ps of margin. The static IR-drop limit of
 3 % per rail is shared as 1 % inside a partition and 2 % in the top, because
 the drops of the two levels add. Each active memory is counted at 4 mW.
+
+As built, the budgets are not met. The routed partition clocks its registers
+and memories 369 to 428 ps after its pin at SS (run R09), and the top's trunk
+reaches the partition pins about 265 ps after the block's pin (run R10,
+placement parasitics), so the flat insertion delay is about 690 ps. The
+partition's tree has a gate level and two buffer levels below each clock
+gate, and the trunk five BUFx12f stages over 330 um. Shallower gated branches
+and a trunk on the upper metal are the next steps.
 
 8.6 Partition port budgets
 --------------------------

@@ -59,5 +59,26 @@ arrival.
 The second attempt placed the top again with the new chains. Its tree and
 trunk gave the same figures (partition registers about 719 ps, top registers
 687.1 to 739.2 ps) and its repair added 8,449 buffers; global routing again
-ran 30 extra iterations with overflow and was stopped. The third attempt
-adds the delay cells.
+ran 30 extra iterations with overflow and was stopped.
+
+The third attempt repaired hold with the delay cells and added 2,783 cells
+in place of 8,449. Global routing still overflowed through two rounds of 30
+extra iterations, the second with the clock nets' non-default rules dropped
+(GRT-0273), and was stopped. The overflow markers after 25 iterations
+(runs/reports/R10_top_congestion.txt) lie in the west strip between 160 and
+180 um, where the channel between partitions 1 and 2 meets the boundary of
+the two sample tables, and 112 of the 130 are vertical. The nets named there
+are the west input buses of engines 1 and 2 and the sample tables' read
+data. The hold cells were therefore not the main cause. Run R07's placement
+routed without overflow before the tree, so the tree's buffers, the trunk
+and the hold cells in that part of the strip take the last few tracks.
+
+4. Open
+=======
+
+The top has no detailed route, so it has no GDS, final netlist or sign-off
+beyond its early checks. The next changes, in order: a keep-out for the
+tree's and repair's cells over the middle of the strip (a soft blockage
+where the sample tables' pins and the engines' input buses meet), the west
+strip 2 to 3 um wider, and the input registers clocked early enough to need
+less hold delay.

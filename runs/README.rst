@@ -26,10 +26,16 @@ R05    mrg_engine  f6e7ad7  placed       +33.9     0.0          \-      \-      
 R06    both        f6e7ad7  mutants      \-        \-           \-      \-        \-     \-
 R07    mrg_engine  4cb31fb  placed       +33.4     0.0          \-      \-        \-     10,885
 R07    tolima_mrg  4cb31fb  placed, GR   -7.4      -12.3        \-      0         \-     92,113
+R08    mrg_engine  810c5b5  tree         -37.7     -45.5        -100    \-        \-     \-
+R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0         0      11,980
+R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
-how). R04's area counts the four partitions and the memories. Its first
+how). From R08 on, timing is with propagated clocks. R08's figures are after
+the tree's repair, stopped in hold repair. R09's are sign-off's on the routed
+and extracted database (hold at SS). R10's are the repair's own after the
+tree against the partition's tree views, with the 8 ps hold margin. R04's area counts the four partitions and the memories. Its first
 placement, against a stand-in partition, is in the same record.
 
 2. Records
@@ -42,3 +48,6 @@ placement, against a stand-in partition, is in the same record.
 - R05: partition placement after the job-end registers, meeting setup.
 - R06: mutants at both levels and the survivors.
 - R07: both levels placed on the final outline.
+- R08: the partition's first clock tree with stitched chains, and its fixes.
+- R09: the partition through routing and GDS, and its sign-off.
+- R10: the top's clock tree, partition trunk and global route overflow.

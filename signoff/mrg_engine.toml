@@ -135,3 +135,59 @@ input_ns  = [0.0, 4.82]
 output_ns = [0.0, 4.82]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# With LANES = 2 output elements 2 and 3 carry no result.
+[[allow]]
+what   = "constant_output"
+reason = "at LANES = 2 output elements 2 and 3 of the partition never carry a result, so their data and valid bits are 0"
+names  = [
+          "out_data[128]", "out_data[129]", "out_data[130]", "out_data[131]",
+          "out_data[132]", "out_data[133]", "out_data[134]", "out_data[135]",
+          "out_data[136]", "out_data[137]", "out_data[138]", "out_data[139]",
+          "out_data[140]", "out_data[141]", "out_data[142]", "out_data[143]",
+          "out_data[144]", "out_data[145]", "out_data[146]", "out_data[147]",
+          "out_data[148]", "out_data[149]", "out_data[150]", "out_data[151]",
+          "out_data[152]", "out_data[153]", "out_data[154]", "out_data[155]",
+          "out_data[156]", "out_data[157]", "out_data[158]", "out_data[159]",
+          "out_data[160]", "out_data[161]", "out_data[162]", "out_data[163]",
+          "out_data[164]", "out_data[165]", "out_data[166]", "out_data[167]",
+          "out_data[168]", "out_data[169]", "out_data[170]", "out_data[171]",
+          "out_data[172]", "out_data[173]", "out_data[174]", "out_data[175]",
+          "out_data[176]", "out_data[177]", "out_data[178]", "out_data[179]",
+          "out_data[180]", "out_data[181]", "out_data[182]", "out_data[183]",
+          "out_data[184]", "out_data[185]", "out_data[186]", "out_data[187]",
+          "out_data[188]", "out_data[189]", "out_data[190]", "out_data[191]",
+          "out_data[192]", "out_data[193]", "out_data[194]", "out_data[195]",
+          "out_data[196]", "out_data[197]", "out_data[198]", "out_data[199]",
+          "out_data[200]", "out_data[201]", "out_data[202]", "out_data[203]",
+          "out_data[204]", "out_data[205]", "out_data[206]", "out_data[207]",
+          "out_data[208]", "out_data[209]", "out_data[210]", "out_data[211]",
+          "out_data[212]", "out_data[213]", "out_data[214]", "out_data[215]",
+          "out_data[216]", "out_data[217]", "out_data[218]", "out_data[219]",
+          "out_data[220]", "out_data[221]", "out_data[222]", "out_data[223]",
+          "out_data[224]", "out_data[225]", "out_data[226]", "out_data[227]",
+          "out_data[228]", "out_data[229]", "out_data[230]", "out_data[231]",
+          "out_data[232]", "out_data[233]", "out_data[234]", "out_data[235]",
+          "out_data[236]", "out_data[237]", "out_data[238]", "out_data[239]",
+          "out_data[240]", "out_data[241]", "out_data[242]", "out_data[243]",
+          "out_data[244]", "out_data[245]", "out_data[246]", "out_data[247]",
+          "out_data[248]", "out_data[249]", "out_data[250]", "out_data[251]",
+          "out_data[252]", "out_data[253]", "out_data[254]", "out_data[255]",
+          "out_elem_valid[2]", "out_elem_valid[3]"
+]
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis merges or removes
+# ----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["busy"]
+reason    = "busy and status bit 0 load the same next state, and synthesis keeps one register for both"
+
+[[retimed]]
+registers = ["u_match.pattern_word*"]
+reason    = "synthesis removes the pattern-table bits of entries that no event index can select, such as those with next_b set and no next event"

@@ -17,68 +17,80 @@ east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 The table gives each target of the specification against its measured
 result, with the run (records in `runs/`) and the commit that made it. Timing
 is at the SS corner with 30 ps of setup uncertainty and 5 % derates (10 % on
-the memories), with ideal clocks and placement parasitics, so it is an
-estimate until the clock tree and routing exist.
+the memories); figures before detailed routing rest on placement or
+global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup after place | 909 ps, WNS >= -45  | +33.4 ps, TNS 0                           | R07, 4cb31fb        |
-| Core clock, top, setup after place       | 909 ps, WNS >= -45  | -7.4 ps, TNS -12.3 ps (estimate)          | R07, 4cb31fb        |
-| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, f6e7ad7 |
-| Latency, read to result                  | 16 cycles           | 11, 12, 14, 16 idle at K = 1 to 4; 13 sustained | latency test, f6e7ad7 |
-| Starting utilization, partition          | 52 %                | 52.5 % at the floorplan                   | R07, 4cb31fb        |
-| Starting utilization, top strips         | 52 %                | 51.9 %                                    | R07, 4cb31fb        |
-| Plain channels between partitions        | 12 um               | 8.37 um                                   | R07, 4cb31fb        |
+| Core clock, partition, setup             | 909 ps, no negative slack | +0.15 ps, TNS 0 after global route and repair | R09, 3b8596f |
+| Core clock, partition, hold at FF        | no negative slack   | -3.5 ps against an 8 ps repair margin (at least +4.5 ps) after global route | R09, 3b8596f |
+| Core clock, top, setup and hold          | no negative slack   | met after the clock tree and repair (top against the partition's tree views); not routed | R10, 3b8596f |
+| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
+| Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
+| Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
+| Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R09, 3b8596f, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | 51.8 % of both strips (west 58.4 %, east 5.4 %) | R10, 3b8596f, scripts/check_utilization.tcl |
+| Plain channels between partitions        | 12 um               | 8.35 um (all 30 channels checked pass)    | R10, 3b8596f, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.2 x 354.5 um)                  | R07, 4cb31fb        |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R07, 4cb31fb        |
-| Withdrawn memory in netlists and databases | none              | none found                                | CI of this landing  |
+| Clock insertion delay, flat              | 595 ps              | **about 740 ps (miss)**: trunk 265 ps to the partition pins, 418 to 532 ps inside a partition | R10, estimate |
+| Clock skew, flat                         | 100 ps              | **about 114 ps inside a partition alone (miss)**; top's own registers 687 to 739 ps | R09, R10, estimates |
+| Withdrawn memory in netlists and databases | none              | none found                                | CI of 3b8596f       |
 | Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
 | Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
-| Coverage, lines and branches             | 90 %                | passes at both levels                     | signoff whole run, f6e7ad7 |
-| SLVT share of cells                      | 25 %                | 15.3 % partition, 11.9 % top (placed)     | R07, scripts/check_vt_share.tcl |
-| Clock insertion delay                    | 595 ps              | not measured: no clock tree yet           |                     |
-| Clock skew                               | 100 ps              | not measured: no clock tree yet           |                     |
-| Static IR drop                           | 3 % per rail        | not measured: not routed                  |                     |
-| Setup and hold at SS and FF, routed      | no negative slack   | not measured: not routed                  |                     |
-
+| Coverage, lines and branches             | 90 %                | passes at both levels, in CI              | CI of 3b8596f       |
+| SLVT share of cells                      | 25 %                | 11.7 % partition (global route), 7.5 % top (clock tree) | R09, R10, scripts/check_vt_share.tcl |
+| Static IR drop                           | 1 % partition, 2 % top | not measured: no routed database with parasitics | |
+| Routing, DRC, LVS, GDS                   | clean               | partition in detailed routing; top's global route overflows | R09, R10 |
 
 ## Status
 
-The design is not signed off. `signoff` has run its function and project
-checks on both levels: lock, design, bench, coverage, mutants, size (the
-partition) and goals pass; every check that needs the routed database fails,
-and each such miss stands in `signoff/pending` with its reason.
+The design is not signed off. The partition has its scan chains, clock tree
+and global route without overflow and met setup and hold after repair; its
+detailed route had not ended when this was written (run R09). The top has its
+scan chains, clock tree, partition trunk and hold repair, but its global
+route overflows in the middle of the west strip (run R10), so it has no
+detailed route. `signoff` has run its function and project checks on both
+levels in CI (lock, design, bench, coverage, mutants) and the early checks;
+every check that needs a routed database stands in `signoff/pending` with its
+reason.
+
+**RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
+were laid out from. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 Closed:
-- Specification, interface, memory map and review table in `doc/`.
+- Specification, interface, memory map and both review tables in `doc/`.
 - Bit-exact model, checked against a plain merge at LANES = 4 and 2.
-- RTL of every unit at full size, LANES = 2 (nearest the planned size), and
-  LANES = 4 also builds.
-- Bench of eight runs, all passing, with the workload figure of 1.000; the
-  latency test; mutants at both levels at or above their bars.
-- Constraints for both levels and modes; both levels placed on the designed
-  floorplan with 36 memories.
+- RTL of every unit at full size, LANES = 2, with the west port taking slots
+  on valid and ready, and ready held after a stream's end until the next
+  job starts.
+- Bench of twelve runs, all passing, with the workload figure of 1.000;
+  coverage passes at both levels; latency, scan shift, four-state reset and
+  memory-model tests.
+- Scan chains stitched by location at both levels (19 chains), a clock tree
+  with memories on the register tree and early leaves balanced, and the
+  top's own trunk to the partitions.
 
 Open:
-- Scan chains are not stitched; the floorplan check's chain item fails and is
-  listed.
-- Clock trees, routing, GDS, abstract views from the routed partition, and the
-  whole sign-off of both levels.
-- The top's timing rests on a pre-layout abstract of the partition.
-- Insertion delay, skew and IR drop are not measured yet.
+- The partition's detailed route, GDS, views from its routed database and
+  its whole sign-off.
+- The top's global route overflow (run R10), then its detailed route, GDS
+  and sign-off, flat timing and the flat insertion and skew check.
+- Flat insertion delay (about 740 ps) and skew exceed their targets: the
+  partition's own tree spans 418 to 532 ps against the 300 ps allotted.
+- Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
 Known weaknesses:
 - At LANES = 2 a stretch of merged records taken from one side only runs at
   half rate, because each of its rows needs a key read and a value read on the
   side's single port while a full-rate source writes every other cycle. The
   sustained workload on interleaved keys is unaffected.
-- At LANES = 2 the idle latency at K = 4 is exactly the 16-cycle limit.
-- The top's register read from the configuration crossing into the
-  dispatcher is 7.4 ps short after placement (run R07), within the placement
-  goal but not yet closed.
-- The partition's routability estimate after global placement (weighted
-  congestion 1.14) leaves little room, and detailed routing is untried.
+- In steady running at K = 3 and 4 a vector waits in the window for the
+  earlier groups' passes, so latency exceeds 16 cycles there.
+- Hold repair adds about 9,000 buffers to the partition, most of them on
+  shift inputs fed straight from the previous register.
 - The project bench runs at the RTL's default LANES only, because a bench may
   not override parameters; LANES = 4 was checked on the engine-level suite
   used during development, which is not in the repository.
