@@ -73,9 +73,12 @@ rows are fed along their rails from straps beyond the memories' halos.
 3. Sign-off
 ===========
 
-``signoff`` ran every check of the partition on this database and GDS, in
+``signoff`` ran every check of the partition on this database and GDS (the
+flow of commit 3b8596f, the configuration of this record's commit), in
 groups with their own output folders (function and project, logic, layout
-and decks, timing). The results follow.
+and decks, timing), and structure and rtl again once the constant outputs
+and the merged registers were listed. The results follow. record stays open
+until a whole run writes runs/signoff.csv.
 
 =============  ==========================================================
 Check          Result
@@ -87,6 +90,7 @@ mutants        pass
 gatesim        pass
 size           pass
 equiv          pass (scan_en held at 0, scan_out not compared)
+rtl            pass (344 of 22,639 points rest on 20,000 random cycles)
 structure      pass, with the 130 constant outputs of output elements 2
                and 3 listed
 crossings      pass
@@ -97,6 +101,17 @@ lvs            pass (the kit has no LVS deck: metal and vias traced to
                the cells' pins)
 corners        pass (one set of RC rules for both corners)
 parasitics     pass
+routing        pass
+drc            pass (49 of 243 windows drawn; 17,587 markers in 15 rules
+               that stock blocks break too are not judged)
+power          pass, 70.4 mW
+ir             fails: 5.40 % on VDD and 4.39 % on VSS against 1 %, worst
+               at x = 105 um in the row above the memories
+sdc            pass
+constrained    pass
+exceptions     pass
+clocks         fails on clock slew: 94.6 ps against 60 ps at TT on 2 of
+               7,351 register clock pins
 electrical     fails on one item: scan_out[0] to [3] have no port buffer
 slack          fails: setup -9.1 ps at SS (75 endpoints), hold -13.8 ps at
                SS, -10.3 ps at TT and -11.3 ps at FF (7 to 21 endpoints,

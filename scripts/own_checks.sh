@@ -50,19 +50,17 @@ step() {
   fi
 }
 
-openroad_script() {
-  openroad -no_init -no_splash -threads 1 -exit "$@"
-}
+openroad_script="openroad -no_init -no_splash -threads 1 -exit"
 
 # ----------------------------------------------------------------------------
 # Cells and floorplan
 # ----------------------------------------------------------------------------
 
-step vt_share_engine    env DATABASE=$engine/6_final.odb LIMIT=25 openroad_script scripts/check_vt_share.tcl
-step vt_share_top       env DATABASE=$top/6_final.odb LIMIT=25 openroad_script scripts/check_vt_share.tcl
-step utilization_engine env LEVEL=mrg_engine DATABASE=$engine/2_floorplan.odb openroad_script scripts/check_utilization.tcl
-step utilization_top    env LEVEL=tolima_mrg DATABASE=$top/3_3_place_gp.odb openroad_script scripts/check_utilization.tcl
-step channels           env DATABASE="$engine/6_final.odb $top/6_final.odb" openroad_script scripts/check_channels.tcl
+step vt_share_engine    env DATABASE=$engine/6_final.odb LIMIT=25 $openroad_script scripts/check_vt_share.tcl
+step vt_share_top       env DATABASE=$top/6_final.odb LIMIT=25 $openroad_script scripts/check_vt_share.tcl
+step utilization_engine env LEVEL=mrg_engine DATABASE=$engine/2_floorplan.odb $openroad_script scripts/check_utilization.tcl
+step utilization_top    env LEVEL=tolima_mrg DATABASE=$top/3_3_place_gp.odb $openroad_script scripts/check_utilization.tcl
+step channels           env DATABASE="$engine/6_final.odb $top/6_final.odb" $openroad_script scripts/check_channels.tcl
 
 # ----------------------------------------------------------------------------
 # Flat clock tree and timing over all five levels

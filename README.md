@@ -22,8 +22,8 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | +0.15 ps, TNS 0 after global route and repair | R09, 3b8596f |
-| Core clock, partition, hold at FF        | no negative slack   | -3.5 ps against an 8 ps repair margin (at least +4.5 ps) after global route | R09, 3b8596f |
+| Core clock, partition, setup             | 909 ps, no negative slack | **-9.1 ps at SS (75 endpoints) routed, sign-off (miss)** | R09, 3b8596f |
+| Core clock, partition, hold              | no negative slack   | **-13.8 ps at SS, -11.3 ps at FF on the write ports (7 to 21 endpoints) routed, sign-off (miss)** | R09, 3b8596f |
 | Core clock, top, setup and hold          | no negative slack   | met after the clock tree and repair (top against the partition's tree views); not routed | R10, 3b8596f |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
@@ -33,22 +33,24 @@ global-route parasitics and are estimates.
 | Plain channels between partitions        | 12 um               | 8.35 um (all 30 channels checked pass)    | R10, 3b8596f, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.2 x 354.5 um)                  | R07, 4cb31fb        |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R07, 4cb31fb        |
-| Clock insertion delay, flat              | 595 ps              | **about 740 ps (miss)**: trunk 265 ps to the partition pins, 418 to 532 ps inside a partition | R10, estimate |
-| Clock skew, flat                         | 100 ps              | **about 114 ps inside a partition alone (miss)**; top's own registers 687 to 739 ps | R09, R10, estimates |
+| Clock insertion delay, flat              | 595 ps              | **about 690 ps (miss)**: trunk about 265 ps to the partition pins (estimate), 369 to 428 ps inside the routed partition | R09, R10 |
+| Clock skew, flat                         | 100 ps              | 59 ps inside the routed partition; top's own registers 687 to 739 ps (estimate); flat figure not measured, the top is not routed | R09, R10 |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI of 3b8596f       |
 | Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
 | Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
 | Coverage, lines and branches             | 90 %                | passes at both levels, in CI              | CI of 3b8596f       |
 | SLVT share of cells                      | 25 %                | 11.7 % partition (global route), 7.5 % top (clock tree) | R09, R10, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | not measured: no routed database with parasitics | |
-| Routing, DRC, LVS, GDS                   | clean               | partition in detailed routing; top's global route overflows | R09, R10 |
+| Static IR drop                           | 1 % partition, 2 % top | **partition 5.40 % VDD, 4.39 % VSS (miss)**; top not routed | R09, 3b8596f |
+| Routing, DRC, LVS, GDS                   | clean               | partition routed with no violation, routing, drc and lvs pass at sign-off; **top's global route overflows (miss)** | R09, R10 |
 
 ## Status
 
-The design is not signed off. The partition has its scan chains, clock tree
-and global route without overflow and met setup and hold after repair; its
-detailed route had not ended when this was written (run R09). The top has its
+The design is not signed off. The partition is routed with no violation and
+has its GDS (run R09). `signoff` ran all its checks on it in groups: every
+function, logic, layout and deck check passes except setup (-9.1 ps), hold
+(-13.8 ps on the write ports), the scan_out port buffers and IR drop
+(5.4 %), each listed in `signoff/pending` with its figure. The top has its
 scan chains, clock tree, partition trunk and hold repair, but its global
 route overflows in the middle of the west strip (run R10), so it has no
 detailed route. `signoff` has run its function and project checks on both
@@ -74,12 +76,12 @@ Closed:
   top's own trunk to the partitions.
 
 Open:
-- The partition's detailed route, GDS, views from its routed database and
-  its whole sign-off.
+- The partition's setup and hold misses (an ECO on the routed database), the
+  scan_out port buffers and its power grid above the memories.
 - The top's global route overflow (run R10), then its detailed route, GDS
   and sign-off, flat timing and the flat insertion and skew check.
-- Flat insertion delay (about 740 ps) and skew exceed their targets: the
-  partition's own tree spans 418 to 532 ps against the 300 ps allotted.
+- Flat insertion delay (about 690 ps) exceeds its target: the routed
+  partition's own tree spans 369 to 428 ps against the 300 ps allotted.
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
 Known weaknesses:
@@ -126,11 +128,11 @@ present.
 ## Building and testing
 
 The test command is `make ci`. It checks the model, runs the sign-off
-function checks (lock, design, bench and mutants) at both levels, the latency
-test, the memory-model test, the flow through global placement of the
-partition with its placement and floorplan checks, the early sign-off of both
-levels and the withdrawn-memory check, and ends with a line
-`N passed, M failed`. Checks that fail while listed in `signoff/pending` are
+function checks (lock, design, bench, coverage and mutants) at both levels,
+the latency test, the memory-model test, the flow through global placement of
+the partition with its scan chains, placement, floorplan and utilization
+checks, the early sign-off of both levels and the withdrawn-memory check, and
+ends with a line `N passed, M failed`. Checks that fail while listed in `signoff/pending` are
 reported as listed misses.
 
 `make signoff` builds both levels from the checkout to GDS with their
