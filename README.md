@@ -93,6 +93,11 @@ Known weaknesses:
   earlier groups' passes, so latency exceeds 16 cycles there.
 - Hold repair adds about 9,000 buffers to the partition, most of them on
   shift inputs fed straight from the previous register.
+- Bench run `job_boundary` passed on the RTL before the west port held ready
+  after a stream's end as well as after, so it does not show the hazard that
+  the change removes (the write stage sizing a next job's last group with
+  the running job's K). It needs a case whose last group arrives while a job
+  of another K still runs.
 - The project bench runs at the RTL's default LANES only, because a bench may
   not override parameters; LANES = 4 was checked on the engine-level suite
   used during development, which is not in the repository.
