@@ -38,7 +38,7 @@ global-route parasitics and are estimates.
 | Withdrawn memory in netlists and databases | none              | none found                                | CI of 3b8596f       |
 | Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
-| Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20          | R06, f6e7ad7        |
+| Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20 (R06); both pass again in CI | R06, f6e7ad7; CI of 3b8596f |
 | Coverage, lines and branches             | 90 %                | passes at both levels, in CI              | CI of 3b8596f       |
 | SLVT share of cells                      | 25 %                | 11.7 % partition (global route), 7.5 % top (clock tree) | R09, R10, scripts/check_vt_share.tcl |
 | Static IR drop                           | 1 % partition, 2 % top | **partition 5.40 % VDD, 4.39 % VSS (miss)**; top not routed | R09, 3b8596f |
@@ -49,14 +49,16 @@ global-route parasitics and are estimates.
 The design is not signed off. The partition is routed with no violation and
 has its GDS (run R09). `signoff` ran all its checks on it in groups: every
 function, logic, layout and deck check passes except setup (-9.1 ps), hold
-(-13.8 ps on the write ports), the scan_out port buffers and IR drop
-(5.4 %), each listed in `signoff/pending` with its figure. The top has its
+(-13.8 ps on the write ports), clock slew on two register clock pins, the
+scan_out port buffers and IR drop (5.4 %), each listed in `signoff/pending`
+with its figure. The top has its
 scan chains, clock tree, partition trunk and hold repair, but its global
 route overflows in the middle of the west strip (run R10), so it has no
 detailed route. `signoff` has run its function and project checks on both
 levels in CI (lock, design, bench, coverage, mutants) and the early checks;
 every check that needs a routed database stands in `signoff/pending` with its
-reason.
+reason. `make signoff` and `make handoff` stop at the top, which has no GDS,
+and have not run end to end.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
