@@ -52,7 +52,7 @@ arrival.
 ========
 
 - A band taller than it is wide is stitched north along its west half and
-  back south along its east half (commit of this record's successor run).
+  back south along its east half (commit 8b62ae4).
 - The top's repair may use the kit's delay cells (HB1xp67 to HB4xp67) for
   hold, which give the same delay with fewer cells.
 
