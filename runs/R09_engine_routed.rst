@@ -77,8 +77,10 @@ rows are fed along their rails from straps beyond the memories' halos.
 flow of commit 3b8596f, the configuration of this record's commit), in
 groups with their own output folders (function and project, logic, layout
 and decks, timing), and structure and rtl again once the constant outputs
-and the merged registers were listed. The results follow. record stays open
-until a whole run writes runs/signoff.csv.
+and the merged registers were listed. The results follow, and signoff's own
+lines are in runs/reports/R09_signoff.txt. record stays open until a whole
+run writes runs/signoff.csv. Where a group shows a check as failed only
+because its pending row had nothing left to cover, the row was removed.
 
 =============  ==========================================================
 Check          Result
