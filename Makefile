@@ -39,7 +39,8 @@ ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/mrg_engine/$(ENGINE_VARIANT)
 ENGINE_RTL     := $(foreach module,$(ENGINE_MODULES),rtl/$(module).sv)
 ENGINE_SDC     := $(wildcard constraints/mrg_engine_func.sdc)
 ENGINE_SETUP   := flow/mrg_engine/config.mk flow/mrg_engine/sources.mk flow/common/asap7.mk
-ENGINE_FP      := flow/mrg_engine/floorplan.mk flow/mrg_engine/macro_place.tcl flow/common/scan_replace.tcl
+ENGINE_FP      := flow/mrg_engine/floorplan.mk flow/mrg_engine/macro_place.tcl flow/common/scan_replace.tcl \
+                  flow/mrg_engine/pdn.tcl
 ENGINE_PLACE   := flow/mrg_engine/place.mk flow/mrg_engine/pins.tcl flow/common/global_connect.tcl \
                   flow/common/repair_placed.tcl flow/common/scan_stitch.tcl
 ENGINE_CTS     := flow/mrg_engine/route.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
@@ -119,18 +120,36 @@ $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 	$(ENGINE_ORFS) do-gds
 
+# Timing ECO on the routed partition, finished as a variant of its own
+ENGINE_ECO := $(ENGINE_WORK)/results/asap7/mrg_engine/eco
+
+.PHONY: engine-eco
+engine-eco: $(ENGINE_ECO)/6_final.gds
+
+$(ENGINE_WORK)/stamps/eco: content-stamps
+	scripts/content_stamp.sh $@ flow/common/eco.tcl
+
+$(ENGINE_ECO)/5_route.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/stamps/eco
+	ECO_INPUT=$< $(ENGINE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/5_route.odb
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
 # Abstract views for the top, one corner a session
 .PHONY: engine-abstract
 engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib \
                  $(ENGINE_RESULTS)/mrg_engine_typical.lib $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt
 
 # The top's early runs take views of the placed partition (ENGINE_VIEW_STAGE=place),
-# everything after them the routed partition's.
+# its clock tree can start from the partition's tree (cts, an estimate), and
+# everything after them takes the routed partition's.
 ENGINE_VIEW_STAGE ?= final
-ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,6_final).odb
-ENGINE_VIEW_SPEF  := $(if $(filter place,$(ENGINE_VIEW_STAGE)),,$(ENGINE_RESULTS)/6_final.spef)
+ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,$(if $(filter cts,$(ENGINE_VIEW_STAGE)),4_cts,6_final)).odb
+ENGINE_VIEW_SPEF  := $(if $(filter final,$(ENGINE_VIEW_STAGE)),$(ENGINE_RESULTS)/6_final.spef,)
+ENGINE_VIEW_TREE  := $(if $(filter place,$(ENGINE_VIEW_STAGE)),0,1)
 ENGINE_VIEW_DEPS  := $(ENGINE_VIEW_ODB) flow/common/abstract.tcl $(ENGINE_WORK)/stamps/views
-ENGINE_VIEW        = VIEW_ODB=$(ENGINE_VIEW_ODB) VIEW_SPEF=$(ENGINE_VIEW_SPEF) \
+ENGINE_VIEW        = VIEW_ODB=$(ENGINE_VIEW_ODB) VIEW_SPEF=$(ENGINE_VIEW_SPEF) VIEW_TREE=$(ENGINE_VIEW_TREE) \
                      VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_RESULTS) VIEW_NAME=mrg_engine
 
 $(ENGINE_WORK)/stamps/views: content-stamps

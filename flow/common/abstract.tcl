@@ -21,7 +21,8 @@ read_db $::env(VIEW_ODB)
 # The view is written without a driving cell, so the top does not count it twice.
 set ::abstract_view 1
 set routed [expr { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != "" }]
-if { $routed } {
+set tree   [expr { $routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE)) }]
+if { $tree } {
   set ::clock_tree_built 1
 }
 read_sdc $::env(VIEW_SDC)
@@ -29,6 +30,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 if { $routed } {
   read_spef $::env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} elseif { $tree } {
+  # A clock-tree database gives an estimate of the routed clock window
+  estimate_parasitics -placement
   set_propagated_clock [all_clocks]
 } else {
   # Before the tree the clock is ideal, so the view carries no tree delay
@@ -68,7 +73,7 @@ proc clock_window { } {
   return [list $low $high]
 }
 
-if { $corner == "slow" && $routed } {
+if { $corner == "slow" && $tree } {
   lassign [clock_window] low high
   set latency [open $::env(VIEW_DIR)/${name}_clock_latency.txt w]
   puts $latency [format "%.1f %.1f" $low $high]

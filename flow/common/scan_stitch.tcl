@@ -145,10 +145,11 @@ proc scan_release_port { bterm } {
   }
 }
 
-set ::scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set ::scan_enable_net  [[$block findBTerm scan_en] getNet]
-if { $::scan_gate_master == "NULL" || $::scan_enable_net == "NULL" } {
-  utl::error FLW 940 "scan_stitch: no AND2x2 master or scan_en net"
+set ::scan_gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set ::scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::scan_enable_net    [[$block findBTerm scan_en] getNet]
+if { $::scan_gate_master == "NULL" || $::scan_buffer_master == "NULL" || $::scan_enable_net == "NULL" } {
+  utl::error FLW 940 "scan_stitch: no AND2x2 or BUFx2 master, or no scan_en net"
 }
 
 set report_lines {}
@@ -203,7 +204,9 @@ foreach domain [dict keys $chains_by_domain] {
     }
 
     # The chain's end reaches its port through a gate that scan_en opens, so
-    # functional mode has no path from the last register to the port.
+    # functional mode has no path from the last register to the port, and
+    # then through a port buffer of its own (run R09's electrical check found
+    # the gates driving the ports directly).
     set out_port [scan_port_net "scan_out\[$index\]"]
     scan_release_port $out_port
     set gate [odb::dbInst_create $block $::scan_gate_master "scan_out_gate_$index"]
@@ -217,7 +220,13 @@ foreach domain [dict keys $chains_by_domain] {
       set out_net [odb::dbNet_create $block "scan_out_$index"]
       $out_port connect $out_net
     }
-    [$gate findITerm Y] connect $out_net
+    set gate_net [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+    [$gate findITerm Y] connect $gate_net
+    set buffer [odb::dbInst_create $block $::scan_buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
 
     lappend report_lines [format "chain %-3d domain %-10s length %5d  first %s  last %s" \
       $index $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]

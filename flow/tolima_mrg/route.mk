@@ -40,7 +40,8 @@ export ENGINE_CLOCK_LATENCY   = $(ENGINE_ABSTRACT)/mrg_engine_clock_latency.txt
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_route.tcl
+# The floorplan's routing capacity is set again here, ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -23,6 +23,9 @@ TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_
                    flow/common/clock_balance.tcl \
                    $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
 
+TOP_GRT         := flow/tolima_mrg/pre_route.tcl flow/tolima_mrg/fastroute.tcl flow/common/pre_route.tcl \
+                   flow/common/remove_dangling.tcl flow/common/buffer_scan_enable.tcl
+
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/tolima_mrg/config.mk \
            WORK_HOME=$(TOP_WORK) \
@@ -35,8 +38,10 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_REPORTS)/3_5_timing.rpt $(TOP_REPORTS)/3_5_strips.rpt $(TOP_WORK)/place.png
 
 # Stages rerun when their inputs' content changes, not their dates
-$(TOP_WORK)/stamps/synth: content-stamps
-	scripts/content_stamp.sh $@ $(TOP_VIEWS) $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_SETUP)
+# Synthesis needs the partition's pins, not its timing, so a view written from
+# a later stage of the partition leaves the top's netlist and placement alone.
+$(TOP_WORK)/stamps/synth: content-stamps $(TOP_ABSTRACT)/mrg_engine.lef
+	scripts/content_stamp.sh $@ $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_SETUP)
 
 $(TOP_WORK)/stamps/floorplan: content-stamps
 	scripts/content_stamp.sh $@ $(TOP_PLAN) flow/common/scan_replace.tcl
@@ -44,11 +49,14 @@ $(TOP_WORK)/stamps/floorplan: content-stamps
 $(TOP_WORK)/stamps/place: content-stamps
 	scripts/content_stamp.sh $@ $(TOP_PLACE)
 
+$(TOP_WORK)/stamps/grt: content-stamps
+	scripts/content_stamp.sh $@ $(TOP_GRT)
+
 $(TOP_WORK)/stamps/cts: content-stamps $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
 	scripts/content_stamp.sh $@ $(TOP_CTS)
 
 # Synthesis against the partition's abstract views
-$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_VIEWS) $(TOP_WORK)/stamps/synth
+$(TOP_RESULTS)/1_synth.odb: $(PLATFORM_STAMP) $(TOP_WORK)/stamps/synth | $(TOP_VIEWS)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
@@ -70,7 +78,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -1,0 +1,474 @@
+# ============================================================================
+# eco.tcl : one timing ECO round on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set start_time [clock seconds]
+
+# A failed round must leave no result behind for the finish step
+set results $::env(RESULTS_DIR)
+foreach name {5_route.odb 5_route.sdc 5_route.tmp.odb 5_route.tmp.sdc} {
+  file delete -force $results/$name
+}
+
+foreach name {ECO_INPUT PROJECT_SDC CORNERS RCX_RULES TC_NLDM_LIB_FILES HOLD_SLACK_MARGIN} {
+  if { ![env_var_exists_and_non_empty $name] } {
+    utl::error FLW 1001 "eco: $name is not set"
+  }
+}
+set input      [file normalize $::env(ECO_INPUT)]
+set input_sdc  [file rootname $input].sdc
+set input_spef [file rootname $input].spef
+foreach path [list $input $input_sdc $input_spef $::env(PROJECT_SDC)] {
+  if { ![file exists $path] } {
+    utl::error FLW 1002 "eco: $path does not exist"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Step summaries
+# ----------------------------------------------------------------------------
+
+# Worst setup/hold slack of each corner, in ps
+proc eco_slack { } {
+  set fields {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    lappend fields [format "%s %.1f/%.1f" $corner $setup $hold]
+  }
+  return [join $fields ", "]
+}
+
+proc eco_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells added and resized since a call of eco_masters
+proc eco_changes { before } {
+  set added   0
+  set resized 0
+  dict for {name master} [eco_masters] {
+    if { ![dict exists $before $name] } {
+      incr added
+    } elseif { [dict get $before $name] != $master } {
+      incr resized
+    }
+  }
+  return "$added added, $resized resized"
+}
+
+proc eco_step { id step before slack } {
+  utl::info FLW $id "eco: $step, [eco_changes $before], worst setup/hold $slack -> [eco_slack]"
+}
+
+# ----------------------------------------------------------------------------
+# Design, corners and constraints
+# ----------------------------------------------------------------------------
+
+# Sign-off limits clock slew at the typical corner, so it is loaded as a
+# corner of its own.
+if { [lsearch -exact $::env(CORNERS) typical] < 0 } {
+  set ::env(CORNERS) [concat $::env(CORNERS) typical]
+}
+# ECO_TYPICAL_LIB_FILES replaces the default where ADDITIONAL_LIBS hold
+# another corner's views of a block.
+set ::env(TYPICAL_LIB_FILES) [env_var_or_empty ECO_TYPICAL_LIB_FILES]
+if { $::env(TYPICAL_LIB_FILES) == "" } {
+  set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) [env_var_or_empty ADDITIONAL_LIBS]]
+}
+
+# load_design reads from RESULTS_DIR, which is pointed at the input's folder for the load.
+set ::env(RESULTS_DIR) [file dirname $input]
+load_design [file tail $input] [file tail $input_sdc]
+set ::env(RESULTS_DIR) $results
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The finish step's extraction of the input is read, into every corner
+# because read_spef without -corner fills one corner only. Extraction in
+# this session would come before detailed routing, which then loses pins
+# (DRT-0206).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $input_spef
+}
+set slack_input [eco_slack]
+utl::info FLW 1003 "eco: [file tail $input] loaded, worst setup/hold $slack_input"
+
+# Edited nets are estimated from their global routes, the rest keep the extraction.
+est::set_parasitics_src detailed_routing
+
+# ----------------------------------------------------------------------------
+# Incremental start
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+proc eco_place_key { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set placement [dict create]
+foreach inst [$block getInsts] {
+  dict set placement [$inst getName] [eco_place_key $inst]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+}
+
+# On a routed block the incremental start leaves the router without global
+# routes, and the resizer's buffer trees fail (RSZ-0074). grt::have_routes
+# loads the guides saved with the database as those routes.
+global_route -start_incremental
+if { ![grt::have_routes] } {
+  utl::error FLW 1004 "eco: the database holds no routing guides"
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew at the typical corner
+# ----------------------------------------------------------------------------
+
+set slew_limit 50
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  set slew_limit $::env(ECO_CLOCK_SLEW)
+}
+
+# Tree buffers in ascending strength, the tree's own flavor
+set ladder [env_var_or_empty ECO_CLOCK_BUFFERS]
+if { $ladder == "" } {
+  set ladder [env_var_or_empty CTS_BUF_LIST]
+}
+
+proc eco_clock_slew { pin } {
+  set scenes [list [sta::find_scene typical]]
+  set slew 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
+    }
+  }
+  return $slew
+}
+
+# Clock nets with a register clock pin above the limit, and the worst slew
+proc eco_slow_clocks { limit } {
+  set nets  {}
+  set worst 0
+  foreach pin [all_registers -clock_pins] {
+    set slew  [eco_clock_slew $pin]
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $limit } {
+      lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName]
+    }
+  }
+  return [list [lsort -unique $nets] $worst]
+}
+
+set before [eco_masters]
+set slack  [eco_slack]
+lassign [eco_slow_clocks $slew_limit] slow_nets slew_input
+set upsized 0
+while { [llength $slow_nets] > 0 } {
+  if { [llength $ladder] == 0 } {
+    utl::error FLW 1005 "eco: clock slew over $slew_limit ps and no clock buffer list\
+      (ECO_CLOCK_BUFFERS or CTS_BUF_LIST)"
+  }
+  set progress 0
+  foreach name $slow_nets {
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    set rank -1
+    if { $driver != "" } {
+      set rank [lsearch -exact $ladder [[$driver getMaster] getName]]
+    }
+    if { $rank < 0 || $rank == [llength $ladder] - 1 } {
+      continue
+    }
+    set larger [lindex $ladder [expr { $rank + 1 }]]
+    if { ![replace_cell [$driver getName] $larger] } {
+      utl::error FLW 1006 "eco: [$driver getName] cannot take $larger"
+    }
+    incr upsized
+    set progress 1
+  }
+  if { !$progress } {
+    break
+  }
+  lassign [eco_slow_clocks $slew_limit] slow_nets
+}
+lassign [eco_slow_clocks $slew_limit] slow_nets slew_output
+utl::info FLW 1007 [format "eco: %d clock drivers upsized, register clock slew %.1f -> %.1f ps\
+  at typical (limit %s ps)" $upsized $slew_input $slew_output $slew_limit]
+eco_step 1008 "clock slew" $before $slack
+if { [llength $slow_nets] > 0 } {
+  utl::warn FLW 1009 "eco: no larger driver for [join $slow_nets]"
+}
+
+# ----------------------------------------------------------------------------
+# Electrical and timing repair
+# ----------------------------------------------------------------------------
+
+set before [eco_masters]
+set slack  [eco_slack]
+repair_design_helper
+eco_step 1010 "repair_design" $before $slack
+
+set before [eco_masters]
+set slack  [eco_slack]
+repair_timing_helper -setup
+eco_step 1011 "repair_timing -setup" $before $slack
+
+set before [eco_masters]
+set slack  [eco_slack]
+repair_timing_helper -hold
+eco_step 1012 "repair_timing -hold" $before $slack
+
+# ----------------------------------------------------------------------------
+# Hold endpoints left within the margin
+# ----------------------------------------------------------------------------
+
+# repair_timing -hold can leave endpoints short of the margin (RSZ-0064). Each
+# gets a delay cell ahead of its pin, which is taken out again where it
+# costs setup.
+set hold_cell [env_var_or_empty ECO_HOLD_CELL]
+if { $hold_cell == "" } {
+  set hold_cell HB1xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+}
+if { [get_lib_cells -quiet */$hold_cell] == {} } {
+  utl::error FLW 1013 "eco: no delay cell $hold_cell"
+}
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set setup_margin 0
+if { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] } {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+
+proc eco_short_holds { margin } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin direction] == "input" } {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each round puts one more delay cell ahead of every endpoint still short.
+set before   [eco_masters]
+set slack    [eco_slack]
+set inserted 0
+set refused  {}
+set rounds   4
+set short    [eco_short_holds $hold_margin]
+for { set round 0 } { [llength $short] > 0 && $round < $rounds } { incr round } {
+  foreach name $short {
+    if { [lsearch -exact $refused $name] >= 0 } {
+      continue
+    }
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $hold_cell \
+                  -buffer_name eco_hold -net_name eco_hold_net]
+    if { [get_property [get_pins $name] slack_max] < $setup_margin } {
+      remove_buffers [get_cells [get_full_name $buffer]]
+      lappend refused $name
+    } else {
+      incr inserted
+    }
+  }
+  set short [eco_short_holds $hold_margin]
+}
+utl::info FLW 1014 "eco: $inserted $hold_cell ahead of hold endpoints,\
+  [llength $short] still short of $hold_margin ps"
+eco_step 1015 "hold endpoints" $before $slack
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Cells that kept their master and place are locked for the legalizer.
+set locked  {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placement $name] && [dict get $placement $name] == [eco_place_key $inst] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name 1
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $changed $name] || [dict get $placement $name] != [eco_place_key $inst] } {
+    dict set changed $name 1
+  }
+}
+utl::info FLW 1016 "eco: [dict size $changed] new or resized cells legalized,\
+  [llength $locked] held in place"
+
+# ----------------------------------------------------------------------------
+# Wires of edited nets
+# ----------------------------------------------------------------------------
+
+proc eco_unroute { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name    [$net getName]
+  set touched [expr { ![dict exists $connections $name]
+                      || [dict get $connections $name] != [eco_net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed [[$iterm getInst] getName]] } {
+      set touched 1
+    }
+  }
+  if { $touched } {
+    incr unrouted [eco_unroute $net]
+  }
+}
+set pending 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
+    incr pending
+  }
+}
+utl::info FLW 1017 "eco: $unrouted edited nets unrouted here, $pending nets to route"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                  -output_maze $::env(RESULTS_DIR)/maze.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+
+# The router can stop on a pin without access point (DRT-1231) of a net that
+# was not edited. That net is unrouted as well, and the route is run again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  set route_log ""
+  if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } failure] } {
+    break
+  }
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  set count 0
+  foreach {line pin} $blocked {
+    set iterm [$block findITerm $pin]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      incr count [eco_unroute [$iterm getNet]]
+    }
+  }
+  if { $count == 0 || $attempt == 3 } {
+    utl::error FLW 1018 "eco: detailed_route failed: $failure"
+  }
+  utl::info FLW 1019 "eco: DRT-1231 on [expr { [llength $blocked] / 2 }] pins,\
+    $count more nets unrouted, route again"
+}
+
+set violations [drt::detailed_route_num_drvs]
+set antennas   [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+if { ![design_is_routed] } {
+  utl::error FLW 1020 "eco: nets are left unrouted"
+}
+utl::info FLW 1021 "eco: detailed route in $attempt attempts, $violations violations,\
+  $antennas antenna nets"
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+if { [env_var_exists_and_non_empty FILL_CELLS] } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# The database is written ahead of the extraction, as the finish step does,
+# and renamed once the round is through.
+write_db  $results/5_route.tmp.odb
+write_sdc -no_timestamp $results/5_route.tmp.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco.spef
+}
+utl::info FLW 1022 "eco: worst setup/hold $slack_input -> [eco_slack] after extraction"
+
+file rename -force $results/5_route.tmp.odb $results/5_route.odb
+file rename -force $results/5_route.tmp.sdc $results/5_route.sdc
+utl::info FLW 1023 "eco: round done in [expr { [clock seconds] - $start_time }] s"
