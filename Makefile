@@ -137,16 +137,18 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/5_route.odb
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Abstract views for the top, one corner a session
-.PHONY: engine-abstract
+.PHONY: engine-abstract engine-views
 engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib \
                  $(ENGINE_RESULTS)/mrg_engine_typical.lib $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt
 
-# The top's early runs take views of the placed partition (ENGINE_VIEW_STAGE=place),
-# its clock tree can start from the partition's tree (cts, an estimate), and
-# everything after them takes the routed partition's.
-ENGINE_VIEW_STAGE ?= final
+# The top is built against views of the partition before its ECO, which
+# touches a few hundred cells and four clock leaves, so the top can start
+# while the ECO routes. Its early runs may take the placed partition's views
+# (ENGINE_VIEW_STAGE=place) or the tree's (cts, with an estimated clock
+# window). Sign-off and hand-off read the ECO's own views (engine-views).
+ENGINE_VIEW_STAGE ?= routed
 ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,$(if $(filter cts,$(ENGINE_VIEW_STAGE)),4_cts,6_final)).odb
-ENGINE_VIEW_SPEF  := $(if $(filter final,$(ENGINE_VIEW_STAGE)),$(ENGINE_RESULTS)/6_final.spef,)
+ENGINE_VIEW_SPEF  := $(if $(filter routed,$(ENGINE_VIEW_STAGE)),$(ENGINE_RESULTS)/6_final.spef,)
 ENGINE_VIEW_TREE  := $(if $(filter place,$(ENGINE_VIEW_STAGE)),0,1)
 ENGINE_VIEW_DEPS  := $(ENGINE_VIEW_ODB) flow/common/abstract.tcl $(ENGINE_WORK)/stamps/views
 ENGINE_VIEW        = VIEW_ODB=$(ENGINE_VIEW_ODB) VIEW_SPEF=$(ENGINE_VIEW_SPEF) VIEW_TREE=$(ENGINE_VIEW_TREE) \
@@ -172,6 +174,25 @@ $(ENGINE_RESULTS)/mrg_engine_typical.lib: $(ENGINE_VIEW_DEPS)
 	VIEW_CORNER=typical $(ENGINE_VIEW) \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
 
+# The ECO's views, for sign-off and hand-off
+engine-views: $(ENGINE_ECO)/mrg_engine_slow.lib $(ENGINE_ECO)/mrg_engine_fast.lib \
+              $(ENGINE_ECO)/mrg_engine_typical.lib
+
+ENGINE_ECO_VIEW = VIEW_ODB=$(ENGINE_ECO)/6_final.odb VIEW_SPEF=$(ENGINE_ECO)/6_final.spef VIEW_TREE=1 \
+                  VIEW_SDC=$(CURDIR)/constraints/mrg_engine_func.sdc VIEW_DIR=$(ENGINE_ECO) VIEW_NAME=mrg_engine
+
+$(ENGINE_ECO)/mrg_engine_slow.lib $(ENGINE_ECO)/mrg_engine.lef: $(ENGINE_ECO)/6_final.gds flow/common/abstract.tcl
+	VIEW_CORNER=slow $(ENGINE_ECO_VIEW) $(ENGINE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+
+$(ENGINE_ECO)/mrg_engine_fast.lib: $(ENGINE_ECO)/6_final.gds flow/common/abstract.tcl
+	VIEW_CORNER=fast $(ENGINE_ECO_VIEW) $(ENGINE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
+
+$(ENGINE_ECO)/mrg_engine_typical.lib: $(ENGINE_ECO)/6_final.gds flow/common/abstract.tcl
+	VIEW_CORNER=typical $(ENGINE_ECO_VIEW) $(ENGINE_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
+
 $(ENGINE_WORK)/place.png: $(ENGINE_RESULTS)/3_place.odb flow/common/save_picture.tcl
 	PICTURE_ODB=$< PICTURE=$@ $(ENGINE_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl RUN_LOG_NAME_STEM=3_5_picture
@@ -190,13 +211,13 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff signoff own-checks
 
-handoff: $(ENGINE_RESULTS)/6_final.gds engine-abstract $(TOP_RESULTS)/6_final.gds \
+handoff: engine-views $(TOP_RESULTS)/6_final.gds \
          $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg_fast.lib
 	mkdir -p $(HANDOFF)/mrg_engine $(HANDOFF)/tolima_mrg
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
-	cp $(ENGINE_RESULTS)/mrg_engine.lef $(ENGINE_RESULTS)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
+	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
+	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
+	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
+	cp $(ENGINE_ECO)/mrg_engine.lef $(ENGINE_ECO)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
 	cp constraints/mrg_engine_func.sdc constraints/mrg_engine_shift.sdc $(HANDOFF)/mrg_engine/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v

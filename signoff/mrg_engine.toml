@@ -5,10 +5,14 @@
 include = "signoff/mrg_engine.limits.toml"
 design  = "designs/mrg_engine.json"
 
+# The signed-off database is the timing ECO's; -D variant=base reads the flow's own.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/mrg_engine/results/asap7/mrg_engine/base/1_2_yosys.v"
-odb   = "build/mrg_engine/results/asap7/mrg_engine/base/6_final.odb"
-gds   = "build/mrg_engine/results/asap7/mrg_engine/base/6_final.gds"
+odb   = "build/mrg_engine/results/asap7/mrg_engine/$variant/6_final.odb"
+gds   = "build/mrg_engine/results/asap7/mrg_engine/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -33,9 +33,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "mrg_engine"
-lef  = "build/mrg_engine/results/asap7/mrg_engine/base/mrg_engine.lef"
-gds  = "build/mrg_engine/results/asap7/mrg_engine/base/6_final.gds"
-lib  = { slow = "build/mrg_engine/results/asap7/mrg_engine/base/mrg_engine_slow.lib", typical = "build/mrg_engine/results/asap7/mrg_engine/base/mrg_engine_typical.lib", fast = "build/mrg_engine/results/asap7/mrg_engine/base/mrg_engine_fast.lib" }
+lef  = "build/mrg_engine/results/asap7/mrg_engine/eco/mrg_engine.lef"
+gds  = "build/mrg_engine/results/asap7/mrg_engine/eco/6_final.gds"
+lib  = { slow = "build/mrg_engine/results/asap7/mrg_engine/eco/mrg_engine_slow.lib", typical = "build/mrg_engine/results/asap7/mrg_engine/eco/mrg_engine_typical.lib", fast = "build/mrg_engine/results/asap7/mrg_engine/eco/mrg_engine_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -137,20 +137,99 @@ proc eco_net_pins { net } {
   return [lsort $pins]
 }
 
-set placement [dict create]
-foreach inst [$block getInsts] {
-  dict set placement [$inst getName] [eco_place_key $inst]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set connections [$net getName] [eco_net_pins $net]
+# Masters, places and connections at the start of an edit window
+proc eco_snapshot { } {
+  set ::eco_placement   [dict create]
+  set ::eco_connections [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_placement [$inst getName] [eco_place_key $inst]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set ::eco_connections [$net getName] [eco_net_pins $net]
+    }
   }
 }
+
+proc eco_unroute { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Legalizes new and resized cells with every other cell locked, then removes
+# the wires of nets whose pins changed or moved.
+proc eco_settle { window } {
+  set block [ord::get_db_block]
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  set locked  {}
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::eco_placement $name] && [dict get $::eco_placement $name] == [eco_place_key $inst] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dict set changed $name 1
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $changed $name] || [dict get $::eco_placement $name] != [eco_place_key $inst] } {
+      dict set changed $name 1
+    }
+  }
+  utl::info FLW 1016 "eco: window $window, [dict size $changed] new or resized cells legalized,\
+    [llength $locked] held in place"
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name    [$net getName]
+    set touched [expr { ![dict exists $::eco_connections $name]
+                        || [dict get $::eco_connections $name] != [eco_net_pins $net] }]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+      }
+    }
+    if { $touched } {
+      incr unrouted [eco_unroute $net]
+    }
+  }
+  set pending 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
+      incr pending
+    }
+  }
+  utl::info FLW 1017 "eco: window $window, $unrouted edited nets unrouted, $pending nets to route"
+}
+
+# ----------------------------------------------------------------------------
+# First window: clock slew, electrical and timing repair
+# ----------------------------------------------------------------------------
 
 # On a routed block the incremental start leaves the router without global
 # routes, and the resizer's buffer trees fail (RSZ-0074). grt::have_routes
 # loads the guides saved with the database as those routes.
+eco_snapshot
 global_route -start_incremental
 if { ![grt::have_routes] } {
   utl::error FLW 1004 "eco: the database holds no routing guides"
@@ -232,12 +311,61 @@ while { [llength $slow_nets] > 0 } {
   }
   lassign [eco_slow_clocks $slew_limit] slow_nets
 }
+# A leaf whose driver is already the largest is split: a copy of the driver,
+# placed among them, takes the sinks farther from it.
+proc eco_split_clock { name } {
+  set block [ord::get_db_block]
+  set net   [$block findNet $name]
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2 } {
+    return 0
+  }
+  lassign [$driver getLocation] x0 y0
+  set ranked {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend ranked [list $sink [expr { abs($x - $x0) + abs($y - $y0) }] $x $y]
+  }
+  set far [lrange [lsort -real -index 1 $ranked] [expr { [llength $ranked] / 2 }] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set sum_x [expr { $sum_x + [lindex $entry 2] }]
+    set sum_y [expr { $sum_y + [lindex $entry 3] }]
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  $clone setLocation [expr { round($sum_x / [llength $far]) }] [expr { round($sum_y / [llength $far]) }]
+  $clone setPlacementStatus PLACED
+  set clone_net [odb::dbNet_create $block "${name}_split"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach entry $far {
+    set sink [lindex $entry 0]
+    $sink disconnect
+    $sink connect $clone_net
+  }
+  return 1
+}
+
+set split 0
+foreach name $slow_nets {
+  incr split [eco_split_clock $name]
+}
 lassign [eco_slow_clocks $slew_limit] slow_nets slew_output
-utl::info FLW 1007 [format "eco: %d clock drivers upsized, register clock slew %.1f -> %.1f ps\
-  at typical (limit %s ps)" $upsized $slew_input $slew_output $slew_limit]
+utl::info FLW 1007 [format "eco: %d clock drivers upsized, %d leaves split, register clock slew\
+  %.1f -> %.1f ps at typical (limit %s ps)" $upsized $split $slew_input $slew_output $slew_limit]
 eco_step 1008 "clock slew" $before $slack
 if { [llength $slow_nets] > 0 } {
-  utl::warn FLW 1009 "eco: no larger driver for [join $slow_nets]"
+  utl::warn FLW 1009 "eco: clock slew still over the limit on [join $slow_nets]"
 }
 
 # ----------------------------------------------------------------------------
@@ -258,6 +386,20 @@ set before [eco_masters]
 set slack  [eco_slack]
 repair_timing_helper -hold
 eco_step 1012 "repair_timing -hold" $before $slack
+
+
+eco_settle 1
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_1.rpt
+
+# ----------------------------------------------------------------------------
+# Second window: delay cells
+# ----------------------------------------------------------------------------
+
+# Nets that the hold repair created are unknown to the incremental router
+# within the same window (GRT-0013 on insert_buffer), so the delay cells go
+# into a window of their own.
+eco_snapshot
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Hold endpoints left within the margin
@@ -291,7 +433,39 @@ proc eco_short_holds { margin } {
   return [lsort -unique $pins]
 }
 
-# Each round puts one more delay cell ahead of every endpoint still short.
+# Each round puts one more delay cell ahead of every endpoint still short. The
+# cells are made in the database directly, since insert_buffer on a net that
+# the hold repair created stops the incremental router (GRT-0013).
+proc eco_delay_cell { pin_name master } {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net   [$iterm getNet]
+  set name  "eco_hold_$::eco_hold_count"
+  incr ::eco_hold_count
+  set cell [odb::dbInst_create $block $master $name]
+  lassign [[$iterm getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  return $cell
+}
+
+proc eco_remove_delay_cell { cell pin_name } {
+  set iterm  [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net    [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+set ::eco_hold_count 0
+set hold_master [[ord::get_db] findMaster $hold_cell]
 set before   [eco_masters]
 set slack    [eco_slack]
 set inserted 0
@@ -303,10 +477,9 @@ for { set round 0 } { [llength $short] > 0 && $round < $rounds } { incr round } 
     if { [lsearch -exact $refused $name] >= 0 } {
       continue
     }
-    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $hold_cell \
-                  -buffer_name eco_hold -net_name eco_hold_net]
+    set cell [eco_delay_cell $name $hold_master]
     if { [get_property [get_pins $name] slack_max] < $setup_margin } {
-      remove_buffers [get_cells [get_full_name $buffer]]
+      eco_remove_delay_cell $cell $name
       lappend refused $name
     } else {
       incr inserted
@@ -318,82 +491,10 @@ utl::info FLW 1014 "eco: $inserted $hold_cell ahead of hold endpoints,\
   [llength $short] still short of $hold_margin ps"
 eco_step 1015 "hold endpoints" $before $slack
 
-# ----------------------------------------------------------------------------
-# Placement of new and resized cells
-# ----------------------------------------------------------------------------
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+eco_settle 2
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_2.rpt
 
-# Cells that kept their master and place are locked for the legalizer.
-set locked  {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $placement $name] && [dict get $placement $name] == [eco_place_key $inst] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    dict set changed $name 1
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $changed $name] || [dict get $placement $name] != [eco_place_key $inst] } {
-    dict set changed $name 1
-  }
-}
-utl::info FLW 1016 "eco: [dict size $changed] new or resized cells legalized,\
-  [llength $locked] held in place"
-
-# ----------------------------------------------------------------------------
-# Wires of edited nets
-# ----------------------------------------------------------------------------
-
-proc eco_unroute { net } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name    [$net getName]
-  set touched [expr { ![dict exists $connections $name]
-                      || [dict get $connections $name] != [eco_net_pins $net] }]
-  foreach iterm [$net getITerms] {
-    if { [dict exists $changed [[$iterm getInst] getName]] } {
-      set touched 1
-    }
-  }
-  if { $touched } {
-    incr unrouted [eco_unroute $net]
-  }
-}
-set pending 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
-    incr pending
-  }
-}
-utl::info FLW 1017 "eco: $unrouted edited nets unrouted here, $pending nets to route"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -8,7 +8,7 @@ COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
 
 include $(COMMON_FLOW)/asap7.mk
 
-# The partition's runs take eight threads, the top's four.
+# Eight threads, as the top's runs take.
 export NUM_CORES = 8
 include $(ENGINE_FLOW)/sources.mk
 

@@ -8,6 +8,9 @@ COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
 
 include $(COMMON_FLOW)/asap7.mk
 
+# The top runs once the partition is routed, so it takes eight threads too.
+export NUM_CORES = 8
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -41,7 +44,8 @@ MEMORY_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 MEMORY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(MEMORY_LEF) $(ENGINE_ABSTRACT)/mrg_engine.lef
-export ADDITIONAL_GDS  = $(ENGINE_ABSTRACT)/6_final.gds
+ENGINE_GDS      ?= $(ENGINE_ABSTRACT)/6_final.gds
+export ADDITIONAL_GDS  = $(ENGINE_GDS)
 export ADDITIONAL_LIBS = $(MEMORY_LIB) $(ENGINE_ABSTRACT)/mrg_engine_slow.lib
 
 # The partition has a view per corner, so each corner takes its own.
