@@ -129,8 +129,17 @@ engine-eco: $(ENGINE_ECO)/6_final.gds
 $(ENGINE_WORK)/stamps/eco: content-stamps
 	scripts/content_stamp.sh $@ flow/common/eco.tcl
 
+# The routed partition is repaired to zero hold slack, the sign-off bar, with
+# no margin: the margin of 8 ps covered the estimates before routing, and
+# repairing to it on the routed database added about 300 buffers whose
+# detailed route did not converge (1,031, 680, 1,703 and 1,352 violations in
+# four passes). Clock leaves are upsized up to BUFx24 and not split, since
+# a split leaf moved its sinks early enough to need more hold buffers.
+ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=0 ECO_CLOCK_SPLIT=0 \
+  'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
+
 $(ENGINE_ECO)/5_route.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/stamps/eco
-	ECO_INPUT=$< $(ENGINE_ORFS) FLOW_VARIANT=eco run \
+	ECO_INPUT=$< $(ENGINE_ORFS) FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/5_route.odb
@@ -141,11 +150,11 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/5_route.odb
 engine-abstract: $(ENGINE_RESULTS)/mrg_engine_slow.lib $(ENGINE_RESULTS)/mrg_engine_fast.lib \
                  $(ENGINE_RESULTS)/mrg_engine_typical.lib $(ENGINE_RESULTS)/mrg_engine_clock_latency.txt
 
-# The top is built against views of the partition before its ECO, which
-# touches a few hundred cells and four clock leaves, so the top can start
-# while the ECO routes. Its early runs may take the placed partition's views
+# The top is built against the routed partition's views, which sign-off and
+# hand-off read too. Its early runs may take the placed partition's views
 # (ENGINE_VIEW_STAGE=place) or the tree's (cts, with an estimated clock
-# window). Sign-off and hand-off read the ECO's own views (engine-views).
+# window). The ECO's own views (engine-views) serve a partition that has been
+# through make engine-eco.
 ENGINE_VIEW_STAGE ?= routed
 ENGINE_VIEW_ODB   := $(ENGINE_RESULTS)/$(if $(filter place,$(ENGINE_VIEW_STAGE)),3_place,$(if $(filter cts,$(ENGINE_VIEW_STAGE)),4_cts,6_final)).odb
 ENGINE_VIEW_SPEF  := $(if $(filter routed,$(ENGINE_VIEW_STAGE)),$(ENGINE_RESULTS)/6_final.spef,)
@@ -211,13 +220,13 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff signoff own-checks
 
-handoff: engine-views $(TOP_RESULTS)/6_final.gds \
+handoff: engine-abstract $(TOP_RESULTS)/6_final.gds \
          $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg_fast.lib
 	mkdir -p $(HANDOFF)/mrg_engine $(HANDOFF)/tolima_mrg
-	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
-	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
-	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
-	cp $(ENGINE_ECO)/mrg_engine.lef $(ENGINE_ECO)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
+	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
+	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
+	cp $(ENGINE_RESULTS)/mrg_engine.lef $(ENGINE_RESULTS)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
 	cp constraints/mrg_engine_func.sdc constraints/mrg_engine_shift.sdc $(HANDOFF)/mrg_engine/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v

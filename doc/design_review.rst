@@ -41,8 +41,9 @@ is not yet in place.
        covers read and write collisions.
      - Bench run ``workload``: ``elements_per_lane_cycle`` 1.000 at
        ``LANES`` = 2. Run R09: on the routed partition the write ports meet
-       their setup budgets, and miss hold by up to 13.8 ps (open, in
-       signoff/pending).
+       their setup budgets, and miss hold by up to 13.8 ps. Run R11: they
+       miss hold by 5.7 ps at SS on 7 endpoints (open, in signoff/pending);
+       in flat timing with the top (run R12) hold is met.
    * - R3
      - Comparing the tails of the waiting vectors emits B = 4..7 before
        A = 1..3 for A = [1,2,3,100][101..104], B = [4..7][8..11].
@@ -75,8 +76,9 @@ is not yet in place.
      - Latency test: 11, 12, 14 and 16 cycles at K = 1 to 4 idle and 13 on
        the K = 1 sustained stream, at ``LANES`` = 2. Sustained latency at
        K = 3 and 4 is open (item S3). Run R09: the routed partition misses
-       setup by 9.1 ps at SS on the carry bank's load, so the depth is not
-       yet met at the clock (open).
+       setup by 9.1 ps at SS on the carry bank's load. Run R11: the routed
+       partition meets setup at SS (+5.7 ps), so the depth holds at the
+       clock inside the partition.
    * - R7
      - A broadcast of every beat to every engine puts 1,052 wires through the
        middle of the west strip, beside the sample memories.
@@ -86,7 +88,9 @@ is not yet in place.
      - Runs R04 and R07: global route of the placed top with no overflow on
        any layer, and the west strip's congestion map in runs/pictures.
        Run R10: after the clock tree, trunk and hold repair the global route
-       overflows in the west strip between 160 and 180 um (open).
+       overflows in the west strip between 160 and 180 um. Run R12: with M5
+       to M7 less reserved the global route has no overflow after the tree,
+       and the detailed route ends with no violation.
    * - R8
      - East-strip registers need clock, reset and scan that no layer can bring,
        and partition scan pins faced the channels.
@@ -96,8 +100,8 @@ is not yet in place.
      - Runs R04 and R07: no clocked cell in the east strip, partition scan
        pins on the west edge, and every pin reached by the global route.
        Run R10: the top's tree has no sink in the east strip and the
-       partition chains enter on the west edge; the top's routing is open
-       (run R10's overflow).
+       partition chains enter on the west edge. Run R12: the routed top
+       passes sign-off's routing check, with every pin reached.
    * - R9
      - A carry loop through three compare-and-swap stages takes 1,072 ps in
        LVT.
@@ -106,7 +110,7 @@ is not yet in place.
      - Run R05: the carry loop's bank load is the partition's worst path at
        SS after placement, with +33.9 ps (+33.4 ps in run R07). Run R09: on
        the routed and extracted partition the same load misses by 9.1 ps
-       at SS (open, an ECO on the routed database).
+       at SS. Run R11: the routed partition meets setup at SS (+5.7 ps).
    * - R10
      - A half-open range cannot include the key 0xFFFFFFFF.
      - Medium

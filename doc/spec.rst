@@ -607,13 +607,17 @@ memory clock pin is shared as 230 ps for the top's trunk up the west strip and
 3 % per rail is shared as 1 % inside a partition and 2 % in the top, because
 the drops of the two levels add. Each active memory is counted at 4 mW.
 
-As built, the budgets are not met. The routed partition clocks its registers
-and memories 369 to 428 ps after its pin at SS (run R09), and the top's trunk
-reaches the partition pins about 265 ps after the block's pin (run R10,
-placement parasitics), so the flat insertion delay is about 690 ps. The
-partition's tree has a gate level and two buffer levels below each clock
-gate, and the trunk five BUFx12f stages over 330 um. Shallower gated branches
-and a trunk on the upper metal are the next steps.
+As built, the clock budgets are not met. The routed partition clocks its
+registers and memories 363 to 466 ps after its pin at SS (run R11), and the
+flat insertion delay over all five levels is 701.2 ps with a skew of
+108.1 ps (run R12), the trunk reaching the partition pins about 265 ps after
+the block's pin. Inside the partition the tree builder treats the clock gates
+as macro sinks and puts about 150 ps of delay buffers ahead of the register
+tree to match the gates' subtrees, and the balance script delays some
+branches twice. Counting balance stages once down a branch and feeding the
+large clock gates from a higher level of the tree are the next steps. The
+IR-drop budgets are met: 0.52 % in the partition and 1.76 % in the top
+(runs R11 and R12).
 
 8.6 Partition port budgets
 --------------------------

@@ -29,13 +29,17 @@ R07    tolima_mrg  4cb31fb  placed, GR   -7.4      -12.3        \-      0       
 R08    mrg_engine  810c5b5  tree         -37.7     -45.5        -100    \-        \-     \-
 R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0         0      11,980
 R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
+R11    mrg_engine  4301269  routed, GDS  +5.7      0.0          -8.0    0         0      11,878
+R12    tolima_mrg  227a876  routed, GDS  -71.3     -462         -9.9    0         0      92,435
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
 how). From R08 on, timing is with propagated clocks. R08's figures are after
 the tree's repair, stopped in hold repair. R09's are sign-off's on the routed
 and extracted database (hold at SS). R10's are the repair's own after the
-tree against the partition's tree views, with the 8 ps hold margin. R04's area counts the four partitions and the memories. Its first
+tree against the partition's tree views, with the 8 ps hold margin. R11's and
+R12's are sign-off's (hold at FF); R12's area counts the top's cells, the
+partitions and the memories. R04's area counts the four partitions and the memories. Its first
 placement, against a stand-in partition, is in the same record.
 
 2. Records
@@ -51,3 +55,6 @@ placement, against a stand-in partition, is in the same record.
 - R08: the partition's first clock tree with stitched chains, and its fixes.
 - R09: the partition through routing and GDS, and its sign-off.
 - R10: the top's clock tree, partition trunk and global route overflow.
+- R11: the partition with the new grid and port buffers, its ECO rounds and
+  its whole sign-off run.
+- R12: the top through routing and GDS, and its sign-off in groups.

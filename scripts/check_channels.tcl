@@ -98,8 +98,8 @@ if {[info exists env(DATABASE)]} {
     set databases $env(DATABASE)
 } else {
     set databases {}
-    foreach {level variant} {tolima_mrg base mrg_engine eco} {
-        lappend databases [file join $root build $level results asap7 $level $variant 6_final.odb]
+    foreach level {tolima_mrg mrg_engine} {
+        lappend databases [file join $root build $level results asap7 $level base 6_final.odb]
     }
 }
 if {![llength $databases]} {

@@ -54,7 +54,7 @@ proc readable {path} {
 # SPEF set to none times without parasitics, for netlists written before routing.
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set top      [file join $root build tolima_mrg results asap7 tolima_mrg base]
-set engine   [file join $root build mrg_engine results asap7 mrg_engine eco]
+set engine   [file join $root build mrg_engine results asap7 mrg_engine base]
 
 set corner          [setting CORNER          slow]
 set limit_insertion [setting LIMIT_INSERTION 595]

@@ -111,7 +111,7 @@ step engine_early     signoff_verdict "$log_dir/engine_early.signoff" \
   run signoff/mrg_engine.toml --early build/mrg_engine/results/asap7/mrg_engine/base/3_3_place_gp.odb
 step top_synth        make top-synth ENGINE_VIEW_STAGE=place
 step top_early        signoff_verdict "$log_dir/top_early.signoff" \
-  run signoff/tolima_mrg.toml --early build/tolima_mrg/results/asap7/tolima_mrg/base/1_2_yosys.v
+  run signoff/tolima_mrg.toml -D engine=base --early build/tolima_mrg/results/asap7/tolima_mrg/base/1_2_yosys.v
 step withdrawn        scripts/check_withdrawn.sh build/platform build/mrg_engine build/tolima_mrg
 
 echo

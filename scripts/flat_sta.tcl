@@ -56,7 +56,7 @@ proc readable {path} {
 # netlists written before clock tree synthesis.
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set top      [file join $root build tolima_mrg results asap7 tolima_mrg base]
-set engine   [file join $root build mrg_engine results asap7 mrg_engine eco]
+set engine   [file join $root build mrg_engine results asap7 mrg_engine base]
 
 set corner          [setting CORNER          slow]
 set mode            [setting MODE            func]

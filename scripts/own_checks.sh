@@ -13,7 +13,7 @@ log_dir=$root/build/own_checks
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-engine=build/mrg_engine/results/asap7/mrg_engine/eco
+engine=build/mrg_engine/results/asap7/mrg_engine/base
 top=build/tolima_mrg/results/asap7/tolima_mrg/base
 
 passed=0

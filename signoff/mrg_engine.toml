@@ -5,9 +5,9 @@
 include = "signoff/mrg_engine.limits.toml"
 design  = "designs/mrg_engine.json"
 
-# The signed-off database is the timing ECO's; -D variant=base reads the flow's own.
+# The flow's own routed database; -D variant=eco reads the timing ECO's.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/mrg_engine/results/asap7/mrg_engine/base/1_2_yosys.v"

@@ -357,8 +357,10 @@ proc eco_split_clock { name } {
 }
 
 set split 0
-foreach name $slow_nets {
-  incr split [eco_split_clock $name]
+if { ![env_var_exists_and_non_empty ECO_CLOCK_SPLIT] || $::env(ECO_CLOCK_SPLIT) } {
+  foreach name $slow_nets {
+    incr split [eco_split_clock $name]
+  }
 }
 lassign [eco_slow_clocks $slew_limit] slow_nets slew_output
 utl::info FLW 1007 [format "eco: %d clock drivers upsized, %d leaves split, register clock slew\

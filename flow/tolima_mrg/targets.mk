@@ -31,7 +31,6 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
            WORK_HOME=$(TOP_WORK) \
            FLOW_VARIANT=$(TOP_VARIANT) \
            ENGINE_ABSTRACT=$(TOP_ABSTRACT) \
-           ENGINE_GDS=$(ENGINE_ECO)/6_final.gds \
            DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
 top-synth:     $(TOP_RESULTS)/1_synth.odb
@@ -88,7 +87,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ENGINE_ECO)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/6_final.gds
 	$(TOP_ORFS) do-gds
 
 # Timing ECO on the routed top, finished as a variant of its own. The typical
@@ -106,7 +105,7 @@ $(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/stamps/eco
 	  'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/5_route.odb $(ENGINE_ECO)/6_final.gds
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/5_route.odb $(TOP_ABSTRACT)/6_final.gds
 	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 $(TOP_REPORTS)/3_5_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl

@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Placed block, run R07](runs/pictures/tolima_mrg_place.png)
+![Routed block, run R12](runs/pictures/tolima_mrg_routed.png)
 
 ## Targets and results
 
@@ -22,43 +22,46 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | **-9.1 ps at SS (75 endpoints) routed, sign-off (miss)** | R09, 3b8596f |
-| Core clock, partition, hold              | no negative slack   | **-13.8 ps at SS, -11.3 ps at FF on the write ports (7 to 21 endpoints) routed, sign-off (miss)** | R09, 3b8596f |
-| Core clock, top, setup and hold          | no negative slack   | met after the clock tree and repair (top against the partition's tree views); not routed | R10, 3b8596f |
+| Core clock, partition, setup             | 909 ps, no negative slack | +5.7 ps at SS, routed, sign-off       | R11, 4301269        |
+| Core clock, partition, hold              | no negative slack   | **-5.7 ps at SS (7 endpoints, write ports), -8.0 ps at FF (scan_in[1]), routed, sign-off (miss)** | R11, 4301269 |
+| Core clock, top, setup                   | no negative slack   | **-71.3 ps at SS (14 endpoints in the dispatcher), routed, sign-off and flat timing (miss)** | R12 |
+| Core clock, top, hold                    | no negative slack   | **-9.9 ps at FF (3 endpoints, scan_in[1] into partition 0), routed, sign-off (miss)**; flat hold at SS +11.5 ps | R12 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
-| Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R09, 3b8596f, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 51.8 % of both strips (west 58.4 %, east 5.4 %) | R10, 3b8596f, scripts/check_utilization.tcl |
-| Plain channels between partitions        | 12 um               | 8.35 um (all 30 channels checked pass)    | R10, 3b8596f, scripts/check_channels.tcl |
-| Block aspect (height to width)           | 1.2                 | 1.201 (295.2 x 354.5 um)                  | R07, 4cb31fb        |
-| Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R07, 4cb31fb        |
-| Clock insertion delay, flat              | 595 ps              | **about 690 ps (miss)**: trunk about 265 ps to the partition pins (estimate), 369 to 428 ps inside the routed partition | R09, R10 |
-| Clock skew, flat                         | 100 ps              | 59 ps inside the routed partition; top's own registers 687 to 739 ps (estimate); flat figure not measured, the top is not routed | R09, R10 |
-| Withdrawn memory in netlists and databases | none              | none found                                | CI of 3b8596f       |
-| Partition cells at synthesis             | about 26,000        | 35,103 (LANES = 2); 54,095 at LANES = 4   | R05, R01            |
-| Top cells at synthesis                   | about 16,000        | 21,929                                    | R07, 4cb31fb        |
-| Mutants caught, partition / top          | 85 % and 70 %       | 28/30 and 14/20; 27/30 and 15/20 (R06); both pass again in CI | R06, f6e7ad7; CI of 3b8596f |
-| Coverage, lines and branches             | 90 %                | passes at both levels, in CI              | CI of 3b8596f       |
-| SLVT share of cells                      | 25 %                | 11.7 % partition (global route), 7.5 % top (clock tree) | R09, R10, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | **partition 5.40 % VDD, 4.39 % VSS (miss)**; top not routed | R09, 3b8596f |
-| Routing, DRC, LVS, GDS                   | clean               | partition routed with no violation, routing, drc and lvs pass at sign-off; **top's global route overflows (miss)** | R09, R10 |
+| Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | 51.9 % of both strips (west 58.5 %, east 5.4 %) | R12, scripts/check_utilization.tcl |
+| Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R12, scripts/check_channels.tcl |
+| Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
+| Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
+| Clock insertion delay, flat              | 595 ps              | **701.2 ps (miss)**                       | R12, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **108.1 ps over 33,376 clk sinks (miss)**; ring_clk 16.8 ps | R12, scripts/check_clock_tree.tcl |
+| Withdrawn memory in netlists and databases | none              | none found                                | CI, R12 databases   |
+| Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
+| Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
+| Mutants caught, partition / top          | 85 % and 70 %       | pass at both levels (top 93.3 % and 80 %) | R11, R12            |
+| Coverage, lines and branches             | 90 %                | top 97.8 % and 96.6 %; partition passes   | R11, R12            |
+| SLVT share of cells                      | 25 %                | 12.0 % partition, 7.5 % top               | R12, scripts/check_vt_share.tcl |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV), 1.76 % top (11.1 mV) | R11, R12 |
+| Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes on the partition; TOP_DRC | R11, R12 |
 
 ## Status
 
-The design is not signed off. The partition is routed with no violation and
-has its GDS (run R09). `signoff` ran all its checks on it in groups: every
-function, logic, layout and deck check passes except setup (-9.1 ps), hold
-(-13.8 ps on the write ports), clock slew on two register clock pins, the
-scan_out port buffers and IR drop (5.4 %), each listed in `signoff/pending`
-with its figure. The top has its
-scan chains, clock tree, partition trunk and hold repair, but its global
-route overflows in the middle of the west strip (run R10), so it has no
-detailed route. `signoff` has run its function and project checks on both
-levels in CI (lock, design, bench, coverage, mutants) and the early checks;
-every check that needs a routed database stands in `signoff/pending` with its
-reason. `make signoff` and `make handoff` stop at the top, which has no GDS,
-and have not run end to end.
+The design is not signed off. Both levels are routed with no violation and
+have their GDS. The partition (run R11) passed a whole `signoff` run except
+for hold (-5.7 ps at SS, -8.0 ps at FF), clock slew on one pin and port skew,
+and the missing `scan_out` port buffers. The top (run R12) passed every
+sign-off group except setup (-71.3 ps in the dispatcher), hold (-9.9 ps on a
+scan input), slew and clock slew in the dispatcher, its `scan_out` port
+buffers, and 536 outputs that the partition's views leave without a timing
+arc. The flat clock insertion is 701.2 ps and the flat skew 108.1 ps. Each
+miss stands in `signoff/pending` with its figure.
+
+The partition's timing ECO (`make engine-eco`) is written and runs, but its
+incremental detailed route did not converge in three attempts (run R11), so
+the signed-off partition is the flow's own database and `make signoff` does
+not run the ECO. `make signoff` has not run end to end from a clean checkout;
+its stages ran one by one in runs R11 and R12.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
@@ -67,24 +70,27 @@ finding or a failing test.
 Closed:
 - Specification, interface, memory map and both review tables in `doc/`.
 - Bit-exact model, checked against a plain merge at LANES = 4 and 2.
-- RTL of every unit at full size, LANES = 2, with the west port taking slots
-  on valid and ready, and ready held after a stream's end until the next
-  job starts.
+- RTL of every unit at full size, LANES = 2.
 - Bench of twelve runs, all passing, with the workload figure of 1.000;
   coverage passes at both levels; latency, scan shift, four-state reset and
   memory-model tests.
-- Scan chains stitched by location at both levels (19 chains), a clock tree
-  with memories on the register tree and early leaves balanced, and the
-  top's own trunk to the partitions.
+- Scan chains stitched by location at both levels (19 chains), clock trees
+  with memories on the register tree, and the top's own trunk.
+- Both levels to GDS; the partition's grid now feeds the rows above its
+  memories (IR drop 5.40 % in run R09, 0.52 % in run R11); the top's global
+  route overflow of run R10 is gone.
 
 Open:
-- The partition's setup and hold misses (an ECO on the routed database), the
-  scan_out port buffers and its power grid above the memories.
-- The top's global route overflow (run R10), then its detailed route, GDS
-  and sign-off, flat timing and the flat insertion and skew check.
-- Flat insertion delay (about 690 ps) exceeds its target: the routed
-  partition's own tree spans 369 to 428 ps against the 300 ps allotted.
+- Hold at both levels and the top's dispatcher setup and slew, waiting for an
+  ECO whose incremental route converges.
+- Port buffers on `scan_out` at both levels: global placement removes the
+  stitcher's buffers, which need a dont_touch mark.
+- Flat insertion delay and skew. The tree builder puts five delay buffers
+  ahead of the register tree to match the clock gates' subtrees, and
+  `clock_balance.tcl` delays some branches twice (run R11).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
+- The top's shift-mode timing of the partitions' `scan_out`, which the
+  partition's views, written with func constraints, do not carry.
 
 Known weaknesses:
 - At LANES = 2 a stretch of merged records taken from one side only runs at
@@ -93,7 +99,7 @@ Known weaknesses:
   sustained workload on interleaved keys is unaffected.
 - In steady running at K = 3 and 4 a vector waits in the window for the
   earlier groups' passes, so latency exceeds 16 cycles there.
-- Hold repair adds about 9,000 buffers to the partition, most of them on
+- Hold repair adds about 8,800 buffers to the partition, most of them on
   shift inputs fed straight from the previous register.
 - Bench run `job_boundary` passed on the RTL before the west port held ready
   after a stream's end as well as after, so it does not show the hazard that
@@ -104,8 +110,10 @@ Known weaknesses:
   not override parameters; LANES = 4 was checked on the engine-level suite
   used during development, which is not in the repository.
 - The surviving mutants, which no generated case reaches yet, are listed in
-  run record R06.
-
+  run record R06 and in the notes of run R11's sign-off.
+- The ECO's first pass reports M1 and M2 spacing violations across the
+  partition although sign-off's routing check finds its input clean; the
+  cause is not found.
 
 ## Layout of the repository
 
@@ -148,7 +156,8 @@ and SDC of each level, gathered in `build/handoff/`), runs `signoff` on the
 partition and then on the top, and ends with the project's own checks
 (`scripts/own_checks.sh`). Stages rerun when their inputs' content changes.
 Other targets: `make platform`, `make engine-place`, `make engine-final`,
-`make engine-abstract`, `make top-place`, `make top-final`.
+`make engine-abstract`, `make engine-eco`, `make engine-views`, `make top-place`,
+`make top-final`, `make top-eco`.
 
 ## Project checks
 
