@@ -42,8 +42,8 @@ is not yet in place.
      - Bench run ``workload``: ``elements_per_lane_cycle`` 1.000 at
        ``LANES`` = 2. Run R09: on the routed partition the write ports meet
        their setup budgets, and miss hold by up to 13.8 ps. Run R11: they
-       miss hold by 5.7 ps at SS on 7 endpoints (open, in signoff/pending);
-       in flat timing with the top (run R12) hold is met.
+       miss hold by 5.7 ps at SS on 7 endpoints (open, in signoff/pending),
+       and in flat timing with the top (run R12) by 10.3 ps at FF.
    * - R3
      - Comparing the tails of the waiting vectors emits B = 4..7 before
        A = 1..3 for A = [1,2,3,100][101..104], B = [4..7][8..11].

@@ -10,7 +10,7 @@ R12: Top through routing and GDS, and its sign-off
 ======
 
 The top was rebuilt from synthesis to GDS (``make top-route``, then its
-finish and GDS steps) with the flow of commit 227a876 on the frozen RTL,
+finish and GDS steps) with the flow of commit e11d2ce on the frozen RTL,
 against views of the routed partition of run R11 before its ECO
 (``ENGINE_VIEW_STAGE=routed``), on eight threads. Its GDS merges the
 partition's GDS of run R11. Run R10's global route had overflowed in the
@@ -80,7 +80,8 @@ antenna        pass (the kit has no antenna rules)
 power          pass, 34.7 mW for the top's own cells and memories
 ir             pass, 1.76 % (11.1 mV) against 2 %
 lvs            pass
-drc            DRC_RESULT
+drc            pass (216 of 1,080 windows drawn; 113,183 markers in
+               18 rules that stock blocks break too are not judged)
 corners        pass
 parasitics     pass
 sdc            pass
@@ -105,7 +106,9 @@ but was not run, since the partition's ECO route did not converge (run R11).
 4. Project checks
 =================
 
-scripts/own_checks.sh ran on both final databases. The results follow.
+scripts/own_checks.sh ran once on both final databases, while the pending
+list still held the rows written before this run, so it printed SLVT share
+and channels as passing checks that were still listed. The results follow.
 
 =================  ======================================================
 Check              Result
@@ -118,7 +121,13 @@ clock tree         fails: insertion 701.2 ps against 595 ps, skew
                    ring_clk 141.9 ps and 16.8 ps pass
 flat timing, SS    fails: setup -71.3 ps in func (the same dispatcher
                    paths); hold +11.5 ps, and shift passes
-OWN_REST
+flat timing, FF    fails: hold -10.3 ps in func and shift (30 endpoints,
+                   the top's input registers into the partitions' write
+                   stage); setup passes
+scan shift         pass, every chain of both final netlists flushes
+reset_x            pass
+latency            listed miss (K = 3 and 4 sustained)
+withdrawn memory   pass
 =================  ======================================================
 
 The latest flat sink is the partition register that its own tree delays

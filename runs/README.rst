@@ -30,7 +30,7 @@ R08    mrg_engine  810c5b5  tree         -37.7     -45.5        -100    \-      
 R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0         0      11,980
 R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
 R11    mrg_engine  4301269  routed, GDS  +5.7      0.0          -8.0    0         0      11,878
-R12    tolima_mrg  227a876  routed, GDS  -71.3     -462         -9.9    0         0      92,435
+R12    tolima_mrg  e11d2ce  routed, GDS  -71.3     -462         -9.9    0         0      92,435
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says

@@ -24,8 +24,8 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +5.7 ps at SS, routed, sign-off       | R11, 4301269        |
 | Core clock, partition, hold              | no negative slack   | **-5.7 ps at SS (7 endpoints, write ports), -8.0 ps at FF (scan_in[1]), routed, sign-off (miss)** | R11, 4301269 |
-| Core clock, top, setup                   | no negative slack   | **-71.3 ps at SS (14 endpoints in the dispatcher), routed, sign-off and flat timing (miss)** | R12 |
-| Core clock, top, hold                    | no negative slack   | **-9.9 ps at FF (3 endpoints, scan_in[1] into partition 0), routed, sign-off (miss)**; flat hold at SS +11.5 ps | R12 |
+| Core clock, top, setup                   | no negative slack   | **-71.3 ps at SS (14 endpoints in the dispatcher), routed, sign-off and flat timing (miss)** | R12, e11d2ce |
+| Core clock, top, hold                    | no negative slack   | **-9.9 ps at FF (3 endpoints, scan_in[1] into partition 0), routed, sign-off (miss)**; flat hold +11.5 ps at SS, **-10.3 ps at FF (30 endpoints into the partitions' write stage)** | R12, e11d2ce |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
@@ -43,7 +43,7 @@ global-route parasitics and are estimates.
 | Coverage, lines and branches             | 90 %                | top 97.8 % and 96.6 %; partition passes   | R11, R12            |
 | SLVT share of cells                      | 25 %                | 12.0 % partition, 7.5 % top               | R12, scripts/check_vt_share.tcl |
 | Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV), 1.76 % top (11.1 mV) | R11, R12 |
-| Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes on the partition; TOP_DRC | R11, R12 |
+| Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes at both levels (the top on 216 of its 1,080 windows) | R11, R12 |
 
 ## Status
 
