@@ -616,8 +616,10 @@ as macro sinks and puts about 150 ps of delay buffers ahead of the register
 tree to match the gates' subtrees, and the balance script delays some
 branches twice. Counting balance stages once down a branch and feeding the
 large clock gates from a higher level of the tree are the next steps. The
-IR-drop budgets are met: 0.52 % in the partition and 1.76 % in the top
-(runs R11 and R12).
+partition meets its IR-drop budget (0.52 %, run R11). The top does not: with
+each partition drawing its own 70.1 mW, the drop reaches 7.82 % inside
+partitions 1 and 2 (run R12), where the top's mesh feeds the partitions' M6
+pins through M7 straps from 14 feed points on M9.
 
 8.6 Partition port budgets
 --------------------------

@@ -82,8 +82,12 @@ Three ECO rounds ran on the routed database.
   had changed, and it was stopped.
 
 Sign-off's own routing check passes on the database that the ECO read, so
-the violations arise in the ECO session itself, before or during its route,
-and not from the edits. Until that is found the signed-off partition is the
+the violations arise in the ECO session itself and not from the edits. A
+probe that loaded the same database and ran detailed_route with no edit at
+all started from track assignment over every net (184,420 vertical wires)
+and had 232 violations at half of its first pass, when it was stopped. The
+router in that session routes the whole partition again from its guides
+rather than the edited nets alone. Until that is found the signed-off partition is the
 flow's own database, and make engine-eco stays out of make signoff.
 
 The partition met setup before the ECO (+1.2 ps at SS on the flow's own

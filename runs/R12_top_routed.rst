@@ -59,8 +59,9 @@ hold buffers, against 2,783 in run R10.
 ===========
 
 ``signoff`` ran every group of the top on this database and GDS, each with
-its own output folder: function, logic, layout, decks and timing. The
-results follow.
+its own output folder (function, logic, layout, decks and timing), and then
+a whole run with ``--record``, which added the top's figures to
+runs/signoff.csv. The results follow.
 
 =============  ==========================================================
 Check          Result
@@ -77,8 +78,11 @@ placement      pass
 macros, grid   pass
 routing        pass (251,842 um of signal wire, no violation)
 antenna        pass (the kit has no antenna rules)
-power          pass, 34.7 mW for the top's own cells and memories
-ir             pass, 1.76 % (11.1 mV) against 2 %
+power          pass, 315.1 mW for the block in the whole run (34.7 mW
+               for the top's own cells and memories in the layout group)
+ir             fails in the whole run: 7.82 % on VDD and 7.53 % on VSS
+               against 2 %, with each partition at its own 70.1 mW; the
+               layout group, which knew no partition power, gave 1.76 %
 lvs            pass
 drc            pass (216 of 1,080 windows drawn; 113,183 markers in
                18 rules that stock blocks break too are not judged)
@@ -93,10 +97,18 @@ clocks         fails on clock slew: 132.1 ps against 60 ps at TT on one
                leaf of u_dispatch (13 pins)
 electrical     fails: slew over 320 ps at SS on 49 pins in u_dispatch, and
                scan_out[16] to [18] without a port buffer
+levels         fails: the partition's whole run (run R11) is not a pass
+record         runs/signoff.csv written (16 figures of the top)
 constrained    fails on 536 outputs that the partition's views leave
                without an arc (constant outputs, and the engines'
                scan_out in views written with func constraints)
 =============  ==========================================================
+
+The drop of the whole run lies inside partitions 1 and 2 at x = 160 um,
+where the top's mesh reaches the partitions' M6 pins only through its M7
+straps, fed from 14 pin shapes on M9. The partition alone, fed over all its
+M6 pins, drops 0.52 % (run R11). More feed points on M9 and denser M7 and M8
+straps over the partitions are the fix.
 
 The setup misses all lie in the dispatcher, on nets whose extracted slew is
 over the limit although the flow's repair at global routing had met setup

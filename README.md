@@ -42,20 +42,22 @@ global-route parasitics and are estimates.
 | Mutants caught, partition / top          | 85 % and 70 %       | pass at both levels (top 93.3 % and 80 %) | R11, R12            |
 | Coverage, lines and branches             | 90 %                | top 97.8 % and 96.6 %; partition passes   | R11, R12            |
 | SLVT share of cells                      | 25 %                | 12.0 % partition, 7.5 % top               | R12, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV), 1.76 % top (11.1 mV) | R11, R12 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); **top 7.82 % VDD, 7.53 % VSS with the partitions' own power (miss)** | R11, R12 |
 | Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes at both levels (the top on 216 of its 1,080 windows) | R11, R12 |
 
 ## Status
 
 The design is not signed off. Both levels are routed with no violation and
-have their GDS. The partition (run R11) passed a whole `signoff` run except
-for hold (-5.7 ps at SS, -8.0 ps at FF), clock slew on one pin and port skew,
-and the missing `scan_out` port buffers. The top (run R12) passed every
-sign-off group except setup (-71.3 ps in the dispatcher), hold (-9.9 ps on a
-scan input), slew and clock slew in the dispatcher, its `scan_out` port
-buffers, and 536 outputs that the partition's views leave without a timing
-arc. The flat clock insertion is 701.2 ps and the flat skew 108.1 ps. Each
-miss stands in `signoff/pending` with its figure.
+have their GDS, and each has had a whole `signoff` run with `--record`. The
+partition (run R11) passes everything but hold (-5.7 ps at SS, -8.0 ps at
+FF), clock slew on one pin and port skew, and the missing `scan_out` port
+buffers. The top (run R12) passes everything but setup (-71.3 ps in the
+dispatcher), hold (-9.9 ps on a scan input), slew and clock slew in the
+dispatcher, its `scan_out` port buffers, 536 outputs that the partition's
+views leave without a timing arc, the static drop (7.82 % against 2 %, with
+each partition drawing its own 70.1 mW) and the levels check, which needs a
+passing partition. The flat clock insertion is 701.2 ps and the flat skew
+108.1 ps. Each miss stands in `signoff/pending` with its figure.
 
 The partition's timing ECO (`make engine-eco`) is written and runs, but its
 incremental detailed route did not converge in three attempts (run R11), so
@@ -83,6 +85,8 @@ Closed:
 Open:
 - Hold at both levels and the top's dispatcher setup and slew, waiting for an
   ECO whose incremental route converges.
+- The top's IR drop (7.82 %): more feed points on M9 and denser upper
+  straps over the partitions.
 - Port buffers on `scan_out` at both levels: global placement removes the
   stitcher's buffers, which need a dont_touch mark.
 - Flat insertion delay and skew. The tree builder puts five delay buffers
@@ -111,9 +115,10 @@ Known weaknesses:
   used during development, which is not in the repository.
 - The surviving mutants, which no generated case reaches yet, are listed in
   run record R06 and in the notes of run R11's sign-off.
-- The ECO's first pass reports M1 and M2 spacing violations across the
-  partition although sign-off's routing check finds its input clean; the
-  cause is not found.
+- The ECO's detailed route routes the whole partition again from its guides
+  (a probe with no edit started from track assignment over every net and
+  had 232 violations at half of its first pass), although sign-off's routing
+  check finds its input clean. How to keep the existing wires is not found.
 
 ## Layout of the repository
 
