@@ -11,10 +11,10 @@ R12: Top through routing and GDS, and its sign-off
 
 The top was rebuilt from synthesis to GDS (``make top-route``, then its
 finish and GDS steps) with the flow of commit e11d2ce on the frozen RTL,
-against views of the routed partition of run R11 before its ECO
+against the views of run R11's routed partition
 (``ENGINE_VIEW_STAGE=routed``), on eight threads. Its GDS merges the
 partition's GDS of run R11. Run R10's global route had overflowed in the
-middle of the west strip; the fix here gives M5 to M7 an adjustment of 0.10
+middle of the west strip. The fix here gives M5 to M7 an adjustment of 0.10
 in place of 0.25 in a pre-route hook (flow/tolima_mrg/fastroute.tcl). These
 layers carry the strip's vertical buses and, over the sample memories, the
 west pins' wires, and they reach no cell pin there. The floorplan's setting
