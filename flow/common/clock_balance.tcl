@@ -102,11 +102,24 @@ proc balance_buffer { master x y input_net } {
   return $output_net
 }
 
-# A leaf buffer gets the stages ahead of its input. A clock gate's own sinks
-# move behind the stages, so that the leaves below the gate keep their timing.
+# A driver's stages delay its own sinks only. A leaf buffer that drives
+# nothing but sinks gets them ahead of its input. Otherwise the sinks move
+# behind the stages, so that the buffers and gates below keep their timing.
 proc balance_insert { driver stages } {
   lassign [$driver getLocation] x y
-  if { [regexp {^BUF} [[$driver getMaster] getName]] } {
+  set is_buffer [regexp {^BUF} [[$driver getMaster] getName]]
+  set output    [$driver findITerm [expr { $is_buffer ? "Y" : "GCLK" }]]
+  set net       [$output getNet]
+  set sinks     {}
+  set others    0
+  foreach iterm [$net getITerms] {
+    if { [balance_sink $iterm] } {
+      lappend sinks $iterm
+    } elseif { ![$iterm isOutputSignal] } {
+      incr others
+    }
+  }
+  if { $is_buffer && $others == 0 } {
     set input [$driver findITerm A]
     set net   [$input getNet]
     for { set stage 0 } { $stage < $stages } { incr stage } {
@@ -116,9 +129,6 @@ proc balance_insert { driver stages } {
     $input connect $net
     return
   }
-  set output [$driver findITerm GCLK]
-  set net    [$output getNet]
-  set sinks  [lmap iterm [$net getITerms] { expr { [balance_sink $iterm] ? $iterm : [continue] } }]
   for { set stage 1 } { $stage < $stages } { incr stage } {
     set net [balance_buffer $::balance_master $x $y $net]
   }
@@ -129,27 +139,25 @@ proc balance_insert { driver stages } {
   }
 }
 
-# Nearest clock gate above a driver, or the driver itself when it is a gate
-proc balance_gate { driver } {
+# Buffers and clock gates above a driver, nearest first
+proc balance_ancestors { driver } {
+  set ancestors {}
   set inst $driver
   while { 1 } {
-    set master [[$inst getMaster] getName]
-    if { [string match "ICG*" $master] } {
-      return $inst
+    set net [[balance_input $inst] getNet]
+    if { $net == "NULL" } {
+      return $ancestors
     }
-    if { ![regexp {^BUF} $master] } {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
     set upper ""
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set upper [$iterm getInst]
       }
     }
-    if { $upper == "" } {
-      return ""
+    if { $upper == "" || [balance_input $upper] == "NULL" } {
+      return $ancestors
     }
+    lappend ancestors $upper
     set inst $upper
   }
 }
@@ -202,25 +210,43 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
     break
   }
 
-  # Stages each leaf needs, and the least of them under each clock gate
+  # Stages each driver needs. A clock gate takes the least that any driver
+  # below it needs, less what the gates above it already take, and each
+  # driver then gets only the remainder (run R11 delayed nested branches
+  # twice).
   set needs      [dict create]
   set gate_needs [dict create]
+  set gate_depth [dict create]
+  set chains     [dict create]
   foreach group $groups {
     lassign $group driver earliest latest root
     set target [dict get $targets $root]
     set stages [expr { max(0, int(floor(($target - $latest - $tolerance / 2.0) / $::env(CLOCK_BALANCE_STEP)))) }]
     dict set needs $driver $stages
-    set gate [balance_gate $driver]
-    if { $gate == "" } {
-      continue
-    }
-    if { ![dict exists $gate_needs $gate] || $stages < [dict get $gate_needs $gate] } {
-      dict set gate_needs $gate $stages
+    set chain [concat [list $driver] [balance_ancestors $driver]]
+    set gates [lmap inst $chain { expr { [string match "ICG*" [[$inst getMaster] getName]] ? $inst : [continue] } }]
+    dict set chains $driver $gates
+    foreach gate $gates {
+      if { ![dict exists $gate_needs $gate] || $stages < [dict get $gate_needs $gate] } {
+        dict set gate_needs $gate $stages
+      }
+      dict set gate_depth $gate [llength [balance_ancestors $gate]]
     }
   }
 
+  set taken    [dict create]
   set inserted 0
-  dict for { gate stages } $gate_needs {
+  set by_depth [lsort -integer -index 1 [lmap { gate depth } $gate_depth { list $gate $depth }]]
+  foreach entry $by_depth {
+    set gate [lindex $entry 0]
+    set above 0
+    foreach upper [balance_ancestors $gate] {
+      if { [dict exists $taken $upper] } {
+        incr above [dict get $taken $upper]
+      }
+    }
+    set stages [expr { max(0, [dict get $gate_needs $gate] - $above) }]
+    dict set taken $gate $stages
     if { $stages > 0 } {
       balance_gate_insert $gate $stages
       incr inserted $stages
@@ -229,9 +255,8 @@ for { set round 1 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
   foreach group $groups {
     set driver [lindex $group 0]
     set stages [dict get $needs $driver]
-    set gate   [balance_gate $driver]
-    if { $gate != "" } {
-      set stages [expr { $stages - [dict get $gate_needs $gate] }]
+    foreach gate [dict get $chains $driver] {
+      incr stages [expr { -[dict get $taken $gate] }]
     }
     if { $stages > 0 } {
       balance_insert $driver $stages

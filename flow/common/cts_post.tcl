@@ -101,6 +101,52 @@ if { [info exists ::env(CLOCK_TRUNK_TCL)] } {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 60 ps at TT, and a BUFx8 leaf with
+# five sinks on a long wire gave 78 ps at SS (run R11). Drivers of pins over
+# the limit, taken at SS with placement parasitics, move up the tree's buffer
+# list.
+if { [info exists ::env(CLOCK_SLEW_LIMIT)] } {
+  set ladder [concat $::env(CTS_BUF_LIST) BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+  set upsized 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -placement
+    set drivers {}
+    set worst 0
+    foreach pin [all_registers -clock_pins] {
+      set slew  [expr { [get_property $pin slew_max] }]
+      set worst [expr { max($worst, $slew) }]
+      if { $slew > $::env(CLOCK_SLEW_LIMIT) } {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            lappend drivers [$iterm getInst]
+          }
+        }
+      }
+    }
+    utl::info FLW 944 [format "cts_post: register clock slew %.1f ps at SS, %d pins' drivers over %s ps" \
+      $worst [llength [lsort -unique $drivers]] $::env(CLOCK_SLEW_LIMIT)]
+    set progress 0
+    foreach driver [lsort -unique $drivers] {
+      set rank [lsearch -exact $ladder [[$driver getMaster] getName]]
+      if { $rank < 0 || $rank == [llength $ladder] - 1 } {
+        continue
+      }
+      replace_cell [$driver getName] [lindex $ladder [expr { $rank + 1 }]]
+      incr upsized
+      set progress 1
+    }
+    if { !$progress } {
+      break
+    }
+  }
+  utl::info FLW 945 "cts_post: $upsized clock drivers upsized"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree, then repair
 # ----------------------------------------------------------------------------
 

@@ -206,7 +206,9 @@ foreach domain [dict keys $chains_by_domain] {
     # The chain's end reaches its port through a gate that scan_en opens, so
     # functional mode has no path from the last register to the port, and
     # then through a port buffer of its own (run R09's electrical check found
-    # the gates driving the ports directly).
+    # the gates driving the ports directly). The buffer is kept from the
+    # placer's remove_buffers, which took it out in run R11, and global_connect
+    # skips a kept cell, so its supplies are joined here.
     set out_port [scan_port_net "scan_out\[$index\]"]
     scan_release_port $out_port
     set gate [odb::dbInst_create $block $::scan_gate_master "scan_out_gate_$index"]
@@ -227,6 +229,10 @@ foreach domain [dict keys $chains_by_domain] {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $out_net
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setDoNotTouch 1
 
     lappend report_lines [format "chain %-3d domain %-10s length %5d  first %s  last %s" \
       $index $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -28,6 +28,14 @@ export CLOCK_BALANCE_TOLERANCE = 40
 export CLOCK_BALANCE_STEP      = 22
 export CLOCK_BALANCE_ROUNDS    = 3
 
+# Register clock slew at SS with placement parasitics, for 60 ps at TT once
+# routed (78 ps at SS came with 67.6 ps at TT in run R11)
+export CLOCK_SLEW_LIMIT = 50
+
+# Sign-off found hold 5.7 to 8 ps short on port paths where the flow's own
+# margin was 8 ps (run R11).
+export HOLD_SLACK_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
