@@ -26,6 +26,10 @@ export CLOCK_BALANCE_TOLERANCE = 40
 export CLOCK_BALANCE_STEP      = 22
 export CLOCK_BALANCE_ROUNDS    = 3
 
+# Register clock slew at SS with placement parasitics (132 ps at TT on one
+# dispatcher leaf in run R12)
+export CLOCK_SLEW_LIMIT = 50
+
 # Trunk buffers stand 6 um west of the partitions' clock pins, at most 120 um
 # apart, and the top's tree is delayed until its registers' mean clock arrival
 # is within 10 ps of the partitions'.
@@ -49,3 +53,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+
+# The dispatcher's routed nets came out slower than their global-route
+# estimates (setup -71.3 ps and 462 ps of slew at SS in run R12), and hold into
+# the partitions' scan inputs 9.9 ps short at FF.
+export SLEW_MARGIN        = 25
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN  = 20
