@@ -28,6 +28,10 @@ if { $tree } {
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The view serves both modes, so scan_en is left free: the top's own case
+# analysis then picks the shift arcs (scan_in to scan_out) or the functional ones.
+unset_case_analysis [get_ports scan_en]
+
 if { $routed } {
   read_spef $::env(VIEW_SPEF)
   set_propagated_clock [all_clocks]
@@ -43,6 +47,75 @@ if { $routed } {
 }
 
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+
+# An output driven by a tie cell has no arc in the view, so the top would see
+# it as an unconstrained endpoint. Its pin gets the tie's value as a function,
+# and the top's timer then propagates the constant.
+proc tie_value { net } {
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match "TIELO*" $master] } {
+      return 0
+    }
+    if { [string match "TIEHI*" $master] } {
+      return 1
+    }
+    if { ![regexp {^BUF} $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set constants [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set value [tie_value [$bterm getNet]]
+  if { $value != "" } {
+    dict set constants [$bterm getName] $value
+  }
+}
+
+set view_file $::env(VIEW_DIR)/${name}_$corner.lib
+set stream [open $view_file r]
+set lines [split [read $stream] "\n"]
+close $stream
+set marked 0
+set pin ""
+set output {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("?([^"\)]+)"?\)} $line -> pin_name] } {
+    set pin $pin_name
+  }
+  lappend output $line
+  if { $pin != "" && [dict exists $constants $pin] && [regexp {^(\s*)direction : output;} $line -> indent] } {
+    lappend output "${indent}function : \"[dict get $constants $pin]\";"
+    incr marked
+  }
+}
+set stream [open $view_file w]
+puts -nonewline $stream [join $output "\n"]
+close $stream
+if { $marked != [dict size $constants] } {
+  utl::error FLW 963 "abstract: $marked of [dict size $constants] constant outputs marked in $view_file"
+}
+utl::info FLW 964 "abstract: $marked constant outputs marked in the view"
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
   file delete -force $::env(VIEW_DIR)/${name}_clock_latency.txt
