@@ -33,8 +33,11 @@ export CLOCK_BALANCE_ROUNDS    = 3
 export CLOCK_SLEW_LIMIT = 50
 
 # Sign-off found hold 5.7 to 8 ps short on port paths where the flow's own
-# margin was 8 ps (run R11).
-export HOLD_SLACK_MARGIN = 20
+# margin was 8 ps (run R11). At 20 ps the repair fixed all but a few shift
+# inputs, whose slack stopped near 13.6 ps, and then added buffers to them
+# without gain until it stopped at its cap (15,344 buffers, RSZ-0060), so the
+# margin stays below that.
+export HOLD_SLACK_MARGIN = 12
 
 # ----------------------------------------------------------------------------
 # Routing
