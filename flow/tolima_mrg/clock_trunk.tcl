@@ -114,6 +114,87 @@ proc trunk_split { pins input_net x } {
 trunk_split $trunk_pins $spine_net $trunk_x
 
 # ----------------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------------
+
+# A leaf in the west strip can run along it: the dispatcher's job registers
+# spanned 132 um on one BUFx24 and met 103 ps of clock slew at SS. A leaf
+# whose sinks span more than CLOCK_LEAF_SPAN is cut at its median along the
+# longer side, and a copy of its driver takes the second half. Only leaves
+# that drive registers alone are cut.
+proc leaf_split { net count } {
+  set block  [ord::get_db_block]
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match "SDF*" [[[$iterm getInst] getMaster] getName]] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    } else {
+      return {}
+    }
+  }
+  if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $sinks] < 2 } {
+    return {}
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { max($width, $height) <= $::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron] } {
+    return {}
+  }
+  set axis   [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half   [expr { [llength $sorted] / 2 }]
+  set groups [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$count"]
+  set clone_net [odb::dbNet_create $block "[$net getName]_split_$count"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach entry [lindex $groups 1] {
+    set sink [lindex $entry 0]
+    $sink disconnect
+    $sink connect $clone_net
+  }
+  foreach inst [list $driver $clone] group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr { $sum_x + [lindex $entry 1] }]
+      set sum_y [expr { $sum_y + [lindex $entry 2] }]
+    }
+    $inst setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $inst setPlacementStatus PLACED
+  }
+  return [list $net $clone_net]
+}
+
+set leaves {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] == "CLOCK" } {
+    lappend leaves $net
+  }
+}
+set split_count 0
+while { [llength $leaves] > 0 } {
+  set next {}
+  foreach net $leaves {
+    set halves [leaf_split $net $split_count]
+    if { [llength $halves] > 0 } {
+      incr split_count
+      lappend next {*}$halves
+    }
+  }
+  set leaves $next
+}
+utl::info FLW 955 "clock_trunk: $split_count leaves split to span at most $::env(CLOCK_LEAF_SPAN) um"
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 

@@ -39,6 +39,7 @@ export CLOCK_TRUNK_OFFSET     = 6
 export CLOCK_TRUNK_SPAN       = 120
 export CLOCK_TRUNK_TOLERANCE  = 10
 export ENGINE_CLOCK_LATENCY   = $(ENGINE_ABSTRACT)/mrg_engine_clock_latency.txt
+export CLOCK_LEAF_SPAN        = 50
 
 # ----------------------------------------------------------------------------
 # Routing
