@@ -31,6 +31,8 @@ R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0       
 R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
 R11    mrg_engine  4301269  routed, GDS  +5.7      0.0          -8.0    0         0      11,878
 R12    tolima_mrg  e11d2ce  routed, GDS  -71.3     -462         -9.9    0         0      92,435
+R13    mrg_engine  12ec55c  tree, GR     +0.4      0.0          +10.5   0         \-     12,080
+R14    tolima_mrg  4520e82  tree, GR     -15.7     -15.7        +20.0   0         \-     92,731
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -39,7 +41,10 @@ the tree's repair, stopped in hold repair. R09's are sign-off's on the routed
 and extracted database (hold at SS). R10's are the repair's own after the
 tree against the partition's tree views, with the 8 ps hold margin. R11's and
 R12's are sign-off's (hold at FF); R12's area counts the top's cells, the
-partitions and the memories. R04's area counts the four partitions and the memories. Its first
+partitions and the memories. R04's area counts the four partitions and the memories. R13's and R14's
+figures are the repair's own at global route (hold at SS, with the flow's
+margin of 12 and 20 ps); R14 ran against R13's tree-stage views, and both
+were stopped in detailed routing at the end of the session. Its first
 placement, against a stand-in partition, is in the same record.
 
 2. Records
@@ -58,3 +63,7 @@ placement, against a stand-in partition, is in the same record.
 - R11: the partition with the new grid and port buffers, its ECO rounds and
   its whole sign-off run.
 - R12: the top through routing and GDS, and its sign-off in groups.
+- R13: the partition with the tree fixes of R11's sign-off, its hold margin
+  and its buffer cap, to global route.
+- R14: the top with the denser grid, split leaves and repair margins, against
+  R13's tree views, to global route.

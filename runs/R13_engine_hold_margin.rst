@@ -1,0 +1,97 @@
+==========================================================
+R13: Partition with balanced branches, clock slew and hold margin
+==========================================================
+
+.. ---------------------------------------------------------------------------
+.. R13_engine_hold_margin.rst : partition rebuilt to GDS with the tree fixes
+.. ---------------------------------------------------------------------------
+
+1. Run
+======
+
+The partition was rebuilt from synthesis to GDS (``make engine-abstract``,
+which builds the routed database and its three views) on the frozen RTL of
+commit 9ec2d59, on eight threads. Three changes to the flow of run R11 came
+from that run's sign-off (commit 7def761).
+
+- ``clock_balance.tcl`` counts each delay stage once down a branch, since
+  run R11's latest registers sat below branches delayed twice.
+- After the tree, ``cts_post.tcl`` moves the driver of any register clock
+  pin over 50 ps of slew at SS (placement parasitics) up the tree's buffer
+  list, to BUFx24 at most, in up to four rounds.
+- The stitcher's ``scan_out`` port buffers carry a dont_touch mark, so that
+  global placement keeps them.
+
+The first attempt kept run R11's 8 ps hold margin raised to 20 ps. Its tree
+repair fixed all but a few shift inputs and then added buffers to them
+without gain, until it stopped at its cap of 15,344 buffers (RSZ-0060), which
+ended the stage after 95 minutes. The margin is now 12 ps (commit 12ec55c),
+and a repair that reaches its cap keeps its buffers and reports the worst
+hold ends in place of ending the stage (commit 67c055f; the run below did not
+reach the cap, so that change did not come into play).
+
+2. Results
+==========
+
+The tool's own lines follow, by stage.
+
+.. code-block:: text
+
+   clock tree, balance, clock slew and repair (hold margin 12 ps)
+   [INFO FLW-0973] clock_balance: clk, sinks from 401.6 to 456.3 ps
+   [INFO FLW-0974] clock_balance: 529 buffers in all
+   [INFO FLW-0944] cts_post: register clock slew 79.0 ps at SS, 10 pins' drivers over 50 ps
+   [INFO FLW-0944] cts_post: register clock slew 67.0 ps at SS, 2 pins' drivers over 50 ps
+   [INFO FLW-0945] cts_post: 15 clock drivers upsized
+   [INFO RSZ-0046] Found 6386 endpoints with hold violations.
+       final |       0 |   10476 |            0 |    +6.8% |   8.218 |   0.000 | u_window/prefetch[1].tail_field[1].tail_value[29]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 10476 hold buffers.
+
+   global route and repair
+   Total          2181374        491892           22.55%             0 /  0 /  0
+       final |       0 |      30 |       11 |      2 |     6 |    +0.0% |    0.448 |    -1135.0 |        0.0 |      0 | u_write_stage/stream\[0\].half_keys\[15\]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 635 hold buffers.
+
+   detailed route (eight threads, stopped at the end of the session)
+   [INFO DRT-0199]   Number of violations = 14842.
+   [INFO DRT-0199]   Number of violations = 1974.
+
+The views written from the database after the tree (for the top's trials in
+run R14, one corner a session) give the partition's register clock arrival
+as 390.3 to 488.8 ps at SS, with placement parasitics.
+
+3. Reading
+==========
+
+- The register clock slew, taken at SS with placement parasitics, came down
+  from 79.0 to 67.0 ps; after four rounds two pins were still over 50 ps,
+  whose drivers had reached the top of the buffer list. Sign-off's limit is
+  60 ps at TT, which run R11 met at 67.6 ps at TT on one pin only after
+  routing; whether the routed tree meets it is not yet measured.
+- The tree's hold repair needed 10,476 buffers at the 12 ps margin (8,236
+  at 8 ps in run R11), and its worst hold end was left at 8.2 ps; global
+  route added 635 more and left 10.5 ps. Setup holds at +0.448 ps with global
+  route parasitics. Of the 19 worst ends named in the repair's log, 18
+  are shift inputs fed straight from the previous register of the chain. The worst of
+  them in the first attempt, ``u_write_stage/stream[0].waiting_values[72]``,
+  is clocked through the write stage's clock gate, and its shift input comes
+  from register ``u_write_stage/_8502_`` (read in the placed database).
+  Whether chains that cross between gated and free branches cause most of
+  the repair was not read; it is the likely cause.
+- The arrival spread in the tree views is 98.5 ps, against 103.4 ps in run
+  R11's routed views, and is most of the flat skew budget of 100 ps.
+  Stitching each chain within a clock branch where it can, and balancing
+  after the slew upsizing rather than before it, are the next changes that
+  this run points to; neither is made yet.
+
+Cell area at global route is 12,080 um2 over 47,911 instances, taps, fill
+and decaps left out (11,878 um2 in run R11).
+
+4. Not done
+===========
+
+Detailed routing was still in its third pass when the session ended, about
+70 minutes in, with two other runs beside it on the machine. The partition
+has therefore no new GDS, views or sign-off run in this record, and the
+figures of run R11 stand in the pending list. The global route database
+(``5_1_grt.odb``) of this run is the restart point.

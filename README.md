@@ -59,6 +59,13 @@ each partition drawing its own 70.1 mW) and the levels check, which needs a
 passing partition. The flat clock insertion is 701.2 ps and the flat skew
 108.1 ps. Each miss stands in `signoff/pending` with its figure.
 
+Runs R13 and R14 took both levels again through the clock tree and global
+route with the fixes that these misses call for (clock balance, clock slew,
+scan_out port buffers, hold margins, the top's denser grid, split clock
+leaves and the partitions' views with shift arcs and constant outputs). Both
+were stopped in detailed routing, so none of these fixes has yet been
+measured by `signoff`; the figures above stay those of runs R11 and R12.
+
 The partition's timing ECO (`make engine-eco`) is written and runs, but its
 incremental detailed route did not converge in three attempts (run R11), so
 the signed-off partition is the flow's own database and `make signoff` does
@@ -85,16 +92,20 @@ Closed:
 Open:
 - Hold at both levels and the top's dispatcher setup and slew, waiting for an
   ECO whose incremental route converges.
-- The top's IR drop (7.82 %): more feed points on M9 and denser upper
-  straps over the partitions.
-- Port buffers on `scan_out` at both levels: global placement removes the
-  stitcher's buffers, which need a dont_touch mark.
-- Flat insertion delay and skew. The tree builder puts five delay buffers
-  ahead of the register tree to match the clock gates' subtrees, and
-  `clock_balance.tcl` delays some branches twice (run R11).
+- The top's IR drop (7.82 %): the denser M8 and M9 grid with M7 pairs over
+  the partitions' pins (commit 9c9ca39) gave 1.03 % on VDD and 1.54 % on VSS
+  on the floorplan database, not yet at sign-off.
+- Port buffers on `scan_out` at both levels: the stitcher's buffers carry a
+  dont_touch mark (commit 7def761), not yet measured at sign-off.
+- Flat insertion delay and skew. The top's trunk takes about 265 ps to the
+  partitions' pins and the partition 390 to 489 ps inside (run R13's tree
+  views), so the cap of 595 ps cannot be met by balancing: the partition's
+  own latency has to come down (run R14).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
-- The top's shift-mode timing of the partitions' `scan_out`, which the
-  partition's views, written with func constraints, do not carry.
+- The top's timing of the partitions' constant outputs and `scan_out`: the
+  views carry the shift arcs and mark constant outputs (commit 9c328e8), and
+  the top's early run in CI passes all its constrained items; the whole run
+  is still to come.
 
 Known weaknesses:
 - At LANES = 2 a stretch of merged records taken from one side only runs at
@@ -103,8 +114,9 @@ Known weaknesses:
   sustained workload on interleaved keys is unaffected.
 - In steady running at K = 3 and 4 a vector waits in the window for the
   earlier groups' passes, so latency exceeds 16 cycles there.
-- Hold repair adds about 8,800 buffers to the partition, most of them on
-  shift inputs fed straight from the previous register.
+- Hold repair adds about 11,100 buffers to the partition at its 12 ps
+  margin (run R13), most of them on shift inputs fed straight from the
+  previous register. At 20 ps the repair stopped at its buffer cap.
 - Bench run `job_boundary` passed on the RTL before the west port held ready
   after a stream's end as well as after, so it does not show the hazard that
   the change removes (the write stage sizing a next job's last group with
