@@ -60,6 +60,10 @@ The views written from the database after the tree (for the top's trials in
 run R14, one corner a session) give the partition's register clock arrival
 as 390.3 to 488.8 ps at SS, with placement parasitics.
 
+.. figure:: pictures/mrg_engine_grt_r13.png
+
+   Partition at global route, run R13.
+
 3. Reading
 ==========
 

@@ -75,6 +75,10 @@ margin of 20 ps, and the repair lines of the run with 12 ps beside it.
 Area at global route is 92,731 um2 over 28,468 instances, the partitions and
 memories included, taps, fill and decaps left out (92,435 um2 in run R12).
 
+.. figure:: pictures/tolima_mrg_grt_r14.png
+
+   Top at global route, run R14: the west strip, the four partitions under the denser M8 and M9 grid, and the east strip.
+
 3. Reading
 ==========
 
