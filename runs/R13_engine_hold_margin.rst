@@ -52,9 +52,8 @@ The tool's own lines follow, by stage.
        final |       0 |      30 |       11 |      2 |     6 |    +0.0% |    0.448 |    -1135.0 |        0.0 |      0 | u_write_stage/stream\[0\].half_keys\[15\]$_DFF_P_/SI
    [INFO RSZ-0032] Inserted 635 hold buffers.
 
-   detailed route (eight threads, stopped at the end of the session)
-   [INFO DRT-0199]   Number of violations = 14842.
-   [INFO DRT-0199]   Number of violations = 1974.
+   detailed route (134 minutes on eight threads, with the top's route beside it)
+   violations after each pass: 14842, 1974, 1600, 45, 3, 3, 0
 
 The views written from the database after the tree (for the top's trials in
 run R14, one corner a session) give the partition's register clock arrival
@@ -94,8 +93,7 @@ and decaps left out (11,878 um2 in run R11).
 4. Not done
 ===========
 
-Detailed routing was still in its third pass when the session ended, about
-70 minutes in, with two other runs beside it on the machine. The partition
-has therefore no new GDS, views or sign-off run in this record, and the
-figures of run R11 stand in the pending list. The global route database
-(``5_1_grt.odb``) of this run is the restart point.
+Detailed routing ended with no violation and wrote ``5_route.odb`` as the
+session had to end. The finish step, the GDS, the routed views and the
+sign-off run did not run, so the figures of run R11 stand in the pending list.
+The routed database of this run is the restart point.

@@ -69,8 +69,7 @@ margin of 20 ps, and the repair lines of the run with 12 ps beside it.
    (12 ps margin: no overflow, 89 hold buffers, setup -28.230 ps at scan_out[15])
 
    detailed route (six threads, stopped at the end of the session)
-   [INFO DRT-0199]   Number of violations = 10272.
-   [INFO DRT-0199]   Number of violations = 1719.
+   violations after each pass: 10272, 1719, 1177, 42, 10, 10
 
 Area at global route is 92,731 um2 over 28,468 instances, the partitions and
 memories included, taps, fill and decaps left out (92,435 um2 in run R12).
@@ -108,7 +107,8 @@ memories included, taps, fill and decaps left out (92,435 um2 in run R12).
 4. Not done
 ===========
 
-Detailed routing was in its third pass when the session ended. The top has
+Detailed routing was in its seventh pass, with 10 violations left, when the
+session ended. The top has
 no new GDS or sign-off run in this record, and the figures of run R12 stand
 in the pending list. The top for hand-off is to be built against the routed
 partition's views once run R13's partition is routed.

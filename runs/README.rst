@@ -31,7 +31,7 @@ R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0       
 R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
 R11    mrg_engine  4301269  routed, GDS  +5.7      0.0          -8.0    0         0      11,878
 R12    tolima_mrg  e11d2ce  routed, GDS  -71.3     -462         -9.9    0         0      92,435
-R13    mrg_engine  12ec55c  tree, GR     +0.4      0.0          +10.5   0         \-     12,080
+R13    mrg_engine  12ec55c  routed       +0.4      0.0          +10.5   0         0      12,080
 R14    tolima_mrg  4520e82  tree, GR     -15.7     -15.7        +20.0   0         \-     92,731
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
@@ -43,8 +43,9 @@ tree against the partition's tree views, with the 8 ps hold margin. R11's and
 R12's are sign-off's (hold at FF); R12's area counts the top's cells, the
 partitions and the memories. R04's area counts the four partitions and the memories. R13's and R14's
 figures are the repair's own at global route (hold at SS, with the flow's
-margin of 12 and 20 ps); R14 ran against R13's tree-stage views, and both
-were stopped in detailed routing at the end of the session. Its first
+margin of 12 and 20 ps), and R13's DRC is the router's count; R14 ran
+against R13's tree-stage views and was stopped in detailed routing with 10
+violations at the end of the session. Its first
 placement, against a stand-in partition, is in the same record.
 
 2. Records
@@ -64,6 +65,6 @@ placement, against a stand-in partition, is in the same record.
   its whole sign-off run.
 - R12: the top through routing and GDS, and its sign-off in groups.
 - R13: the partition with the tree fixes of R11's sign-off, its hold margin
-  and its buffer cap, to global route.
+  and its buffer cap, to detailed route.
 - R14: the top with the denser grid, split leaves and repair margins, against
   R13's tree views, to global route.

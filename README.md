@@ -62,9 +62,11 @@ passing partition. The flat clock insertion is 701.2 ps and the flat skew
 Runs R13 and R14 took both levels again through the clock tree and global
 route with the fixes that these misses call for (clock balance, clock slew,
 scan_out port buffers, hold margins, the top's denser grid, split clock
-leaves and the partitions' views with shift arcs and constant outputs). Both
-were stopped in detailed routing, so none of these fixes has yet been
-measured by `signoff`; the figures above stay those of runs R11 and R12.
+leaves and the partitions' views with shift arcs and constant outputs). The
+partition's detailed route ended with no violation and the top's was
+stopped with 10 left; neither reached GDS, so none of these fixes has yet
+been measured by `signoff`, and the figures above stay those of runs R11
+and R12.
 
 The partition's timing ECO (`make engine-eco`) is written and runs, but its
 incremental detailed route did not converge in three attempts (run R11), so
