@@ -67,4 +67,4 @@ placement, against a stand-in partition, is in the same record.
 - R13: the partition with the tree fixes of R11's sign-off, its hold margin
   and its buffer cap, to detailed route.
 - R14: the top with the denser grid, split leaves and repair margins, against
-  R13's tree views, to global route.
+  R13's tree views, to a detailed route stopped at 10 violations.
