@@ -270,11 +270,36 @@ if { $top_centre < $partition_centre } {
 set delay_x [expr { [[$root_bterm getBBox] xMin] / double($dbu) }]
 set delay_y [expr { $port_y + 4.0 }]
 set stages  0
+
+# How far the early side is ahead of the late one: positive while it is early
+proc trunk_lead { side partition_centre top_centre } {
+  if { $side == "top" } {
+    return [expr { $partition_centre - $top_centre }]
+  }
+  return [expr { $top_centre - $partition_centre }]
+}
+
+# Stages are added while the early side is still early by more than the
+# tolerance. A stage that takes it past the late side is kept only if it
+# leaves a smaller gap than the one before it; a loop on the gap's size alone
+# went on past the crossing to its stage cap when no stage could land within
+# the tolerance (40 stages and top registers at 1,409 ps in the first try).
+proc trunk_window { } {
+  upvar partition_pins partition_pins top_pins top_pins partition_min partition_min partition_max partition_max
+  upvar partition_centre partition_centre top_centre top_centre pin_low pin_low pin_high pin_high top_low top_low top_high top_high
+  estimate_parasitics -placement
+  lassign [sink_window $partition_pins] pin_low pin_high
+  set partition_centre [expr { ($pin_low + $pin_high) / 2.0 + ($partition_min + $partition_max) / 2.0 }]
+  lassign [sink_window $top_pins] top_low top_high
+  set top_centre [expr { ($top_low + $top_high) / 2.0 }]
+}
+
 while { 1 } {
-  set gap [expr { abs($partition_centre - $top_centre) }]
-  if { $gap < $::env(CLOCK_TRUNK_TOLERANCE) || $stages >= 40 } {
+  set lead [trunk_lead $side $partition_centre $top_centre]
+  if { $lead < $::env(CLOCK_TRUNK_TOLERANCE) || $stages >= 40 } {
     break
   }
+  # Each new stage goes in at the root, ahead of the ones before it
   set stage [trunk_buffer $delay_master $delay_x $delay_y $root_net]
   foreach iterm $early_loads {
     $iterm disconnect
@@ -284,11 +309,27 @@ while { 1 } {
   set delay_y [expr { $delay_y + 1.0 }]
   incr stages
 
-  estimate_parasitics -placement
-  lassign [sink_window $partition_pins] pin_low pin_high
-  set partition_centre [expr { ($pin_low + $pin_high) / 2.0 + ($partition_min + $partition_max) / 2.0 }]
-  lassign [sink_window $top_pins] top_low top_high
-  set top_centre [expr { ($top_low + $top_high) / 2.0 }]
+  trunk_window
+  set new_lead [trunk_lead $side $partition_centre $top_centre]
+  utl::info FLW 956 [format "clock_trunk: stage %d, lead of the %s side %.1f -> %.1f ps" $stages $side $lead $new_lead]
+  if { $new_lead < 0 } {
+    if { -$new_lead > $lead } {
+      # Undo the stage that overshot by more than the gap it closed
+      set input_net [[$stage findITerm A] getNet]
+      set stage_net [output_net $stage]
+      foreach iterm [$stage_net getITerms] {
+        if { [$iterm getInst] != $stage } {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      incr stages -1
+      trunk_window
+    }
+    break
+  }
 }
 utl::info FLW 954 [format "clock_trunk: %d delay stages on the %s side, partition registers about %.1f ps, top registers %.1f to %.1f ps" \
   $stages $side $partition_centre $top_low $top_high]
