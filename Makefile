@@ -129,16 +129,27 @@ engine-eco: $(ENGINE_ECO)/6_final.gds
 $(ENGINE_WORK)/stamps/eco: content-stamps
 	scripts/content_stamp.sh $@ flow/common/eco.tcl
 
-# The routed partition is repaired to zero hold slack, the sign-off bar, with
-# no margin: the margin of 8 ps covered the estimates before routing, and
-# repairing to it on the routed database added about 300 buffers whose
-# detailed route did not converge (1,031, 680, 1,703 and 1,352 violations in
-# four passes). Clock leaves are upsized up to BUFx24 and not split, since
-# a split leaf moved its sinks early enough to need more hold buffers.
-ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=0 ECO_CLOCK_SPLIT=0 \
+# The routed partition is repaired against sign-off's own extraction (the
+# parasitics check's SS, FF and TT files) to a hold margin of 2 ps: the flow's
+# extraction read hold at FF 3.3 ps better than sign-off did in run R11, and a
+# margin of 8 ps on it added about 300 buffers whose detailed route did not
+# converge (1,031, 680, 1,703 and 1,352 violations in four passes). Clock
+# leaves are upsized up to BUFx24 and not split, since a split leaf moved its
+# sinks early enough to need more hold buffers. Seven threads leave room for
+# the top's detailed route alongside.
+ENGINE_ECO_SPEF := $(BUILD)/signoff/mrg_engine_parasitics
+ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=2 ECO_CLOCK_SPLIT=0 NUM_CORES=7 \
+  ECO_SPEF_DIR=$(ENGINE_ECO_SPEF)/parasitics \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
-$(ENGINE_ECO)/5_route.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/stamps/eco
+# Sign-off's extraction of the flow's routed partition; an --only run is no
+# sign-off and may end with a failure, so the files themselves are checked.
+$(ENGINE_ECO_SPEF)/parasitics/SS.spef: $(ENGINE_RESULTS)/6_final.odb
+	-signoff run signoff/mrg_engine.toml --only parasitics --out $(ENGINE_ECO_SPEF)
+	test -s $(ENGINE_ECO_SPEF)/parasitics/SS.spef -a -s $(ENGINE_ECO_SPEF)/parasitics/FF.spef \
+	  -a -s $(ENGINE_ECO_SPEF)/parasitics/TT.spef
+
+$(ENGINE_ECO)/5_route.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/stamps/eco $(ENGINE_ECO_SPEF)/parasitics/SS.spef
 	ECO_INPUT=$< $(ENGINE_ORFS) FLOW_VARIANT=eco $(ENGINE_ECO_SETTINGS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 

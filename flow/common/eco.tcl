@@ -107,8 +107,22 @@ set block [ord::get_db_block]
 # because read_spef without -corner fills one corner only. Extraction in
 # this session would come before detailed routing, which then loses pins
 # (DRT-0206).
+# ECO_SPEF_DIR names a folder of sign-off's own extraction (SS.spef, FF.spef,
+# TT.spef), which the round then repairs against in place of the flow's.
+set corner_spef [dict create slow SS fast FF typical TT]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $input_spef
+  set spef $input_spef
+  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+    if { ![dict exists $corner_spef $corner] } {
+      utl::error FLW 1024 "eco: no sign-off extraction is named for corner $corner"
+    }
+    set spef [file join $::env(ECO_SPEF_DIR) [dict get $corner_spef $corner].spef]
+    if { ![file exists $spef] } {
+      utl::error FLW 1025 "eco: $spef does not exist"
+    }
+  }
+  utl::info FLW 1026 "eco: corner $corner reads [file tail [file dirname $spef]]/[file tail $spef]"
+  read_spef -corner $corner $spef
 }
 set slack_input [eco_slack]
 utl::info FLW 1003 "eco: [file tail $input] loaded, worst setup/hold $slack_input"
