@@ -15,6 +15,15 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Functional mode keeps every scan flop on its D input and every clock gate on its enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Each chain ends at its scan_out bit through an AND gate with scan_en, so in
+# this mode every scan_out bit is 0. The top's own chains show it through the
+# gate itself. The partition's timing views serve both modes and carry the
+# shift mode's clk to scan_out arcs, which this mode would otherwise time as
+# live paths from the partitions' last chain registers to the top's ports;
+# the constant says what the partition's netlist does. The scan shift test
+# (tests/scan) holds every scan_out bit at 0 while scan_en is 0.
+set_case_analysis 0 [get_pins u_engine_*/scan_out[*]]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -14,15 +14,29 @@ REPORT_LINE = re.compile(
 RESULT_LINE = re.compile(
     r"^(mrg_engine|tolima_mrg) chain\s+(\d+)(?: \(u_engine_\d chain \d\))?\s+length\s+(\d+)\s+(passed|FAILED)\s+(.*)$")
 
+GATED_LINE = re.compile(
+    r"^(mrg_engine|tolima_mrg) chain\s+(\d+)(?: \(u_engine_\d chain \d\))?\s+scan_en low\s+(passed|FAILED)\s+(.*)$")
+
+SUMMARY_LINE = re.compile(r"^SCAN RESULT (mrg_engine|tolima_mrg) (\d+) passed, (\d+) failed$")
+
 CONTENTION = re.compile(
     r"^%Warning-MULTIDRIVEN: (\S+?):\d+:\d+: Bits? \[(\d+)(?::(\d+))?\] of signal '([^']+)'")
 
 SCAN_INPUT = re.compile(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){}\s]+)\s*\)")
+
+ALIAS = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", re.M)
+
 # Chains and domains that the specification gives each level
 ENGINE_CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk"}
 TOP_OWN_CHAINS = {16: "clk", 17: "clk", 18: "ring_clk"}
 PARTITIONS = 4
+
+# Longest buffer run followed from a port or gate pin
+BUFFER_DEPTH = 64
 
 
 class ReportError(Exception):
@@ -105,6 +119,66 @@ def break_netlist(arguments):
     print(f"swapped scan inputs {first_net} and {second_net} in {arguments.output}")
 
 
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        with open(path) as handle:
+            self.text = handle.read()
+
+        # Nets driven by a Y pin, and the aliases of assign lines
+        self.drivers = {}
+        for instance in INSTANCE.finditer(self.text):
+            pins = {}
+            for pin in PIN.finditer(instance.group(3)):
+                pins[pin.group(1)] = (pin.group(2).strip(), instance.start(3) + pin.start(),
+                                      instance.start(3) + pin.end())
+            if "Y" in pins:
+                self.drivers[pins["Y"][0]] = (instance.group(1), instance.group(2), pins)
+        self.aliases = {match.group(1): match.group(2) for match in ALIAS.finditer(self.text)}
+
+    def source(self, net):
+        # First driver that is not a buffer, with the nets passed on the way
+        passed = []
+        for _ in range(BUFFER_DEPTH):
+            passed.append(net)
+            if net in self.aliases:
+                net = self.aliases[net]
+                continue
+            driver = self.drivers.get(net)
+            if driver and driver[0].startswith("BUF") and "A" in driver[2]:
+                net = driver[2]["A"][0]
+                continue
+            return net, driver, passed
+        raise ReportError(f"{self.path}: more than {BUFFER_DEPTH} buffers behind {passed[0]}")
+
+
+def break_gate(arguments):
+    netlist = Netlist(arguments.netlist)
+    port = f"scan_out[{arguments.chain}]"
+
+    # The stitcher's AND gate, possibly behind port buffers
+    net, driver, _ = netlist.source(port)
+    if driver is None:
+        raise ReportError(f"{arguments.netlist}: no cell output drives {port} (reached {net})")
+    cell, instance, pins = driver
+    if not cell.startswith("AND2") or set(pins) != {"A", "B", "Y"}:
+        raise ReportError(f"{arguments.netlist}: {port} is driven by {cell} {instance}, not a two-input AND")
+
+    # One input comes from the scan_en port through buffers, the other is the chain's data
+    enables = [pin for pin in ("A", "B") if "scan_en" in netlist.source(pins[pin][0])[2]]
+    if len(enables) != 1:
+        raise ReportError(f"{arguments.netlist}: {instance} on {port} has {len(enables)} inputs from scan_en")
+    enable = enables[0]
+    data = "B" if enable == "A" else "A"
+    data_net = pins[data][0]
+    _, start, end = pins[enable]
+
+    with open(arguments.output, "w") as handle:
+        handle.write(netlist.text[:start] + f".{enable}({data_net} )" + netlist.text[end:])
+    print(f"{instance} ({cell}) on {port}: pin {enable} moved from {pins[enable][0]} "
+          f"to data net {data_net} in {arguments.output}")
+
+
 def contended_outputs(build_log, engine_netlist, top_netlist):
     # Scan outputs with two drivers by level, and other contended nets
     outputs = {"mrg_engine": set(), "tolima_mrg": set()}
@@ -152,36 +226,57 @@ def judge(arguments):
         if arguments.level == "tolima_mrg":
             contended[bit] = f"scan_out[{bit}] of tolima_mrg has two drivers"
 
-    results = {}
+    # Every line naming a chain of this level must parse, once per phase
+    shifts = {}
+    gates = {}
+    unparsed = []
     finished = False
     with open(arguments.sim_log) as handle:
         for line in handle:
             line = line.rstrip("\n")
-            match = RESULT_LINE.match(line)
-            if match and match.group(1) == arguments.level:
-                results[int(match.group(2))] = (line, match.group(4) == "passed")
-            elif line.startswith(f"SCAN RESULT {arguments.level} "):
+            shift = RESULT_LINE.match(line)
+            gate = GATED_LINE.match(line)
+            summary = SUMMARY_LINE.match(line)
+            if shift and shift.group(1) == arguments.level:
+                chain = int(shift.group(2))
+                if chain in shifts:
+                    unparsed.append(line)
+                shifts[chain] = (line, shift.group(4) == "passed")
+            elif gate and gate.group(1) == arguments.level:
+                chain = int(gate.group(2))
+                if chain in gates:
+                    unparsed.append(line)
+                gates[chain] = (line, gate.group(3) == "passed")
+            elif summary and summary.group(1) == arguments.level:
                 finished = True
+            elif line.startswith(f"{arguments.level} chain") or line.startswith("SCAN "):
+                unparsed.append(line)
 
     passed = 0
     failed = 0
     for chain in range(chains):
-        if chain not in results:
-            print(f"{arguments.level} chain {chain:2d}  FAILED  no result from the simulation")
-            failed += 1
-            continue
-        line, good = results[chain]
-        if chain in contended:
-            print(f"{line.replace(' passed ', ' FAILED ')}, but {contended[chain]}")
-            good = False
-        else:
-            print(line)
+        good = True
+        for phase, results in (("shift", shifts), ("scan_en low", gates)):
+            if chain not in results:
+                print(f"{arguments.level} chain {chain:2d}  {phase}  FAILED  no result from the simulation")
+                good = False
+                continue
+            line, phase_good = results[chain]
+            if phase == "shift" and chain in contended:
+                print(f"{line.replace(' passed ', ' FAILED ')}, but {contended[chain]}")
+                phase_good = False
+            else:
+                print(line)
+            good = good and phase_good
         if good:
             passed += 1
         else:
             failed += 1
-    if not finished or len(results) != chains:
-        print(f"{arguments.level}: the simulation did not finish with one result per chain")
+    if not finished or set(shifts) != set(range(chains)) or set(gates) != set(range(chains)):
+        print(f"{arguments.level}: the simulation did not finish with one result per chain and phase")
+        failed += 1
+    for line in unparsed:
+        print(f"{arguments.level}: unexpected or repeated line: {line}")
         failed += 1
     for net in sorted(others):
         print(f"{arguments.level}: {net} has two drivers")
@@ -205,6 +300,11 @@ def main():
     fault.add_argument("netlist")
     fault.add_argument("output")
 
+    gate = commands.add_parser("break-gate")
+    gate.add_argument("--chain", type=int, required=True)
+    gate.add_argument("netlist")
+    gate.add_argument("output")
+
     verdict = commands.add_parser("judge")
     verdict.add_argument("--level", choices=["mrg_engine", "tolima_mrg"], required=True)
     verdict.add_argument("--sim-log", required=True)
@@ -221,6 +321,8 @@ def main():
         elif arguments.command == "judge":
             passed, failed = judge(arguments)
             return 1 if failed or not passed else 0
+        elif arguments.command == "break-gate":
+            break_gate(arguments)
         else:
             break_netlist(arguments)
     except (ReportError, OSError) as error:

@@ -20,7 +20,7 @@ usage() {
   echo "usage: tests/scan/run.sh [--level mrg_engine|tolima_mrg|both]"
   echo "                         [--engine-netlist FILE] [--top-netlist FILE]"
   echo "                         [--engine-report FILE] [--top-report FILE]"
-  echo "                         [--build DIR] [--break]"
+  echo "                         [--build DIR] [--break | --break-gate]"
 }
 
 # ============================================================================
@@ -35,7 +35,8 @@ while [ $# -gt 0 ]; do
     --engine-report)  engine_report="${2:-}"; shift 2 ;;
     --top-report)     top_report="${2:-}"; shift 2 ;;
     --build)          build="${2:-}"; shift 2 ;;
-    --break)          fault=yes; shift ;;
+    --break)          [ "$fault" = no ] || { usage; exit 2; }; fault=scan_inputs; shift ;;
+    --break-gate)     [ "$fault" = no ] || { usage; exit 2; }; fault=gate; shift ;;
     *)                usage; exit 2 ;;
   esac
 done
@@ -103,25 +104,39 @@ run_level() {
   local start
   local status
   local count
+  local source_netlist
+  local gate_chain
+  local broken
 
   rm -rf "$work"
   mkdir -p "$work"
   start=$(date +%s)
 
-  # Scratch copy with two scan inputs swapped
-  if [ "$fault" = yes ]; then
+  # Scratch copy of the level's own netlist with one fault. The gate fault
+  # takes the level's first own chain, since the top's chains 0 to 15 end in
+  # the partitions and have no gate in the top's netlist.
+  if [ "$fault" != no ]; then
     if [ "$name" = mrg_engine ]; then
-      if ! python3 tests/scan/chains.py break "$engine_netlist" "$work/mrg_engine_broken.v"; then
-        fail "$name: no broken copy"
-        return 1
-      fi
-      engine=$work/mrg_engine_broken.v
+      source_netlist=$engine_netlist
+      gate_chain=0
     else
-      if ! python3 tests/scan/chains.py break "$top_netlist" "$work/tolima_mrg_broken.v"; then
-        fail "$name: no broken copy"
-        return 1
-      fi
-      top=$work/tolima_mrg_broken.v
+      source_netlist=$top_netlist
+      gate_chain=16
+    fi
+    broken=$work/${name}_broken.v
+    if [ "$fault" = scan_inputs ]; then
+      python3 tests/scan/chains.py break "$source_netlist" "$broken"
+    else
+      python3 tests/scan/chains.py break-gate --chain "$gate_chain" "$source_netlist" "$broken"
+    fi
+    if [ $? -ne 0 ]; then
+      fail "$name: no broken copy"
+      return 1
+    fi
+    if [ "$name" = mrg_engine ]; then
+      engine=$broken
+    else
+      top=$broken
     fi
   fi
 

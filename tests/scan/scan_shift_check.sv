@@ -5,9 +5,10 @@
 `timescale 1ns/1ps
 
 module scan_shift_check #(
-  parameter int    CHAINS = 4,
-  parameter int    EXTRA  = 256,
-  parameter string LEVEL  = "mrg_engine"
+  parameter int    CHAINS     = 4,
+  parameter int    EXTRA      = 256,
+  parameter int    FUNCTIONAL = 128,
+  parameter string LEVEL      = "mrg_engine"
 ) (
   output logic              shift_clk,
   output logic              scan_en,
@@ -18,11 +19,15 @@ module scan_shift_check #(
   // Shift mode runs both clocks at 100 MHz
   localparam real PERIOD_NS = 10.0;
   localparam real SAMPLE_NS = 1.0;
+  localparam real SETTLE_NS = 0.1;
 
   int lengths    [CHAINS];
   int compared   [CHAINS];
   int mismatches [CHAINS];
   int first_bad  [CHAINS];
+  int samples    [CHAINS];
+  int leaks      [CHAINS];
+  int first_leak [CHAINS];
 
   // Stateless pattern so that any bit can be recomputed at the output
   function automatic logic pattern_bit(int chain, int cycle);
@@ -43,12 +48,28 @@ module scan_shift_check #(
     return $sformatf("%s chain %2d", LEVEL, chain);
   endfunction
 
+  // The stitcher ANDs each chain's last stage with scan_en, so functional
+  // mode must hold every scan_out bit at 0
+  task automatic check_gated(int cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      samples[chain]++;
+      if (scan_out[chain] !== 1'b0) begin
+        leaks[chain]++;
+        if (first_leak[chain] < 0) begin
+          first_leak[chain] = cycle;
+        end
+      end
+    end
+  endtask
+
   initial begin
     int longest;
     int cycles;
     int passed;
     int failed;
     logic expected;
+    bit shift_good;
+    bit gated_good;
 
     // Lengths from the stitcher's report
     if (scan_chain_lengths::COUNT != CHAINS) begin
@@ -61,6 +82,9 @@ module scan_shift_check #(
       compared[chain]   = 0;
       mismatches[chain] = 0;
       first_bad[chain]  = -1;
+      samples[chain]    = 0;
+      leaks[chain]      = 0;
+      first_leak[chain] = -1;
       if (lengths[chain] > longest) begin
         longest = lengths[chain];
       end
@@ -101,17 +125,48 @@ module scan_shift_check #(
       end
     end
 
-    // Results
+    // Functional mode with scan_in still toggling
+    scan_en = 1'b0;
+    #(SETTLE_NS);
+    check_gated(0);
+    #(PERIOD_NS / 2 - SAMPLE_NS - SETTLE_NS);
+
+    for (int cycle = 0; cycle < FUNCTIONAL; cycle++) begin
+      check_gated(cycle);
+      #(SAMPLE_NS);
+      shift_clk = 1'b1;
+      #(PERIOD_NS / 2);
+      shift_clk = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = pattern_bit(chain, cycles + cycle + 1);
+      end
+      #(PERIOD_NS / 2 - SAMPLE_NS);
+    end
+
+    // Results, one line per chain and phase
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] == 0 && compared[chain] >= EXTRA) begin
+      shift_good = mismatches[chain] == 0 && compared[chain] >= EXTRA;
+      gated_good = leaks[chain] == 0 && samples[chain] == FUNCTIONAL + 1;
+      if (shift_good) begin
         $display("%s  length %5d  passed  %0d bits compared", chain_name(chain), lengths[chain], compared[chain]);
-        passed++;
       end
       else begin
         $display("%s  length %5d  FAILED  %0d of %0d bits differ, first at shift %0d",
                  chain_name(chain), lengths[chain], mismatches[chain], compared[chain], first_bad[chain]);
+      end
+      if (gated_good) begin
+        $display("%s  scan_en low  passed  %0d samples at 0", chain_name(chain), samples[chain]);
+      end
+      else begin
+        $display("%s  scan_en low  FAILED  %0d of %0d samples not 0, first in functional cycle %0d",
+                 chain_name(chain), leaks[chain], samples[chain], first_leak[chain]);
+      end
+      if (shift_good && gated_good) begin
+        passed++;
+      end
+      else begin
         failed++;
       end
     end
