@@ -13,7 +13,10 @@ log_dir=$root/build/own_checks
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-engine=build/mrg_engine/results/asap7/mrg_engine/base
+# ENGINE_VARIANT=eco takes the partition after its timing ECO
+engine=build/mrg_engine/results/asap7/mrg_engine/${ENGINE_VARIANT:-base}
+export ENGINE_NETLIST=$root/$engine/6_final.v
+export ENGINE_SPEF=$root/$engine/6_final.spef
 top=build/tolima_mrg/results/asap7/tolima_mrg/base
 
 passed=0
@@ -74,8 +77,8 @@ step flat_timing_fast   env REPORT_DIR=$log_dir/flat_sta scripts/flat_sta.sh fas
 # Function at the gates, latency and the withdrawn memory
 # ----------------------------------------------------------------------------
 
-step scan_shift         tests/scan/run.sh --level both
-step reset_x            tests/reset_x/run.sh
+step scan_shift         tests/scan/run.sh --level both --engine-netlist $engine/6_final.v
+step reset_x            tests/reset_x/run.sh --engine-netlist $engine/6_final.v
 step latency            tests/latency/run.sh --build $log_dir/latency
 step withdrawn          scripts/check_withdrawn.sh build/platform build/mrg_engine build/tolima_mrg
 
