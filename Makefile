@@ -130,15 +130,15 @@ $(ENGINE_WORK)/stamps/eco: content-stamps
 	scripts/content_stamp.sh $@ flow/common/eco.tcl
 
 # The routed partition is repaired against sign-off's own extraction (the
-# parasitics check's SS, FF and TT files) to a hold margin of 2 ps: the flow's
-# extraction read hold at FF 3.3 ps better than sign-off did in run R11, and a
-# margin of 8 ps on it added about 300 buffers whose detailed route did not
-# converge (1,031, 680, 1,703 and 1,352 violations in four passes). Clock
-# leaves are upsized up to BUFx24 and not split, since a split leaf moved its
-# sinks early enough to need more hold buffers. Seven threads leave room for
-# the top's detailed route alongside.
+# parasitics check's SS, FF and TT files) to a hold margin of 8 ps. The
+# session holds three corners, so its ports' budgets take a mean-arrival
+# register other than the one that sign-off takes in each corner's session:
+# on run R13 the port paths read hold 4.9 ps at FF in the ECO session against
+# -1.3 ps at sign-off. Clock leaves are upsized up to BUFx24 and not split,
+# since a split leaf moved its sinks early enough to need more hold buffers.
+# Seven threads leave room for the top's detailed route alongside.
 ENGINE_ECO_SPEF := $(BUILD)/signoff/mrg_engine_parasitics
-ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=2 ECO_CLOCK_SPLIT=0 NUM_CORES=7 \
+ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=8 ECO_CLOCK_SPLIT=0 NUM_CORES=7 \
   ECO_SPEF_DIR=$(ENGINE_ECO_SPEF)/parasitics \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
