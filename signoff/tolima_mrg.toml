@@ -76,7 +76,7 @@ reason = "held request and response words, loaded in the other domain only on a 
 
 [[crossing]]
 scheme = "static"
-from   = ["u_engine_*.out_data", "u_engine_*.out_elem_valid", "u_engine_*.scan_out"]
-to     = ["out_data", "out_elem_valid", "scan_out"]
+from   = ["u_engine_*.out_data", "u_engine_*.out_elem_valid"]
+to     = ["out_data", "out_elem_valid"]
 modes  = ["func"]
-reason = "at LANES = 2 output elements 2 and 3 of each engine are constant 0, and in func scan_en holds each engine's scan_out at 0; the partition's timing view has no arc for a constant output, so these pins read as unclocked although nothing crosses"
+reason = "at LANES = 2 output elements 2 and 3 of each engine are constant 0; the partition's timing view has no arc for a constant output, so these pins read as unclocked although nothing crosses"

@@ -528,6 +528,19 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
 
+# With ECO_REROUTE_ALL=1 every signal net is routed again from its guides.
+# On the partition the incremental route stopped three times on shift-enable
+# pins without access point (DRT-1231), from 8 to 55 minutes in (run R15).
+if { [env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      incr cleared [eco_unroute $net]
+    }
+  }
+  utl::info FLW 1027 "eco: wires of $cleared nets removed, every net is routed from its guides"
+}
+
 # The router can stop on a pin without access point (DRT-1231) of a net that
 # was not edited. That net is unrouted as well, and the route is run again.
 for { set attempt 1 } { 1 } { incr attempt } {
