@@ -90,10 +90,45 @@ as 390.3 to 488.8 ps at SS, with placement parasitics.
 Cell area at global route is 12,080 um2 over 47,911 instances, taps, fill
 and decaps left out (11,878 um2 in run R11).
 
-4. Not done
-===========
+4. Finish and Sign-off
+======================
 
-Detailed routing ended with no violation and wrote ``5_route.odb`` as the
-session had to end. The finish step, the GDS, the routed views and the
-sign-off run did not run, so the figures of run R11 stand in the pending list.
-The routed database of this run is the restart point.
+The routed database was finished, streamed to GDS and written as three
+timing views (one corner a session) in the next session, from the same
+database, with no stage run again. The slow view gives the partition's
+register clock arrival as 346.6 to 416.3 ps at SS on the extracted routed
+tree.
+
+``signoff run signoff/mrg_engine.toml --record`` then ran every check on it
+(about 16 minutes). The results that changed from run R11 are given in the
+following table.
+
+=============  ==========================  ==========================
+Check          Run R11                     Run R13
+=============  ==========================  ==========================
+setup          +5.7 ps at SS               +6.6 ps at SS
+hold           -5.7 ps at SS, -8.0 ps      +3.4 ps at SS and TT,
+               at FF                       -1.3 ps at FF (4 ends)
+clock slew     67.6 ps at TT (limit 60)    52.7 ps at TT
+port skew      71.1 ps at SS (limit 45.5)  32.1 ps at SS
+port buffers   scan_out[0] to [3] missing  every port buffered
+ir             0.52 %                      0.52 %
+=============  ==========================  ==========================
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row mrg_engine:clocks: remove the row
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row mrg_engine:electrical: remove the row
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.00131 ns (at least 0), a_wr_data[74] to u_write_stage/stream[0].in_data[74]$_DFF_P_/D;
+                4 of 15400 endpoints miss, by 0.003748 ns in all
+   SIGNOFF FAIL mrg_engine (not signed off): 25 passed; failed: clocks, electrical; open: slack
+
+The clocks and electrical checks failed only on their pending rows, which
+had nothing left to cover, and the rows were removed. Every other check
+passed (drc, lvs, routing, ir, equivalence, bench, coverage and the rest).
+The four hold misses at FF (-1.3, -1.2, -1.2 and -0.1 ps) are the input
+registers of A's write data bits 74, 81 and 88 and B's bit 112, each fed
+from its port through the flow's hold buffer and input buffer. They are run R15's ECO.

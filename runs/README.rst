@@ -31,22 +31,26 @@ R09    mrg_engine  3b8596f  routed, GDS  -9.1      -315         -13.8   0       
 R10    tolima_mrg  3b8596f  tree, GR     +8.0      0.0          +8.0    overflow  \-     \-
 R11    mrg_engine  4301269  routed, GDS  +5.7      0.0          -8.0    0         0      11,878
 R12    tolima_mrg  e11d2ce  routed, GDS  -71.3     -462         -9.9    0         0      92,435
-R13    mrg_engine  12ec55c  routed       +0.4      0.0          +10.5   0         0      12,080
+R13    mrg_engine  12ec55c  routed, GDS  +6.6      0.0          -1.3    0         0      12,080
 R14    tolima_mrg  4520e82  tree, GR     -15.7     -15.7        +20.0   0         \-     92,731
+R15    mrg_engine  8aa4054  ECO route    \-        \-           \-      \-        \-     \-
+R16    tolima_mrg  1f0732b  routed, GDS  -32.2     -54.6        -20.9   0         1      92,710
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
 how). From R08 on, timing is with propagated clocks. R08's figures are after
 the tree's repair, stopped in hold repair. R09's are sign-off's on the routed
 and extracted database (hold at SS). R10's are the repair's own after the
-tree against the partition's tree views, with the 8 ps hold margin. R11's and
-R12's are sign-off's (hold at FF); R12's area counts the top's cells, the
-partitions and the memories. R04's area counts the four partitions and the memories. R13's and R14's
-figures are the repair's own at global route (hold at SS, with the flow's
-margin of 12 and 20 ps), and R13's DRC is the router's count; R14 ran
-against R13's tree-stage views and was stopped in detailed routing with 10
-violations at the end of the session. Its first
-placement, against a stand-in partition, is in the same record.
+tree against the partition's tree views, with the 8 ps hold margin. R11's,
+R12's, R13's and R16's are sign-off's (hold at FF). R04's area counts the
+four partitions and the memories, and R04's first placement, against a
+stand-in partition, is in the same record. R12's and R16's areas count the
+top's cells, the partitions and the memories. R14's figures are the
+repair's own at global route (hold at SS, with the flow's margin of 20 ps);
+R14 ran against R13's tree-stage views and was stopped in detailed routing
+with 10 violations at the end of a session. R15's ECO round stopped in
+detailed routing and wrote no database. R16's DRC is the router's count, one
+short that sign-off's routing check finds too.
 
 2. Records
 ==========
@@ -68,3 +72,6 @@ placement, against a stand-in partition, is in the same record.
   and its buffer cap, to detailed route.
 - R14: the top with the denser grid, split leaves and repair margins, against
   R13's tree views, to a detailed route stopped at 10 violations.
+- R15: the partition's timing ECO against sign-off's extraction, whose route
+  stopped on pins without access point.
+- R16: the top against R13's routed views to GDS, and its whole sign-off.

@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block, run R12](runs/pictures/tolima_mrg_routed.png)
+![Routed block, run R16](runs/pictures/tolima_mrg_routed_r16.png)
 
 ## Targets and results
 
@@ -22,57 +22,50 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | +5.7 ps at SS, routed, sign-off       | R11, 4301269        |
-| Core clock, partition, hold              | no negative slack   | **-5.7 ps at SS (7 endpoints, write ports), -8.0 ps at FF (scan_in[1]), routed, sign-off (miss)** | R11, 4301269 |
-| Core clock, top, setup                   | no negative slack   | **-71.3 ps at SS (14 endpoints in the dispatcher), routed, sign-off and flat timing (miss)** | R12, e11d2ce |
-| Core clock, top, hold                    | no negative slack   | **-9.9 ps at FF (3 endpoints, scan_in[1] into partition 0), routed, sign-off (miss)**; flat hold +11.5 ps at SS, **-10.3 ps at FF (30 endpoints into the partitions' write stage)** | R12, e11d2ce |
+| Core clock, partition, setup             | 909 ps, no negative slack | +6.6 ps at SS, routed, sign-off       | R13, 12ec55c        |
+| Core clock, partition, hold              | no negative slack   | +3.4 ps at SS and TT; **-1.3 ps at FF (4 write-port input registers), routed, sign-off (miss)** | R13, 12ec55c |
+| Core clock, top, setup                   | no negative slack   | **-32.2 ps at SS (4 endpoints, partition status into the job clock gate), routed, sign-off; flat -49.8 ps (16 endpoints) (miss)** | R16, 1f0732b |
+| Core clock, top, hold                    | no negative slack   | **-20.9 ps at FF (364 endpoints, top input registers into the partitions' write ports), routed, sign-off; flat -0.9 ps at SS, -34.1 ps at FF (571 endpoints) (miss)** | R16, 1f0732b |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
 | Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 51.9 % of both strips (west 58.5 %, east 5.4 %) | R12, scripts/check_utilization.tcl |
-| Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R12, scripts/check_channels.tcl |
+| Starting utilization, top strips         | 52 %                | 51.5 % of both strips                     | R16 (R14's placement), scripts/check_utilization.tcl |
+| Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | **701.2 ps (miss)**                       | R12, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | **108.1 ps over 33,376 clk sinks (miss)**; ring_clk 16.8 ps | R12, scripts/check_clock_tree.tcl |
-| Withdrawn memory in netlists and databases | none              | none found                                | CI, R12 databases   |
+| Clock insertion delay, flat              | 595 ps              | **672.4 ps (miss)**                       | R16, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **122.6 ps over 33,376 clk sinks (miss)**; ring_clk 12.2 ps | R16, scripts/check_clock_tree.tcl |
+| Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
 | Mutants caught, partition / top          | 85 % and 70 %       | pass at both levels (top 93.3 % and 80 %) | R11, R12            |
 | Coverage, lines and branches             | 90 %                | top 97.8 % and 96.6 %; partition passes   | R11, R12            |
-| SLVT share of cells                      | 25 %                | 12.0 % partition, 7.5 % top               | R12, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); **top 7.82 % VDD, 7.53 % VSS with the partitions' own power (miss)** | R11, R12 |
+| SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.05 % VDD, 1.55 % VSS with the partitions' own power | R13, R16 |
 | Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes at both levels (the top on 216 of its 1,080 windows) | R11, R12 |
 
 ## Status
 
-The design is not signed off. Both levels are routed with no violation and
-have their GDS, and each has had a whole `signoff` run with `--record`. The
-partition (run R11) passes everything but hold (-5.7 ps at SS, -8.0 ps at
-FF), clock slew on one pin and port skew, and the missing `scan_out` port
-buffers. The top (run R12) passes everything but setup (-71.3 ps in the
-dispatcher), hold (-9.9 ps on a scan input), slew and clock slew in the
-dispatcher, its `scan_out` port buffers, 536 outputs that the partition's
-views leave without a timing arc, the static drop (7.82 % against 2 %, with
-each partition drawing its own 70.1 mW) and the levels check, which needs a
-passing partition. The flat clock insertion is 701.2 ps and the flat skew
-108.1 ps. Each miss stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels are routed and have their GDS,
+and each has had a whole `signoff` run with `--record` on its final
+database. The partition (run R13) passes every check but hold at FF, which
+misses by 1.3 ps on four input registers of the write ports. The top (run
+R16) passes IR drop (1.05 % and 1.55 % against 2 %), clock slew and its
+port constraints now, and misses setup by 32.2 ps on one path group into the
+dispatcher's job clock gate, hold at FF by 20.9 ps on 364 paths from its
+input registers into the partitions' write ports, slew on 4 pins, one
+routing short at partition 3's east pins, and the macros check, since its
+placement was made against the placed partition's LEF. The levels check
+needs a passing partition. The flat clock insertion is 672.4 ps and the flat
+skew 122.6 ps. Each miss stands in `signoff/pending` with its figure.
 
-Runs R13 and R14 took both levels again through the clock tree and global
-route with the fixes that these misses call for (clock balance, clock slew,
-scan_out port buffers, hold margins, the top's denser grid, split clock
-leaves and the partitions' views with shift arcs and constant outputs). The
-partition's detailed route ended with no violation and the top's was
-stopped with 10 left; neither reached GDS, so none of these fixes has yet
-been measured by `signoff`, and the figures above stay those of runs R11
-and R12.
-
-The partition's timing ECO (`make engine-eco`) is written and runs, but its
-incremental detailed route did not converge in three attempts (run R11), so
-the signed-off partition is the flow's own database and `make signoff` does
-not run the ECO. `make signoff` has not run end to end from a clean checkout;
-its stages ran one by one in runs R11 and R12.
+The partition's timing ECO (`make engine-eco`, run R15) repaired its hold
+misses in the ECO session with 15 buffers, but its detailed route stopped on
+shift-enable pins without access point and wrote no database. The top was
+then synthesised again against the routed partition's LEF as a trial (not
+yet routed or recorded). `make signoff` has not run end to end from a clean
+checkout; its stages ran one by one in runs R13 and R16.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
@@ -90,24 +83,33 @@ Closed:
 - Both levels to GDS; the partition's grid now feeds the rows above its
   memories (IR drop 5.40 % in run R09, 0.52 % in run R11); the top's global
   route overflow of run R10 is gone.
+- The partition's clock slew (52.7 ps at TT) and port skew (32.1 ps) and the
+  port buffers of both levels pass at sign-off (runs R13 and R16), and the
+  top's denser grid brings its drop with the partitions' power to 1.05 % and
+  1.55 % (run R16).
+- The top's func mode holds the partitions' `scan_out` at 0, as each chain's
+  AND with `scan_en` does, and the scan shift test checks every `scan_out`
+  bit at 0 with `scan_en` low at both levels (passing on runs R13 and R16).
 
 Open:
-- Hold at both levels and the top's dispatcher setup and slew, waiting for an
-  ECO whose incremental route converges.
-- The top's IR drop (7.82 %): the denser M8 and M9 grid with M7 pairs over
-  the partitions' pins (commit 9c9ca39) gave 1.03 % on VDD and 1.54 % on VSS
-  on the floorplan database, not yet at sign-off.
-- Port buffers on `scan_out` at both levels: the stitcher's buffers carry a
-  dont_touch mark (commit 7def761), not yet measured at sign-off.
-- Flat insertion delay and skew. The top's trunk takes about 265 ps to the
-  partitions' pins and the partition 390 to 489 ps inside (run R13's tree
-  views), so the cap of 595 ps cannot be met by balancing: the partition's
-  own latency has to come down (run R14).
+- Hold at FF between the top's input registers and the partitions' write
+  ports (run R16). The top's registers are balanced against the
+  partitions' at SS through cell delay stages, while the trunk to the
+  partitions' pins is mostly wire, so at FF the top's side is early. The
+  flow's repair at global route saw its 20 ps margin met although the
+  routed top reads -20.9 ps; a repair against extracted parasitics, or a
+  balance that holds at FF too, is next.
+- The partition's last 1.3 ps of hold at FF needs an ECO whose route
+  completes: `ECO_REROUTE_ALL=1` routes every net again from its guides
+  and has not been run.
+- The top's one routing short at partition 3's east pins, its setup path
+  into the job clock gate, and 4 slew pins.
+- The top built against the routed partition's LEF, to GDS (the macros
+  check).
+- Flat insertion delay and skew. The trunk takes 264 ps to the partitions'
+  pins and the routed partition 347 to 416 ps inside, so the cap of 595 ps
+  cannot be met by balancing: the partition's own latency has to come down.
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
-- The top's timing of the partitions' constant outputs and `scan_out`: the
-  views carry the shift arcs and mark constant outputs (commit 9c328e8), and
-  the top's early run in CI passes all its constrained items; the whole run
-  is still to come.
 
 Known weaknesses:
 - At LANES = 2 a stretch of merged records taken from one side only runs at
@@ -133,6 +135,16 @@ Known weaknesses:
   (a probe with no edit started from track assignment over every net and
   had 232 violations at half of its first pass), although sign-off's routing
   check finds its input clean. How to keep the existing wires is not found.
+  In run R15 it also stopped three times on shift-enable pins without access
+  point (DRT-1231), on nets that the round had not edited.
+- The scan shift test's functional phase runs with reset held, so a chain
+  whose last register then holds 0 would not show a missing `scan_out`
+  gate; the fault runs broke partition chain 0 and top chain 16, whose last
+  registers hold 1.
+- The partition's ECO session reads port budgets against a mean-arrival
+  register of its own three-corner session, which differs from sign-off's
+  one-corner sessions by about 6 ps on port paths at FF (run R15), so its
+  hold margin of 8 ps stands for that difference.
 
 ## Layout of the repository
 
