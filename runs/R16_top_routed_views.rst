@@ -94,10 +94,25 @@ macros         pass                          the layout's partition LEF is
 crossings      pass                          the static entry for the
                                              partitions' scan_out matched
                                              nothing once the SDC held it at 0
+drc            pass (216 of 1,080 windows)   M7.W.2, 4 markers at x = 159 to
+                                             160 um (216 of 1,080 windows)
+levels         R11 not a pass                R13 not a pass
 =============  ============================  ===================================
 
+The run's summary line and the drc lines follow. The checks ir, clocks and
+constrained failed only on pending rows that had nothing left to cover.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3564 s
+           fail rule/M7.W.2: 4 of 'Max. horizontal width of M7 : 640nm' at (159.06, 222.01) in tolima_mrg,
+                (160.19, 222.54) in tolima_mrg, (159.06, 130.74) in tolima_mrg and 1 more; stock blocks have none
+   SIGNOFF FAIL tolima_mrg (not signed off): 19 passed; failed: crossings, macros, routing, ir, drc, clocks,
+                constrained; open: slack, electrical, levels
+
 The crossings entry was mended in the sign-off configuration after this
-run (commit f7646a1).
+run (commit f7646a1); a crossings-only run on the same database then
+passed.
 
 4. Reading
 ==========
@@ -123,6 +138,12 @@ root of the top's tree at 388 ps.
 Routing. The one short lies where ``out_data[991]`` reaches partition 3's
 pin ``out_data[223]`` among pins on every M6 track of the partition's east
 edge. The router held it through 41 passes.
+
+DRC. The pair of 1.0 um M7 straps that the top's grid sets over the
+partitions' supply pin midline (commit 9c9ca39) breaks M7's maximum width of
+0.64 um. The deck drew 216 of the die's 1,080 windows and found 4 markers on
+the pair; the pair runs the height of the block, so every window on it
+would. Straps of 0.64 um or less, more of them, are the fix.
 
 Clock tree. The project's flat check gives 672.4 ps of insertion against
 595 ps and 122.6 ps of skew against 100 ps over the 33,376 clk sinks at SS

@@ -39,11 +39,11 @@ global-route parasitics and are estimates.
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
-| Mutants caught, partition / top          | 85 % and 70 %       | pass at both levels (top 93.3 % and 80 %) | R11, R12            |
-| Coverage, lines and branches             | 90 %                | top 97.8 % and 96.6 %; partition passes   | R11, R12            |
+| Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 80 % | R13, R16       |
+| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
 | Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.05 % VDD, 1.55 % VSS with the partitions' own power | R13, R16 |
-| Routing, DRC, LVS, GDS                   | clean               | both levels routed with no violation; routing and lvs pass at sign-off at both levels, drc passes at both levels (the top on 216 of its 1,080 windows) | R11, R12 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean (routing, drc and lvs pass); top lvs passes, **1 routing short on M6 and 4 M7.W.2 markers on its M7 pair over the partitions' supply midline (miss)** | R13, R16 |
 
 ## Status
 
@@ -55,7 +55,8 @@ R16) passes IR drop (1.05 % and 1.55 % against 2 %), clock slew and its
 port constraints now, and misses setup by 32.2 ps on one path group into the
 dispatcher's job clock gate, hold at FF by 20.9 ps on 364 paths from its
 input registers into the partitions' write ports, slew on 4 pins, one
-routing short at partition 3's east pins, and the macros check, since its
+routing short at partition 3's east pins, M7's maximum width on the pair of
+M7 straps over the partitions' supply midline, and the macros check, since its
 placement was made against the placed partition's LEF. The levels check
 needs a passing partition. The flat clock insertion is 672.4 ps and the flat
 skew 122.6 ps. Each miss stands in `signoff/pending` with its figure.
@@ -104,6 +105,8 @@ Open:
   and has not been run.
 - The top's one routing short at partition 3's east pins, its setup path
   into the job clock gate, and 4 slew pins.
+- The top's M7 pair over the partitions' supply midline is 1.0 um wide
+  against M7's maximum of 0.64 um (drc, run R16).
 - The top built against the routed partition's LEF, to GDS (the macros
   check).
 - Flat insertion delay and skew. The trunk takes 264 ps to the partitions'
