@@ -44,13 +44,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partition supply pins are M6 straps, reached by the top's M7 straps. The
 # IR analysis draws each pin strap's current at its midpoint (x = 131.112 um
 # in the partition), where the top's 10.8 um strap pitch left 4.7 um of M6
-# and 7.8 % of drop (run R12). A VSS and VDD pair of 1 um M7 straps is set
+# and 7.8 % of drop (run R12). A VSS and VDD pair of M7 straps is set
 # 0.064 um either side of that line, fed by M8 straps every 5.4 um. The
 # offset was read back from the floorplan database, since pdngen moves a
-# macro grid's straps by 0.5 um.
+# macro grid's straps by 0.5 um. The straps are 0.544 um wide, as the top's
+# own, because M7 may be at most 0.64 um wide: the 1.0 um pair of run R16
+# broke M7.W.2.
 define_pdn_grid -name partitions -macro -cells mrg_engine -voltage_domains CORE \
   -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 1.0 -spacing 0.128 -pitch 200 -offset 130.548 \
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 200 -offset 130.776 \
   -number_of_straps 1
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
