@@ -125,10 +125,30 @@ partitions' pins at 199.8 ps (264.3 ps at SS) and the top's input registers
 at 313.6 ps (about 610 ps at SS). The top's registers are then early
 against the partitions' capture registers, and the short paths from the
 input registers into the write ports miss hold. The flow's own extraction
-of the routed top reads the same -20.9 ps at FF (TNS -2,516 ps), and the
-global-route database read with placement parasitics gives -18.5 ps, yet
-the repair at global route ended at its 20 ps margin with global-route
-parasitics. Which estimate misled the repair is not yet read.
+of the routed top reads the same -20.9 ps at FF (TNS -2,516 ps). Probes in
+sessions of their own (one corner or both, placement parasitics) then read
+the stage databases again.
+
+===============================  ==========================================
+Database and session             Worst hold, all endpoints
+===============================  ==========================================
+tree stage's repair, own log     +20.0 ps (its margin)
+4_cts.odb, FF alone              -17.3 ps (TNS -3,331 ps)
+4_cts.odb, both corners          -11.7 ps with the stage's written SDC,
+                                 -17.7 ps with the project's SDC
+4_cts.odb, a new repair at 20    +20.0 ps (1,419 more buffers), +18.4 ps
+ps, then detailed placement      after the placement
+5_1_grt.odb, FF alone            -18.5 ps (TNS -3,165 ps)
+===============================  ==========================================
+
+So the database that the tree stage wrote does not have the hold slack
+that its repair reported, while a repair on the reloaded database holds
+through detailed placement. The tree stage edits the tree through the
+database (clock_balance.tcl and clock_trunk.tcl create buffers and nets
+with odb calls) before its repair; that the timer in that session missed
+part of those edits is the likely cause, not yet shown. The global-route
+stage, a new session, repaired only 98 endpoints with global-route
+parasitics, so its estimate of the same paths differs as well.
 
 Setup at SS. The one setup path group left runs from partition 2's
 ``status[0]`` (628.8 ps from its clock pin, with 34.6 fF of top wire) into
