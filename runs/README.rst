@@ -35,6 +35,7 @@ R13    mrg_engine  12ec55c  routed, GDS  +6.6      0.0          -1.3    0       
 R14    tolima_mrg  4520e82  tree, GR     -15.7     -15.7        +20.0   0         \-     92,731
 R15    mrg_engine  8aa4054  ECO route    \-        \-           \-      \-        \-     \-
 R16    tolima_mrg  1f0732b  routed, GDS  -32.2     -54.6        -20.9   0         1      92,710
+R17    tolima_mrg  f7646a1  tree, GR     +25.9     0.0          -2.2    0         \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -50,7 +51,8 @@ repair's own at global route (hold at SS, with the flow's margin of 20 ps);
 R14 ran against R13's tree-stage views and was stopped in detailed routing
 with 10 violations at the end of a session. R15's ECO round stopped in
 detailed routing and wrote no database. R16's DRC is the router's count, one
-short that sign-off's routing check finds too.
+short that sign-off's routing check finds too. R17's figures are the
+repair's own at global route (hold the worst over both corners).
 
 2. Records
 ==========
@@ -75,3 +77,4 @@ short that sign-off's routing check finds too.
 - R15: the partition's timing ECO against sign-off's extraction, whose route
   stopped on pins without access point.
 - R16: the top against R13's routed views to GDS, and its whole sign-off.
+- R17: the top synthesised again against R13's routed LEF, to global route.

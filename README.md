@@ -64,8 +64,9 @@ skew 122.6 ps. Each miss stands in `signoff/pending` with its figure.
 The partition's timing ECO (`make engine-eco`, run R15) repaired its hold
 misses in the ECO session with 15 buffers, but its detailed route stopped on
 shift-enable pins without access point and wrote no database. The top was
-then synthesised again against the routed partition's LEF as a trial (not
-yet routed or recorded). `make signoff` has not run end to end from a clean
+then synthesised again against the routed partition's LEF and taken to
+global route (run R17): setup +25.9 ps and no overflow there, not yet
+routed. `make signoff` has not run end to end from a clean
 checkout; its stages ran one by one in runs R13 and R16.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
