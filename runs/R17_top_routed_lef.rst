@@ -63,3 +63,21 @@ comes back after routing is not known. The tree
 stage's database again reads worse hold at FF in a new session than its
 own repair reported, by less than in run R16, so the cause found there
 remains open.
+
+4. Trial of a Second Hold Repair
+================================
+
+A hold repair with placement parasitics at the start of the global-route
+stage (in its pre-route hook, a new session on R17's tree database) found
+1,164 ends under the 20 ps margin and mended them with 419 buffers (worst
++20.0 ps). Global routing then ended with 68 overflows, 53 of them on M5
+(GRT-0116), against none in R17 without it, and the stage stopped. The hook
+was not kept. Where the overflow lies, and whether the buffers or the
+legalization after them caused it, was not read.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1164 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 419 hold buffers.
+   Total          2759830        474009           17.18%             0 /  4 / 68
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.

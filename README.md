@@ -99,8 +99,10 @@ Open:
   partitions' at SS through cell delay stages, while the trunk to the
   partitions' pins is mostly wire, so at FF the top's side is early. The
   flow's repair at global route saw its 20 ps margin met although the
-  routed top reads -20.9 ps; a repair against extracted parasitics, or a
-  balance that holds at FF too, is next.
+  routed top reads -20.9 ps. A second repair ahead of global routing mended
+  them with 419 buffers but global routing then overflowed (68, run R17); a
+  repair against extracted parasitics, or a balance that holds at FF too,
+  is next.
 - The partition's last 1.3 ps of hold at FF needs an ECO whose route
   completes: `ECO_REROUTE_ALL=1` routes every net again from its guides
   and has not been run.
