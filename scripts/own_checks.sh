@@ -17,7 +17,10 @@ mkdir -p "$log_dir"
 engine=build/mrg_engine/results/asap7/mrg_engine/${ENGINE_VARIANT:-base}
 export ENGINE_NETLIST=$root/$engine/6_final.v
 export ENGINE_SPEF=$root/$engine/6_final.spef
-top=build/tolima_mrg/results/asap7/tolima_mrg/base
+# TOP_VARIANT=name takes a trial variant of the top
+top=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_VARIANT:-base}
+export TOP_NETLIST=$root/$top/6_final.v
+export TOP_SPEF=$root/$top/6_final.spef
 
 passed=0
 failed=0

@@ -8,14 +8,16 @@ patience = 4
 
 # The partition's views: the routed partition's in base, which the early run
 # in CI finds written from the placed partition; -D engine=eco reads the
-# timing ECO's.
+# timing ECO's. The top's own results are those of make in base; -D variant
+# reads a trial variant's.
 [vars]
-engine = "base"
+engine  = "base"
+variant = "base"
 
 [files]
-synth = "build/tolima_mrg/results/asap7/tolima_mrg/base/1_2_yosys.v"
-odb   = "build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.odb"
-gds   = "build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.gds"
+synth = "build/tolima_mrg/results/asap7/tolima_mrg/$variant/1_2_yosys.v"
+odb   = "build/tolima_mrg/results/asap7/tolima_mrg/$variant/6_final.odb"
+gds   = "build/tolima_mrg/results/asap7/tolima_mrg/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -154,18 +154,27 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-# The partition's repair at a 20 ps hold margin fixed all but a few shift
-# inputs and then added buffers to them without gain until it stopped at its
-# cap (RSZ-0060), which ends the stage. A repair that reaches the cap keeps
-# what it inserted, and the worst hold endpoint is reported.
-if { [catch { repair_timing_helper -max_buffer_percent 40 } message] } {
-  if { ![string match "*RSZ-0060*" $message] } {
-    error $message
+# With CTS_REPAIR_STAGE=1 the repair runs in a session of its own on the
+# written tree database (cts_repair.tcl). On the top's tree (probes of run R18) this
+# session read the worst hold at FF before repair as -55.3 ps on 1,374 ends,
+# where a new session on the same database read -72.7 ps on 1,754 ends; after
+# this session's repair met its 20 ps margin, a new session read -12.4 ps.
+if { [info exists ::env(CTS_REPAIR_STAGE)] && $::env(CTS_REPAIR_STAGE) } {
+  utl::info FLW 947 "cts_post: repair left to the stage that follows"
+} else {
+  estimate_parasitics -placement
+  # The partition's repair at a 20 ps hold margin fixed all but a few shift
+  # inputs and then added buffers to them without gain until it stopped at its
+  # cap (RSZ-0060), which ends the stage. A repair that reaches the cap keeps
+  # what it inserted, and the worst hold endpoint is reported.
+  if { [catch { repair_timing_helper -max_buffer_percent 40 } message] } {
+    if { ![string match "*RSZ-0060*" $message] } {
+      error $message
+    }
+    utl::warn FLW 946 "cts_post: repair stopped at its buffer cap ($message); its buffers are kept"
+    report_checks -path_delay min -format end -group_path_count 10
   }
-  utl::warn FLW 946 "cts_post: repair stopped at its buffer cap ($message); its buffers are kept"
-  report_checks -path_delay min -format end -group_path_count 10
+  detailed_placement
+  check_placement -verbose
 }
-detailed_placement
-check_placement -verbose
 global_connect

@@ -14,6 +14,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair after the tree runs in a session of its own (cts_repair.tcl), with
+# the kit's hold cells that the trunk script allows in the tree stage.
+export CTS_REPAIR_STAGE = 1
+export CTS_REPAIR_CELLS = HB*xp67*
 export PRE_CTS_TCL            = $(COMMON_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/cts_post.tcl
 export PROJECT_SDC            = $(SDC_FILE)

@@ -20,6 +20,7 @@ TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/com
 TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
 TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl
 TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_mrg/clock_trunk.tcl \
+                   flow/common/cts_repair.tcl \
                    flow/common/clock_balance.tcl \
                    $(TOP_ABSTRACT)/mrg_engine_clock_latency.txt
 
@@ -75,8 +76,10 @@ top-grt:   $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# The tree stage, then its repair in a session of its own
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/stamps/cts
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/stamps/grt
 	$(TOP_ORFS) do-5_1_grt

@@ -8,8 +8,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 
-engine_netlist=build/mrg_engine/results/asap7/mrg_engine/base/6_final.v
-top_netlist=build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.v
+engine_netlist=build/mrg_engine/results/asap7/mrg_engine/${ENGINE_VARIANT:-base}/6_final.v
+top_netlist=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_VARIANT:-base}/6_final.v
 build=build/reset_x
 plusargs=""
 

@@ -9,10 +9,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 
 level=both
-engine_netlist=build/mrg_engine/results/asap7/mrg_engine/base/6_final.v
-top_netlist=build/tolima_mrg/results/asap7/tolima_mrg/base/6_final.v
+engine_netlist=build/mrg_engine/results/asap7/mrg_engine/${ENGINE_VARIANT:-base}/6_final.v
+top_netlist=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_VARIANT:-base}/6_final.v
+# The chains are stitched at placement, which a timing ECO keeps.
 engine_report=build/mrg_engine/reports/asap7/mrg_engine/base/scan_chains.rpt
-top_report=build/tolima_mrg/reports/asap7/tolima_mrg/base/scan_chains.rpt
+top_report=build/tolima_mrg/reports/asap7/tolima_mrg/${TOP_VARIANT:-base}/scan_chains.rpt
 build=build/scan
 fault=no
 
