@@ -138,7 +138,10 @@ $(ENGINE_WORK)/stamps/eco: content-stamps
 # since a split leaf moved its sinks early enough to need more hold buffers.
 # Seven threads leave room for the top's detailed route alongside.
 ENGINE_ECO_SPEF := $(BUILD)/signoff/mrg_engine_parasitics
-ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=8 ECO_CLOCK_SPLIT=0 NUM_CORES=7 \
+# Its route takes every net again from its guides (ECO_REROUTE_ALL=1), since
+# the incremental route stopped three times on shift-enable pins without
+# access point (run R15); the full route ended with no violation (run R19).
+ENGINE_ECO_SETTINGS = HOLD_SLACK_MARGIN=8 ECO_CLOCK_SPLIT=0 NUM_CORES=7 ECO_REROUTE_ALL=1 \
   ECO_SPEF_DIR=$(ENGINE_ECO_SPEF)/parasitics \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
@@ -231,13 +234,15 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff signoff own-checks
 
-handoff: engine-abstract $(TOP_RESULTS)/6_final.gds \
+# The partition handed off and signed off is the ECO's, whose pins and LEF
+# are those of the flow's routed partition that the top was built against.
+handoff: engine-abstract engine-views $(TOP_RESULTS)/6_final.gds \
          $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg_fast.lib
 	mkdir -p $(HANDOFF)/mrg_engine $(HANDOFF)/tolima_mrg
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
-	cp $(ENGINE_RESULTS)/mrg_engine.lef $(ENGINE_RESULTS)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
+	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
+	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
+	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
+	cp $(ENGINE_ECO)/mrg_engine.lef $(ENGINE_ECO)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
 	cp constraints/mrg_engine_func.sdc constraints/mrg_engine_shift.sdc $(HANDOFF)/mrg_engine/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
@@ -248,9 +253,9 @@ handoff: engine-abstract $(TOP_RESULTS)/6_final.gds \
 # Every level to GDS, sign-off of each level, then the project's own checks
 signoff: handoff
 	status=0; \
-	signoff run signoff/mrg_engine.toml --out build/signoff/mrg_engine || status=1; \
-	signoff run signoff/tolima_mrg.toml --out build/signoff/tolima_mrg || status=1; \
-	scripts/own_checks.sh || status=1; \
+	signoff run signoff/mrg_engine.toml -D variant=eco --out build/signoff/mrg_engine || status=1; \
+	signoff run signoff/tolima_mrg.toml -D engine=eco --out build/signoff/tolima_mrg || status=1; \
+	ENGINE_VARIANT=eco scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:

@@ -17,7 +17,7 @@ TOP_CONSTRAINTS := $(wildcard constraints/tolima_mrg_func.sdc)
 TOP_VIEWS       := $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_ABSTRACT)/mrg_engine_slow.lib \
                    $(TOP_ABSTRACT)/mrg_engine_fast.lib $(TOP_ABSTRACT)/mrg_engine_typical.lib
 TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/common/asap7.mk
-TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn,flow/tolima_mrg/$(script).tcl)
+TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn pins_clear,flow/tolima_mrg/$(script).tcl)
 TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl
 TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_mrg/clock_trunk.tcl \
                    flow/common/cts_repair.tcl \
@@ -90,8 +90,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT)/6_final.gds
-	$(TOP_ORFS) do-gds
+# The GDS takes the partition after its timing ECO, whose LEF is the same
+TOP_ENGINE_GDS ?= $(BUILD)/mrg_engine/results/asap7/mrg_engine/eco/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	cmp $(TOP_ABSTRACT)/mrg_engine.lef $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	$(TOP_ORFS) ENGINE_GDS=$(TOP_ENGINE_GDS) do-gds
 
 # Timing ECO on the routed top, finished as a variant of its own. The typical
 # corner takes the partition's typical view.
