@@ -63,6 +63,7 @@ export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pins_clear.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
