@@ -36,7 +36,7 @@ R14    tolima_mrg  4520e82  tree, GR     -15.7     -15.7        +20.0   0       
 R15    mrg_engine  8aa4054  ECO route    \-        \-           \-      \-        \-     \-
 R16    tolima_mrg  1f0732b  routed, GDS  -32.2     -54.6        -20.9   0         1      92,710
 R17    tolima_mrg  f7646a1  tree, GR     +25.9     0.0          -2.2    0         \-     \-
-R18    tolima_mrg  c22a7b5  tree, GR     +3.9      0.0          +16.5   0         \-     \-
+R18    tolima_mrg  c22a7b5  routed, GDS  -0.5      -0.5         -0.7    0         2      \-
 R19    mrg_engine  f7646a1  ECO, GDS     +11.3     0.0          +1.5    0         0      \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
@@ -55,9 +55,8 @@ with 10 violations at the end of a session. R15's ECO round stopped in
 detailed routing and wrote no database. R16's DRC is the router's count, one
 short that sign-off's routing check finds too. R17's figures are the
 repair's own at global route (hold the worst over both corners). R18's are
-a new session's on its global-route database with global-route parasitics
-(setup at SS, hold at FF); its detailed route had not ended when this
-table was written. R19's are sign-off's on the ECO's routed database (hold
+sign-off's timing group on its routed database (hold at FF), and its DRC is
+the router's count; its global-route figures are in its record. R19's are sign-off's on the ECO's routed database (hold
 at FF); its sign-off passes.
 
 2. Records
@@ -85,6 +84,6 @@ at FF); its sign-off passes.
 - R16: the top against R13's routed views to GDS, and its whole sign-off.
 - R17: the top synthesised again against R13's routed LEF, to global route.
 - R18: the top from R17's synthesis with the tree stage's repair in a
-  session of its own, to detailed route.
+  session of its own, to GDS and sign-off's timing group.
 - R19: the partition's timing ECO with every net routed again, to GDS and
   a passing sign-off.

@@ -64,7 +64,8 @@ openroad_script="openroad -no_init -no_splash -threads 1 -exit"
 
 step vt_share_engine    env DATABASE=$engine/6_final.odb LIMIT=25 $openroad_script scripts/check_vt_share.tcl
 step vt_share_top       env DATABASE=$top/6_final.odb LIMIT=25 $openroad_script scripts/check_vt_share.tcl
-step utilization_engine env LEVEL=mrg_engine DATABASE=$engine/2_floorplan.odb $openroad_script scripts/check_utilization.tcl
+# The ECO keeps the flow's floorplan, so starting utilization reads the base variant.
+step utilization_engine env LEVEL=mrg_engine DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb $openroad_script scripts/check_utilization.tcl
 step utilization_top    env LEVEL=tolima_mrg DATABASE=$top/3_3_place_gp.odb $openroad_script scripts/check_utilization.tcl
 step channels           env DATABASE="$engine/6_final.odb $top/6_final.odb" $openroad_script scripts/check_channels.tcl
 

@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block, run R16](runs/pictures/tolima_mrg_routed_r16.png)
+![Routed block, run R18](runs/pictures/tolima_mrg_routed_r18.png)
 
 ## Targets and results
 
@@ -22,52 +22,54 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | +6.6 ps at SS, routed, sign-off       | R13, 12ec55c        |
-| Core clock, partition, hold              | no negative slack   | +3.4 ps at SS and TT; **-1.3 ps at FF (4 write-port input registers), routed, sign-off (miss)** | R13, 12ec55c |
-| Core clock, top, setup                   | no negative slack   | **-32.2 ps at SS (4 endpoints, partition status into the job clock gate), routed, sign-off; flat -49.8 ps (16 endpoints) (miss)** | R16, 1f0732b |
-| Core clock, top, hold                    | no negative slack   | **-20.9 ps at FF (364 endpoints, top input registers into the partitions' write ports), routed, sign-off; flat -0.9 ps at SS, -34.1 ps at FF (571 endpoints) (miss)** | R16, 1f0732b |
+| Core clock, partition, setup             | 909 ps, no negative slack | +11.3 ps at SS, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
+| Core clock, partition, hold              | no negative slack   | +4.3 ps at SS, +5.8 ps at TT, +1.5 ps at FF, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
+| Core clock, top, setup                   | no negative slack   | **-0.5 ps at SS (1 endpoint inside the dispatcher), routed, sign-off's timing checks; flat -2.9 ps (4 endpoints, ports into the west ready registers) (miss)** | R18, c22a7b5 |
+| Core clock, top, hold                    | no negative slack   | **-0.7 ps at FF (1 endpoint, the port out_ready into partition 1), routed, sign-off's timing checks (miss)**; flat +17.5 ps at SS | R18, c22a7b5 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
 | Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 51.5 % of both strips                     | R16 (R14's placement), scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | **51.49 % of both strips, one buffer outside them (miss)**; 51.5 % in R16 | R18, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | **672.4 ps (miss)**                       | R16, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | **122.6 ps over 33,376 clk sinks (miss)**; ring_clk 12.2 ps | R16, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | **672.9 ps (miss)**                       | R18, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **110.7 ps over 33,376 clk sinks (miss)**; ring_clk 11.4 ps | R18, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
 | Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 80 % | R13, R16       |
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.05 % VDD, 1.55 % VSS with the partitions' own power | R13, R16 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean (routing, drc and lvs pass); top lvs passes, **1 routing short on M6 and 4 M7.W.2 markers on its M7 pair over the partitions' supply midline (miss)** | R13, R16 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.05 % VDD, 1.55 % VSS with the partitions' own power | R19, R16 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top lvs passes (R16), **router's count 2 faults on M6 at partition edges (R18), 4 M7.W.2 markers on R16's M7 pair (miss)** | R19, R16, R18 |
 
 ## Status
 
-The design is not signed off. Both levels are routed and have their GDS,
-and each has had a whole `signoff` run with `--record` on its final
-database. The partition (run R13) passes every check but hold at FF, which
-misses by 1.3 ps on four input registers of the write ports. The top (run
-R16) passes IR drop (1.05 % and 1.55 % against 2 %), clock slew and its
-port constraints now, and misses setup by 32.2 ps on one path group into the
-dispatcher's job clock gate, hold at FF by 20.9 ps on 364 paths from its
-input registers into the partitions' write ports, slew on 4 pins, one
-routing short at partition 3's east pins, M7's maximum width on the pair of
-M7 straps over the partitions' supply midline, and the macros check, since its
-placement was made against the placed partition's LEF. The levels check
-needs a passing partition. The flat clock insertion is 672.4 ps and the flat
-skew 122.6 ps. Each miss stands in `signoff/pending` with its figure.
+The partition `mrg_engine` is signed off: `signoff run signoff/mrg_engine.toml
+-D variant=eco` gives SIGNOFF PASS with 28 checks on the database of its
+timing ECO (run R19, which routes every net again from its guides), setup
++11.3 ps at SS and hold +1.5 ps at FF. The top is not signed off. Its last
+whole sign-off run (run R16) missed setup by 32.2 ps into the dispatcher's
+job clock gate, hold at FF by 20.9 ps on 364 paths from its input registers
+into the partitions' write ports, slew on 4 pins, one routing short at
+partition 3's east pins, M7's maximum width on the pair of M7 straps over the
+partitions' supply midline, the macros check (placement made against the
+placed partition's LEF) and the levels check (the partition then failed).
+Each miss stands in `signoff/pending` with its figure.
 
-The partition's timing ECO (`make engine-eco`, run R15) repaired its hold
-misses in the ECO session with 15 buffers, but its detailed route stopped on
-shift-enable pins without access point and wrote no database. The top was
-then synthesised again against the routed partition's LEF and taken to
-global route (run R17): setup +25.9 ps and no overflow there, not yet
-routed. `make signoff` has not run end to end from a clean
-checkout; its stages ran one by one in runs R13 and R16.
+Run R18 builds the top again from run R17's synthesis against the routed
+partition's LEF, with the narrower M7 pair and with the repair after the
+tree in a session of its own, since the tree stage's session read hold at
+FF about 17 ps better than any later session. It is routed (2 router faults
+left at partition edges) and has its GDS with the ECO's partition. Sign-off's
+timing group on it reads setup -0.5 ps at SS and hold -0.7 ps at FF, one end
+each; clock slew at TT misses on 4 registers behind the job clock gate, slew
+on 4 pins, and 16 `scan_out` ports lack a buffer. A whole sign-off run on it
+has not been made. The flat clock insertion is 672.9 ps and the flat skew
+110.7 ps (run R18). `make signoff` has not run end to end from a clean
+checkout; its stages ran one by one in runs R13, R16, R18 and R19.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
@@ -94,27 +96,23 @@ Closed:
   bit at 0 with `scan_en` low at both levels (passing on runs R13 and R16).
 
 Open:
-- Hold at FF between the top's input registers and the partitions' write
-  ports (run R16). The top's registers are balanced against the
-  partitions' at SS through cell delay stages, while the trunk to the
-  partitions' pins is mostly wire, so at FF the top's side is early. The
-  flow's repair at global route saw its 20 ps margin met although the
-  routed top reads -20.9 ps. A second repair ahead of global routing mended
-  them with 419 buffers but global routing then overflowed (68, run R17); a
-  repair against extracted parasitics, or a balance that holds at FF too,
-  is next.
-- The partition's last 1.3 ps of hold at FF needs an ECO whose route
-  completes: `ECO_REROUTE_ALL=1` routes every net again from its guides
-  and has not been run.
-- The top's one routing short at partition 3's east pins, its setup path
-  into the job clock gate, and 4 slew pins.
-- The top's M7 pair over the partitions' supply midline is 1.0 um wide
-  against M7's maximum of 0.64 um (drc, run R16).
-- The top built against the routed partition's LEF, to GDS (the macros
-  check).
-- Flat insertion delay and skew. The trunk takes 264 ps to the partitions'
-  pins and the routed partition 347 to 416 ps inside, so the cap of 595 ps
-  cannot be met by balancing: the partition's own latency has to come down.
+- The top's whole sign-off on run R18's routed database (only the timing
+  group ran): setup -0.5 ps at SS and hold -0.7 ps at FF on one end each,
+  register clock slew 123.2 ps at TT on 4 registers behind the job clock
+  gate, slew 374.8 ps on 4 pins, 16 `scan_out` ports without a buffer, and
+  the router's 2 faults at partition edges. These are local; a scripted ECO
+  on the routed database, or a route from R18's global route with the edge
+  and port fixes, is next.
+- The top's drc with the 0.544 um M7 pair (commit 7c26a50) and its macros
+  and levels checks against the routed partition (run R18) are not yet
+  judged in a whole run.
+- The south ports under supply straps: fixed in the flow (commit 34ad3fd),
+  not yet in a routed run.
+- Flat insertion delay and skew (672.9 and 110.7 ps, run R18). The trunk
+  takes 264 ps to the partitions' pins and the routed partition 346 to
+  417 ps inside, so the cap of 595 ps cannot be met by balancing: the
+  partition's own latency has to come down.
+- Starting utilization of the top's strips, 51.49 % (run R18).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
 Known weaknesses:
