@@ -25,7 +25,7 @@ global-route parasitics and are estimates.
 | Core clock, partition, setup             | 909 ps, no negative slack | +11.3 ps at SS, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
 | Core clock, partition, hold              | no negative slack   | +4.3 ps at SS, +5.8 ps at TT, +1.5 ps at FF, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
 | Core clock, top, setup                   | no negative slack   | **-0.5 ps at SS (1 endpoint inside the dispatcher), routed, sign-off's timing checks; flat -2.9 ps (4 endpoints, ports into the west ready registers) (miss)** | R18, c22a7b5 |
-| Core clock, top, hold                    | no negative slack   | **-0.7 ps at FF (1 endpoint, the port out_ready into partition 1), routed, sign-off's timing checks (miss)**; flat +17.5 ps at SS | R18, c22a7b5 |
+| Core clock, top, hold                    | no negative slack   | **-0.7 ps at FF (1 endpoint, the port out_ready into partition 1), routed, sign-off's timing checks; flat -7.0 ps at FF (12 endpoints into the partitions' write-stage registers) (miss)**; flat +17.5 ps at SS | R18, c22a7b5 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
