@@ -137,9 +137,11 @@ partition 1's ``out_ready``, whose budget counts from the mean clock
 arrival. The register clock slew misses are 4 registers of
 ``u_dispatch/job`` behind the job clock gate: the tree stage's slew step
 left two drivers over its 50 ps at SS (143.0 ps) since it only climbs the
-buffer list and the gate is no buffer. The 16 ``scan_out`` ports come
-straight from the partitions' chain ends; run R16's netlist had buffers
-there, and which step left them out this time was not read.
+buffer list and the gate is no buffer. The 16 ``scan_out`` ports come straight from the partitions' chain ends.
+The placer's port buffering inserted 542 output buffers here against 558 in
+run R16's placement, 16 fewer; the likely cause, not yet tested, is the
+func SDC's constant on the partitions' ``scan_out`` pins (commit f53736e,
+after run R16), which leaves those port nets constant for the resizer.
 
 5. Reading
 ==========
