@@ -143,6 +143,14 @@ run R16's placement, 16 fewer; the likely cause, not yet tested, is the
 func SDC's constant on the partitions' ``scan_out`` pins (commit f53736e,
 after run R16), which leaves those port nets constant for the resizer.
 
+The project's own checks ran on R18's top and R19's partition
+(``ENGINE_VARIANT=eco TOP_VARIANT=r18 scripts/own_checks.sh``): 7 passed,
+0 failed, 5 listed misses (the strips' starting utilization, flat clock
+insertion and skew, flat setup at SS, flat hold at FF, and sustained
+latency); the gate-level scan shift (both phases) and four-state reset
+tests pass on both netlists. A first run of them was garbled by an edit of
+the script while it ran, and was stopped and made again.
+
 5. Reading
 ==========
 
