@@ -250,6 +250,20 @@ if { ![grt::have_routes] } {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# ECO_PORT_BUFFER names the master that buffers the signal ports that match
+# ECO_PORT_BUFFER_PORTS and have no buffer (port_buffers.tcl).
+if { [env_var_exists_and_non_empty ECO_PORT_BUFFER] } {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  set before [eco_masters]
+  set slack  [eco_slack]
+  buffer_bare_ports $::env(ECO_PORT_BUFFER) $::env(ECO_PORT_BUFFER_PORTS)
+  eco_step 1028 "port buffers" $before $slack
+}
+
+# ----------------------------------------------------------------------------
 # Clock slew at the typical corner
 # ----------------------------------------------------------------------------
 
@@ -539,6 +553,33 @@ if { [env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL) }
     }
   }
   utl::info FLW 1027 "eco: wires of $cleared nets removed, every net is routed from its guides"
+}
+
+# ECO_FAULT_REPORT names the input's router fault report (5_route_drc.rpt):
+# the nets that its faults name are routed again from their guides.
+if { [env_var_exists_and_non_empty ECO_FAULT_REPORT] } {
+  set report_file $::env(ECO_FAULT_REPORT)
+  if { ![file exists $report_file] } {
+    utl::error FLW 1029 "eco: $report_file does not exist"
+  }
+  set stream [open $report_file]
+  set fault_nets {}
+  foreach line [split [read $stream] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend fault_nets $name
+    }
+  }
+  close $stream
+  set cleared 0
+  foreach name [lsort -unique $fault_nets] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 1030 "eco: net $name of $report_file is not in the design"
+    }
+    incr cleared [eco_unroute $net]
+  }
+  utl::info FLW 1031 "eco: [llength [lsort -unique $fault_nets]] nets named in [file tail $report_file],\
+    wires of $cleared removed"
 }
 
 # The router can stop on a pin without access point (DRT-1231) of a net that

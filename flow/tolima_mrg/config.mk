@@ -72,4 +72,10 @@ export POST_PDN_TCL        = $(TOP_FLOW)/pins_clear.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.62
+
+# buffer_ports leaves out the scan_out ports, whose partition pins the
+# functional constraints hold at 0; they get their buffer after placement.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/place_port_buffers.tcl
+export PORT_BUFFER_CELL      = BUFx2_ASAP7_75t_L
+export PORT_BUFFER_PORTS     = scan_out*
 include $(TOP_FLOW)/route.mk

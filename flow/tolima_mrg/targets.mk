@@ -18,7 +18,8 @@ TOP_VIEWS       := $(TOP_ABSTRACT)/mrg_engine.lef $(TOP_ABSTRACT)/mrg_engine_slo
                    $(TOP_ABSTRACT)/mrg_engine_fast.lib $(TOP_ABSTRACT)/mrg_engine_typical.lib
 TOP_SETUP       := flow/tolima_mrg/config.mk flow/tolima_mrg/sources.mk flow/common/asap7.mk
 TOP_PLAN        := $(foreach script,plan outline pins macros tapcell pdn pins_clear,flow/tolima_mrg/$(script).tcl)
-TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl
+TOP_PLACE       := flow/tolima_mrg/route.mk flow/common/scan_stitch.tcl flow/common/place_port_buffers.tcl \
+                   flow/common/port_buffers.tcl
 TOP_CTS         := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/tolima_mrg/clock_trunk.tcl \
                    flow/common/cts_repair.tcl \
                    flow/common/clock_balance.tcl \
@@ -98,22 +99,42 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ENGINE_GDS) $(dir $
 	$(TOP_ORFS) ENGINE_GDS=$(TOP_ENGINE_GDS) do-gds
 
 # Timing ECO on the routed top, finished as a variant of its own. The typical
-# corner takes the partition's typical view.
-TOP_ECO := $(TOP_WORK)/results/asap7/tolima_mrg/eco
+# corner takes the partition's typical view. The round reads the flow's own
+# extraction, whose names keep the escaped '/' of the gated clocks' tree nets;
+# sign-off's extraction leaves them bare, and OpenROAD then finds no
+# parasitics for 688 drivers of those trees (run R18).
+TOP_ECO_VARIANT ?= eco
+TOP_ECO := $(TOP_WORK)/results/asap7/tolima_mrg/$(TOP_ECO_VARIANT)
+
+# The round times the top against the partition that its GDS takes.
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+               ENGINE_ABSTRACT=$(patsubst %/,%,$(dir $(TOP_ENGINE_GDS)))
+
+# Margins of 10 ps: at 20 ps, 421 hold ends of R18 at FF would take delay
+# cells, against 39 at 10. Ports without a buffer get one, and the nets that
+# the route's faults name are routed again.
+TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 NUM_CORES=8 \
+  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+  'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
 
 $(TOP_WORK)/stamps/eco: content-stamps
-	scripts/content_stamp.sh $@ flow/common/eco.tcl
+	scripts/content_stamp.sh $@ flow/common/eco.tcl flow/common/port_buffers.tcl
 
 $(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/stamps/eco
-	ECO_INPUT=$< $(TOP_ORFS) FLOW_VARIANT=eco \
+	ECO_INPUT=$< $(TOP_ECO_ORFS) $(TOP_ECO_SETTINGS) \
 	  'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/5_route.odb $(TOP_ABSTRACT)/6_final.gds
-	$(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb
+	$(TOP_ECO_ORFS) do-finish
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	cmp $(TOP_ABSTRACT)/mrg_engine.lef $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	rm -f $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_1_merged.gds
+	$(TOP_ECO_ORFS) do-gds
 
 $(TOP_REPORTS)/3_5_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	REPORT_ODB=$< TIMING_REPORT=$@ $(TOP_ORFS) run \

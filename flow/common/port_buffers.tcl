@@ -1,0 +1,120 @@
+# ============================================================================
+# port_buffers.tcl : a buffer at every signal port that has none
+# ============================================================================
+
+# buffer_ports leaves out ports whose net is held by case analysis: at the top
+# the partitions' scan_out pins are held at 0 in the functional constraints,
+# and 16 scan_out ports of run R18 met a partition pin with no buffer between
+# (sign-off's port_buffers item), while the out_data ports that partition pins
+# drive directly passed it. The ports are therefore named by a pattern. The
+# buffers are made in the database, so the same procedure serves a placed
+# design and a routed one in an ECO window.
+
+# An output port is served when its net has one driver, a buffer that drives
+# the port alone; an input port when every load on its net is a buffer.
+proc port_buffer_is_buffer { iterm } {
+  return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc port_buffer_needed { bterm } {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    return 0
+  }
+  set drivers {}
+  set loads   {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [$bterm getIoType] == "OUTPUT" } {
+    # An undriven port or one tied to a constant does not switch.
+    if { [llength $drivers] == 0 || [regexp {^TIE} [[[[lindex $drivers 0] getInst] getMaster] getName]] } {
+      return 0
+    }
+    return [expr { [llength $drivers] != 1 || [llength $loads] != 0
+                   || [llength [$net getBTerms]] != 1
+                   || ![port_buffer_is_buffer [lindex $drivers 0]] }]
+  }
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm $loads {
+      if { ![port_buffer_is_buffer $iterm] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Location of a port's first pin shape, moved into the core area
+proc port_buffer_location { bterm } {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set x [[$block getDieArea] xMin]
+  set y [[$block getDieArea] yMin]
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    break
+  }
+  set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+  return [list $x $y]
+}
+
+# Buffers every port that matches one of patterns and needs a buffer, with
+# master_name, and returns the ports' names. Output ports keep their net, which
+# the buffer then drives; input ports keep theirs, which then drives the buffer
+# alone.
+proc buffer_bare_ports { master_name patterns } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 1101 "port_buffers: no master $master_name"
+  }
+  set done {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        set matched 1
+      }
+    }
+    if { !$matched || ![port_buffer_needed $bterm] } {
+      continue
+    }
+    set net  [$bterm getNet]
+    set name "port_buffer_[llength $done]"
+    while { [$block findInst $name] != "NULL" || [$block findNet "${name}_net"] != "NULL" } {
+      append name "_"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [port_buffer_location $bterm] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "${name}_net"]
+    if { [$bterm getIoType] == "OUTPUT" } {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    }
+    lappend done [$bterm getName]
+  }
+  utl::info FLW 1102 "port_buffers: [llength $done] ports buffered with $master_name\
+    [lrange $done 0 7][expr { [llength $done] > 8 ? " ..." : "" }]"
+  return $done
+}
