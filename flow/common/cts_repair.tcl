@@ -17,10 +17,14 @@ if { [env_var_exists_and_non_empty CTS_REPAIR_CELLS] } {
   }
 }
 
+# The constraints' port budgets take the register nearest the mean clock
+# arrival when they are read, so the tree is propagated and its wires
+# estimated first.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 
 proc cts_repair_worst { } {
   set figures {}

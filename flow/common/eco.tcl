@@ -89,10 +89,6 @@ set ::env(RESULTS_DIR) [file dirname $input]
 load_design [file tail $input] [file tail $input_sdc]
 set ::env(RESULTS_DIR) $results
 
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -124,6 +120,17 @@ foreach corner $::env(CORNERS) {
   utl::info FLW 1026 "eco: corner $corner reads [file tail [file dirname $spef]]/[file tail $spef]"
   read_spef -corner $corner $spef
 }
+
+# The constraints' port budgets take the register nearest the mean clock
+# arrival when they are read, so they are read once the extraction is in.
+# Read ahead of it (as up to commit a9d9f6f), they took a register whose
+# arrival at FF was 30.8 ps before the mean that sign-off's FF session takes
+# (run R18's ECO): hold into u_engine_1/out_ready then read -6.8 ps at FF in a
+# new session, and +2.0 ps with the extraction read first.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 set slack_input [eco_slack]
 utl::info FLW 1003 "eco: [file tail $input] loaded, worst setup/hold $slack_input"
 
@@ -260,6 +267,7 @@ if { [env_var_exists_and_non_empty ECO_PORT_BUFFER] } {
   set before [eco_masters]
   set slack  [eco_slack]
   buffer_bare_ports $::env(ECO_PORT_BUFFER) $::env(ECO_PORT_BUFFER_PORTS)
+  move_port_buffers $::env(ECO_PORT_BUFFER_PORTS)
   eco_step 1028 "port buffers" $before $slack
 }
 
@@ -638,6 +646,8 @@ file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco.spef
 }
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 utl::info FLW 1022 "eco: worst setup/hold $slack_input -> [eco_slack] after extraction"
 
 file rename -force $results/5_route.tmp.odb $results/5_route.odb

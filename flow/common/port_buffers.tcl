@@ -49,7 +49,11 @@ proc port_buffer_needed { bterm } {
   return 0
 }
 
-# Location of a port's first pin shape, moved into the core area
+# An output port's buffer stands beside its driver, so that the buffer drives
+# the wire to the port: placed at the port, the scan_out buffers of the ECO on
+# run R18 took the wire from the partitions' west pins to the south ports on
+# their inputs, up to 821.5 ps of slew at SS against 320 ps. An input port's
+# buffer stands at the port. The location is moved into the core area.
 proc port_buffer_location { bterm } {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -61,9 +65,74 @@ proc port_buffer_location { bterm } {
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     break
   }
+  if { [$bterm getIoType] == "OUTPUT" } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if { $found } {
+          set x $pin_x
+          set y $pin_y
+        }
+      }
+    }
+  }
   set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
   return [list $x $y]
+}
+
+# Moves the buffer of each output port that matches one of patterns to its
+# driver, where it stands more than 5 um from it, and returns the buffers'
+# names. A buffer's driver is the other pin on its input net.
+proc move_port_buffers { patterns } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        set matched 1
+      }
+    }
+    set net [$bterm getNet]
+    if { !$matched || [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [port_buffer_needed $bterm] } {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer == "" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if { !$found } {
+      continue
+    }
+    set core [$block getCoreArea]
+    set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+    lassign [$buffer getLocation] x0 y0
+    if { abs($x - $x0) + abs($y - $y0) > 5 * $dbu } {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend moved [$buffer getName]
+    }
+  }
+  utl::info FLW 1103 "port_buffers: [llength $moved] port buffers moved to their drivers"
+  return $moved
 }
 
 # Buffers every port that matches one of patterns and needs a buffer, with

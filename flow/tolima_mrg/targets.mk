@@ -123,7 +123,11 @@ top-eco: $(TOP_ECO)/6_final.gds
 $(TOP_WORK)/stamps/eco: content-stamps
 	scripts/content_stamp.sh $@ flow/common/eco.tcl flow/common/port_buffers.tcl
 
+# The variant keeps the synthesized netlist that the routed top came from,
+# which sign-off compares with the layout.
 $(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/stamps/eco
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
 	ECO_INPUT=$< $(TOP_ECO_ORFS) $(TOP_ECO_SETTINGS) \
 	  'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
