@@ -49,11 +49,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # offset was read back from the floorplan database, since pdngen moves a
 # macro grid's straps by 0.5 um. The straps are 0.544 um wide, as the top's
 # own, because M7 may be at most 0.64 um wide: the 1.0 um pair of run R16
-# broke M7.W.2.
+# broke M7.W.2. One 0.544 um pair gave 2.46 % of drop on VSS at partition 3's
+# midpoint (run R18's ECO, against 2 %, and 1.55 % with R16's 1.0 um pair), so
+# three pairs stand side by side, 0.128 um apart, the middle one where the
+# single pair stood.
 define_pdn_grid -name partitions -macro -cells mrg_engine -voltage_domains CORE \
   -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 200 -offset 130.776 \
-  -number_of_straps 1
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 1.344 -offset 129.432 \
+  -number_of_straps 3
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
