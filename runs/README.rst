@@ -38,6 +38,9 @@ R16    tolima_mrg  1f0732b  routed, GDS  -32.2     -54.6        -20.9   0       
 R17    tolima_mrg  f7646a1  tree, GR     +25.9     0.0          -2.2    0         \-     \-
 R18    tolima_mrg  c22a7b5  routed, GDS  -0.5      -0.5         -0.7    0         2      \-
 R19    mrg_engine  f7646a1  ECO, GDS     +11.3     0.0          +1.5    0         0      \-
+R20    tolima_mrg  a9d9f6f  tree, GR     \-        \-           \-      0         \-     \-
+R21    tolima_mrg  a9470f9  tree, GR     +25.4     0.0          +14.0   0         \-     \-
+R22    tolima_mrg  a9d9f6f  ECO, GDS     +2.5      0.0          +2.1    0         2      \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -57,7 +60,11 @@ short that sign-off's routing check finds too. R17's figures are the
 repair's own at global route (hold the worst over both corners). R18's are
 sign-off's timing group on its routed database (hold at FF), and its DRC is
 the router's count; its global-route figures are in its record. R19's are sign-off's on the ECO's routed database (hold
-at FF); its sign-off passes.
+at FF); its sign-off passes. R20 was stopped in the incremental route
+after its global-route repair. R21's figures are a new session's on its
+global-route database (hold at FF). R22's are sign-off's whole run on the
+first ECO of R18's routed top (hold at FF), and its DRC is the router's
+count, which sign-off's routing check finds too.
 
 2. Records
 ==========
@@ -87,3 +94,7 @@ at FF); its sign-off passes.
   session of its own, to GDS and sign-off's timing group.
 - R19: the partition's timing ECO with every net routed again, to GDS and
   a passing sign-off.
+- R20: the top with the south ports cleared and the ``scan_out`` buffers,
+  stopped in global routing.
+- R21: the top with three M7 pairs over each partition, to global route.
+- R22: the first timing ECO on R18's routed top, and its whole sign-off.

@@ -17,16 +17,16 @@ mrg_engine,wire_length_um,283206
 tolima_mrg,bench_cycles,20977
 tolima_mrg,bench_elements_per_lane_cycle,1
 tolima_mrg,bench_port_latency_cycles,15
-tolima_mrg,cell_area_um2,3808.15
+tolima_mrg,cell_area_um2,3894.26
 tolima_mrg,core_area_um2,103976
 tolima_mrg,die_area_um2,104677
 tolima_mrg,excepted_endpoints,324
 tolima_mrg,exceptions,17
-tolima_mrg,hold_slack_ns,-0.020921
+tolima_mrg,hold_slack_ns,0.00208
 tolima_mrg,max_delays_ns,7.587
 tolima_mrg,period_ns,0.909
-tolima_mrg,power_mw,317.61
-tolima_mrg,setup_slack_ns,-0.032244
+tolima_mrg,power_mw,317.847
+tolima_mrg,setup_slack_ns,0.00246
 tolima_mrg,synth_cells,21946
 tolima_mrg,timed_endpoints,21335
-tolima_mrg,wire_length_um,252404
+tolima_mrg,wire_length_um,264821

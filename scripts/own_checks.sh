@@ -21,6 +21,9 @@ export ENGINE_SPEF=$root/$engine/6_final.spef
 top=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_VARIANT:-base}
 export TOP_NETLIST=$root/$top/6_final.v
 export TOP_SPEF=$root/$top/6_final.spef
+# TOP_PLACE_VARIANT=name reads the top's placement from another variant: an
+# ECO variant keeps the placement of the routed top that it starts from.
+top_place=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_PLACE_VARIANT:-${TOP_VARIANT:-base}}
 
 passed=0
 failed=0
@@ -66,7 +69,7 @@ step vt_share_engine    env DATABASE=$engine/6_final.odb LIMIT=25 $openroad_scri
 step vt_share_top       env DATABASE=$top/6_final.odb LIMIT=25 $openroad_script scripts/check_vt_share.tcl
 # The ECO keeps the flow's floorplan, so starting utilization reads the base variant.
 step utilization_engine env LEVEL=mrg_engine DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb $openroad_script scripts/check_utilization.tcl
-step utilization_top    env LEVEL=tolima_mrg DATABASE=$top/3_3_place_gp.odb $openroad_script scripts/check_utilization.tcl
+step utilization_top    env LEVEL=tolima_mrg DATABASE=$top_place/3_3_place_gp.odb $openroad_script scripts/check_utilization.tcl
 step channels           env DATABASE="$engine/6_final.odb $top/6_final.odb" $openroad_script scripts/check_channels.tcl
 
 # ----------------------------------------------------------------------------
