@@ -84,8 +84,9 @@ R18's record); that was not probed.
 The gated trees' net names hold a '/' (``clknet_2_0__leaf_u_dispatch/job_clock``).
 The flow's extraction escapes it and OpenROAD annotates those nets, but
 with sign-off's extraction, which leaves it bare, OpenROAD finds no
-parasitics for 688 drivers of the top (a probe on this run's sign-off
-database). The partition's ECO (``make engine-eco``) reads sign-off's
+parasitics for 688 drivers of the top (a probe on sign-off's database of
+run R18, against 328 unloaded ``clkload`` cells with the flow's own
+extraction). The partition's ECO (``make engine-eco``) reads sign-off's
 extraction, and the partition's extraction has 968 such names, so that
 round timed its gated trees without their wires. It is listed as a
 weakness; the partition's sign-off passes.

@@ -121,6 +121,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Drivers without parasitics are counted: the gated trees' net names hold a
+# '/', which sign-off's extraction leaves bare, and OpenROAD then finds no
+# parasitics for those nets (688 drivers of run R18's top, against the
+# 328 unloaded clkload cells with the flow's own extraction).
+set annotation_log ""
+tee -quiet -variable annotation_log report_parasitic_annotation
+if { ![regexp {Found (\d+) unannotated drivers} $annotation_log match unannotated] } {
+  utl::error FLW 1032 "eco: report_parasitic_annotation gave no count"
+}
+utl::info FLW 1033 "eco: $unannotated drivers without parasitics after the extraction is read"
+
 # The constraints' port budgets take the register nearest the mean clock
 # arrival when they are read, so they are read once the extraction is in.
 # Read ahead of it (as up to commit a9d9f6f), they took a register whose
