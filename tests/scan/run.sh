@@ -13,7 +13,8 @@ engine_netlist=build/mrg_engine/results/asap7/mrg_engine/${ENGINE_VARIANT:-base}
 top_netlist=build/tolima_mrg/results/asap7/tolima_mrg/${TOP_VARIANT:-base}/6_final.v
 # The chains are stitched at placement, which a timing ECO keeps.
 engine_report=build/mrg_engine/reports/asap7/mrg_engine/base/scan_chains.rpt
-top_report=build/tolima_mrg/reports/asap7/tolima_mrg/${TOP_VARIANT:-base}/scan_chains.rpt
+# TOP_PLACE_VARIANT names the placement that an ECO variant of the top keeps.
+top_report=build/tolima_mrg/reports/asap7/tolima_mrg/${TOP_PLACE_VARIANT:-${TOP_VARIANT:-base}}/scan_chains.rpt
 build=build/scan
 fault=no
 
