@@ -236,26 +236,28 @@ HANDOFF := $(BUILD)/handoff
 
 # The partition handed off and signed off is the ECO's, whose pins and LEF
 # are those of the flow's routed partition that the top was built against.
-handoff: engine-abstract engine-views $(TOP_RESULTS)/6_final.gds \
-         $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg_fast.lib
+# The top handed off and signed off is its own ECO's (make top-eco), which
+# keeps the placement and the scan chains of the routed top it starts from.
+handoff: engine-abstract engine-views $(TOP_ECO)/6_final.gds \
+         $(TOP_ECO)/tolima_mrg_slow.lib $(TOP_ECO)/tolima_mrg_fast.lib
 	mkdir -p $(HANDOFF)/mrg_engine $(HANDOFF)/tolima_mrg
 	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF)/mrg_engine/mrg_engine.gds
 	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/mrg_engine/mrg_engine.v
 	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/mrg_engine/mrg_engine.spef
 	cp $(ENGINE_ECO)/mrg_engine.lef $(ENGINE_ECO)/mrg_engine_*.lib $(HANDOFF)/mrg_engine/
 	cp constraints/mrg_engine_func.sdc constraints/mrg_engine_shift.sdc $(HANDOFF)/mrg_engine/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/tolima_mrg/tolima_mrg.spef
-	cp $(TOP_RESULTS)/tolima_mrg.lef $(TOP_RESULTS)/tolima_mrg_*.lib $(HANDOFF)/tolima_mrg/
+	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
+	cp $(TOP_ECO)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
+	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/tolima_mrg/tolima_mrg.spef
+	cp $(TOP_ECO)/tolima_mrg.lef $(TOP_ECO)/tolima_mrg_*.lib $(HANDOFF)/tolima_mrg/
 	cp constraints/tolima_mrg_func.sdc constraints/tolima_mrg_shift.sdc $(HANDOFF)/tolima_mrg/
 
 # Every level to GDS, sign-off of each level, then the project's own checks
 signoff: handoff
 	status=0; \
 	signoff run signoff/mrg_engine.toml -D variant=eco --out build/signoff/mrg_engine || status=1; \
-	signoff run signoff/tolima_mrg.toml -D engine=eco --out build/signoff/tolima_mrg || status=1; \
-	ENGINE_VARIANT=eco scripts/own_checks.sh || status=1; \
+	signoff run signoff/tolima_mrg.toml -D variant=$(TOP_ECO_VARIANT) -D engine=eco --out build/signoff/tolima_mrg || status=1; \
+	ENGINE_VARIANT=eco TOP_VARIANT=$(TOP_ECO_VARIANT) TOP_PLACE_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:

@@ -163,3 +163,18 @@ $(TOP_RESULTS)/tolima_mrg_slow.lib $(TOP_RESULTS)/tolima_mrg.lef: $(TOP_RESULTS)
 $(TOP_RESULTS)/tolima_mrg_fast.lib: $(TOP_RESULTS)/6_final.odb flow/common/abstract.tcl
 	VIEW_CORNER=fast $(TOP_VIEW) \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
+
+# Views of the ECO's block, one corner a session
+TOP_ECO_VIEW = VIEW_ODB=$(TOP_ECO)/6_final.odb VIEW_SPEF=$(TOP_ECO)/6_final.spef \
+               VIEW_SDC=$(CURDIR)/constraints/tolima_mrg_func.sdc VIEW_DIR=$(TOP_ECO) VIEW_NAME=tolima_mrg
+
+.PHONY: top-eco-views
+top-eco-views: $(TOP_ECO)/tolima_mrg_slow.lib $(TOP_ECO)/tolima_mrg_fast.lib
+
+$(TOP_ECO)/tolima_mrg_slow.lib $(TOP_ECO)/tolima_mrg.lef: $(TOP_ECO)/6_final.gds flow/common/abstract.tcl
+	VIEW_CORNER=slow $(TOP_ECO_VIEW) \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+
+$(TOP_ECO)/tolima_mrg_fast.lib: $(TOP_ECO)/6_final.gds flow/common/abstract.tcl
+	VIEW_CORNER=fast $(TOP_ECO_VIEW) \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
