@@ -10,8 +10,9 @@ R22: Top timing ECO on run R18's routed database
 ======
 
 Run R22 is one round of ``flow/common/eco.tcl`` (commit a9d9f6f) on run
-R18's routed top (``r18/6_final.odb``), as ``make top-eco`` runs it, in the
-variant ``r18eco`` on eight threads. It reads the flow's own extraction of
+R18's routed top (``r18/6_final.odb``), with the settings that ``make
+top-eco`` gives it but started by hand, in the variant ``r18eco`` on eight
+threads. It reads the flow's own extraction of
 R18 into the slow, fast and typical corners, and times the top against the
 ECO'd partition's views (run R19), whose GDS it merges. Its settings are
 hold and setup margins of 10 ps, the ``scan_out`` ports buffered with

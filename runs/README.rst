@@ -41,6 +41,7 @@ R19    mrg_engine  f7646a1  ECO, GDS     +11.3     0.0          +1.5    0       
 R20    tolima_mrg  a9d9f6f  tree, GR     \-        \-           \-      0         \-     \-
 R21    tolima_mrg  a9470f9  tree, GR     +25.4     0.0          +14.0   0         \-     \-
 R22    tolima_mrg  a9d9f6f  ECO, GDS     +2.5      0.0          +2.1    0         2      \-
+R23    tolima_mrg  08f0908  ECO route    \-        \-           \-      \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -64,7 +65,8 @@ at FF); its sign-off passes. R20 was stopped in the incremental route
 after its global-route repair. R21's figures are a new session's on its
 global-route database (hold at FF). R22's are sign-off's whole run on the
 first ECO of R18's routed top (hold at FF), and its DRC is the router's
-count, which sign-off's routing check finds too.
+count, which sign-off's routing check finds too. R23's second ECO round was
+stopped in detailed routing and wrote no database.
 
 2. Records
 ==========
@@ -98,3 +100,4 @@ count, which sign-off's routing check finds too.
   stopped in global routing.
 - R21: the top with three M7 pairs over each partition, to global route.
 - R22: the first timing ECO on R18's routed top, and its whole sign-off.
+- R23: a second ECO round on R22, stopped in detailed routing.

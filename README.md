@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block, run R18](runs/pictures/tolima_mrg_routed_r18.png)
+![Routed block, run R22](runs/pictures/tolima_mrg_routed_r22.png)
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +11.3 ps at SS, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
 | Core clock, partition, hold              | no negative slack   | +4.3 ps at SS, +5.8 ps at TT, +1.5 ps at FF, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
-| Core clock, top, setup                   | no negative slack   | **-0.5 ps at SS (1 endpoint inside the dispatcher), routed, sign-off's timing checks; flat -2.9 ps (4 endpoints, ports into the west ready registers) (miss)** | R18, c22a7b5 |
-| Core clock, top, hold                    | no negative slack   | **-0.7 ps at FF (1 endpoint, the port out_ready into partition 1), routed, sign-off's timing checks; flat -7.0 ps at FF (12 endpoints into the partitions' write-stage registers) (miss)**; flat +17.5 ps at SS | R18, c22a7b5 |
+| Core clock, top, setup                   | no negative slack   | +2.5 ps at SS, routed after the timing ECO, sign-off's whole run; flat +1.6 ps | R22, a9d9f6f (record b53a14a) |
+| Core clock, top, hold                    | no negative slack   | +2.1 ps at FF, routed after the timing ECO, sign-off's whole run; **flat -1.1 ps at FF (4 endpoints into partition 3's write-stage registers) (miss)**; flat +17.5 ps at SS | R22, a9d9f6f (record b53a14a) |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
@@ -34,42 +34,40 @@ global-route parasitics and are estimates.
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | **672.9 ps (miss)**                       | R18, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | **110.7 ps over 33,376 clk sinks (miss)**; ring_clk 11.4 ps | R18, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | **669.5 ps (miss)**                       | R22, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **107.8 ps over 33,376 clk sinks (miss)**; ring_clk 11.4 ps | R22, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
 | Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 80 % | R13, R16       |
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.05 % VDD, 1.55 % VSS with the partitions' own power | R19, R16 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top lvs passes (R16), **router's count 2 faults on M6 at partition edges (R18), 4 M7.W.2 markers on R16's M7 pair (miss)** | R19, R16, R18 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top **2.46 % VSS (15.5 mV) at partition 3's pin midpoint (miss)** with one 0.544 um M7 pair over each partition; 1.55 % with R16's 1.0 um pair | R19, R22, R16 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top drc and lvs pass (R22), **2 router faults on M6 at partition 1's west edge (miss)** | R19, R22 |
 
 ## Status
 
 The partition `mrg_engine` is signed off: `signoff run signoff/mrg_engine.toml
 -D variant=eco` gives SIGNOFF PASS with 28 checks on the database of its
 timing ECO (run R19, which routes every net again from its guides), setup
-+11.3 ps at SS and hold +1.5 ps at FF. The top is not signed off. Its last
-whole sign-off run (run R16) missed setup by 32.2 ps into the dispatcher's
-job clock gate, hold at FF by 20.9 ps on 364 paths from its input registers
-into the partitions' write ports, slew on 4 pins, one routing short at
-partition 3's east pins, M7's maximum width on the pair of M7 straps over the
-partitions' supply midline, the macros check (placement made against the
-placed partition's LEF) and the levels check (the partition then failed).
-Each miss stands in `signoff/pending` with its figure.
++11.3 ps at SS and hold +1.5 ps at FF. The top is not signed off.
 
-Run R18 builds the top again from run R17's synthesis against the routed
-partition's LEF, with the narrower M7 pair and with the repair after the
-tree in a session of its own, since the tree stage's session read hold at
-FF about 17 ps better than any later session. It is routed (2 router faults
-left at partition edges) and has its GDS with the ECO's partition. Sign-off's
-timing group on it reads setup -0.5 ps at SS and hold -0.7 ps at FF, one end
-each; clock slew at TT misses on 4 registers behind the job clock gate, slew
-on 4 pins, and 16 `scan_out` ports lack a buffer. A whole sign-off run on it
-has not been made. The flat clock insertion is 672.9 ps and the flat skew
-110.7 ps (run R18). `make signoff` has not run end to end from a clean
-checkout; its stages ran one by one in runs R13, R16, R18 and R19.
+The top's last whole sign-off run is on run R22, one round of the timing ECO
+(`flow/common/eco.tcl`, `make top-eco`) on run R18's routed top, against the
+signed-off partition: setup +2.5 ps at SS and hold +2.1 ps at FF in both
+modes, clock slew, the deck (drc), lvs, levels, macros and the rest pass.
+Three checks miss, each in `signoff/pending` with its figure: slew at the
+inputs of the 16 new `scan_out` buffers (821.5 ps; the buffers stood at the
+south ports), 2 router faults on M6 at partition 1's west edge, and static
+drop on VSS, 2.46 % against 2 %, through the single 0.544 um M7 pair over
+each partition. Run R23, a second ECO round on R22 with the buffers moved
+beside the partitions' pins, was stopped in its detailed route (one worker
+ran 28 minutes alone at the fifth pass) and wrote no database. The grid's
+answer to the drop, three M7 pairs over each partition, is in the flow and
+in run R21, which reached global route (no overflow, setup +25.4 ps and hold +14.0 ps) but
+not detailed routing. The flat clock insertion is 669.5 ps and the flat skew
+107.8 ps (run R22). `make signoff` has not run end to end from a clean
+checkout; its stages ran one by one in runs R13, R18, R19 and R22.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
@@ -93,24 +91,24 @@ Closed:
   1.55 % (run R16).
 - The top's func mode holds the partitions' `scan_out` at 0, as each chain's
   AND with `scan_en` does, and the scan shift test checks every `scan_out`
-  bit at 0 with `scan_en` low at both levels (passing on runs R13 and R16).
+  bit at 0 with `scan_en` low at both levels (passing on runs R13, R16 and
+  R22).
+- The top's setup and hold at sign-off (run R22), its clock slew behind the
+  job clock gate (two leaves split by the ECO), its drc with the 0.544 um M7
+  pair, and its levels and macros checks against the signed-off partition.
 
 Open:
-- The top's whole sign-off on run R18's routed database (only the timing
-  group ran): setup -0.5 ps at SS and hold -0.7 ps at FF on one end each,
-  register clock slew 123.2 ps at TT on 4 registers behind the job clock
-  gate, slew 374.8 ps on 4 pins, 16 `scan_out` ports without a buffer, and
-  the router's 2 faults at partition edges. These are local; a scripted ECO
-  on the routed database, or a route from R18's global route with the edge
-  and port fixes, is next.
-- The top's drc with the 0.544 um M7 pair (commit 7c26a50) and its macros
-  and levels checks against the routed partition (run R18) are not yet
-  judged in a whole run.
-- The south ports under supply straps: fixed in the flow (commit 34ad3fd),
-  not yet in a routed run.
-- Flat insertion delay and skew (672.9 and 110.7 ps, run R18). The trunk
-  takes 264 ps to the partitions' pins and the routed partition 346 to
-  417 ps inside, so the cap of 595 ps cannot be met by balancing: the
+- The top's drop on VSS (2.46 %, run R22): the three M7 pairs of run R21
+  (commit a9470f9) need its detailed route, ECO and sign-off.
+- The router's faults where nets from partition pins on M4 meet ports on M6
+  about 4.5 um away (2 on run R22, the same kind on runs R16 and R18).
+- Slew at the `scan_out` buffers: on run R22 at their inputs; on run R21's
+  global route at the outputs of five of them (377.2 ps), which drive the
+  wire from the partitions' west pins to the south ports.
+- Flat hold at FF, -1.1 ps on 4 endpoints into partition 3's write stage
+  (run R22), and flat insertion delay and skew (669.5 and 107.8 ps). The
+  trunk takes 264 ps to the partitions' pins and the routed partition 346
+  to 417 ps inside, so the cap of 595 ps cannot be met by balancing: the
   partition's own latency has to come down.
 - Starting utilization of the top's strips, 51.49 % (run R18).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
@@ -148,7 +146,19 @@ Known weaknesses:
 - The partition's ECO session reads port budgets against a mean-arrival
   register of its own three-corner session, which differs from sign-off's
   one-corner sessions by about 6 ps on port paths at FF (run R15), so its
-  hold margin of 8 ps stands for that difference.
+  hold margin of 8 ps stands for that difference. Up to commit a9d9f6f the
+  ECO read the constraints before the extraction, so the register was
+  chosen without wire parasitics; on the top that put the port budgets
+  30.8 ps off sign-off's at FF (run R22). The partition's signed-off ECO
+  (run R19) was made that way.
+- The partition's ECO (`make engine-eco`) reads sign-off's extraction, whose
+  net names leave the '/' of the gated trees' nets bare; OpenROAD then finds
+  no parasitics for those nets (968 such names in the partition; 688
+  drivers without parasitics on the top in a probe), so that round timed its
+  gated trees without their wires. The round now logs the count (FLW-1033).
+- Run R20's global-route stage stalled in its incremental route after the
+  repair (70 minutes, against 45 s in run R18), and its hold repair put 1
+  buffer on 335 ends; the cause was not found, and run R21 did not stall.
 
 ## Layout of the repository
 
@@ -188,11 +198,12 @@ reported as listed misses.
 `make signoff` builds both levels from the checkout to GDS with their
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
 and SDC of each level, gathered in `build/handoff/`), runs `signoff` on the
-partition and then on the top, and ends with the project's own checks
+partition and then on the top, each after its timing ECO (`make engine-eco`,
+`make top-eco`), and ends with the project's own checks
 (`scripts/own_checks.sh`). Stages rerun when their inputs' content changes.
 Other targets: `make platform`, `make engine-place`, `make engine-final`,
 `make engine-abstract`, `make engine-eco`, `make engine-views`, `make top-place`,
-`make top-final`, `make top-eco`.
+`make top-final`, `make top-eco`, `make top-eco-views`.
 
 ## Project checks
 
