@@ -470,12 +470,29 @@ if { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] } {
   set setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 
+# ECO_BLOCK_HOLD_MARGIN (ps) is the margin at the input pins of hard blocks,
+# where the top times hold through the block's fast view: run R22's own flat
+# timing read -1.1 ps at partition 3's write-stage input registers, whose
+# paths the top's session had met at its 10 ps margin.
+set block_hold_margin [env_var_or_empty ECO_BLOCK_HOLD_MARGIN]
+if { $block_hold_margin == "" } {
+  set block_hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
 proc eco_short_holds { margin } {
+  set block_margin $::block_hold_margin
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-                  -endpoint_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay min -slack_max [expr { max($margin, $block_margin) }] \
+                  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
-    if { [get_property $pin direction] == "input" } {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set limit $margin
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      set limit $block_margin
+    }
+    if { [get_property $path slack] < $limit } {
       lappend pins [get_full_name $pin]
     }
   }
@@ -493,6 +510,14 @@ proc eco_delay_cell { pin_name master } {
   incr ::eco_hold_count
   set cell [odb::dbInst_create $block $master $name]
   lassign [[$iterm getInst] getLocation] x y
+  # A block's origin is its corner, so a cell for a block pin stands at the pin.
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if { $found } {
+      set x [expr { round($pin_x) }]
+      set y [expr { round($pin_y) }]
+    }
+  }
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   set output [odb::dbNet_create $block "${name}_out"]
@@ -537,7 +562,7 @@ for { set round 0 } { [llength $short] > 0 && $round < $rounds } { incr round } 
   set short [eco_short_holds $hold_margin]
 }
 utl::info FLW 1014 "eco: $inserted $hold_cell ahead of hold endpoints,\
-  [llength $short] still short of $hold_margin ps"
+  [llength $short] still short of $hold_margin ps ($block_hold_margin ps at block pins)"
 eco_step 1015 "hold endpoints" $before $slack
 
 

@@ -111,9 +111,12 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
                ENGINE_ABSTRACT=$(patsubst %/,%,$(dir $(TOP_ENGINE_GDS)))
 
 # Margins of 10 ps: at 20 ps, 421 hold ends of R18 at FF would take delay
-# cells, against 39 at 10. Ports without a buffer get one, and the nets that
-# the route's faults name are routed again.
-TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 NUM_CORES=8 \
+# cells, against 39 at 10. Hold into the partitions' pins takes 15 ps: run
+# R22's flat timing read -1.1 ps at FF on paths that the top's session had
+# met at 10 ps through the partition's fast view (42 ends of R22 short of
+# 15 ps). Ports without a buffer get one, and the nets that the route's
+# faults name are routed again.
+TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=8 \
   ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
