@@ -1,9 +1,9 @@
 ==========================================================
-R21: Top with three M7 pairs over each partition, to global route
+R21: Top with three M7 pairs over each partition, routed
 ==========================================================
 
 .. ---------------------------------------------------------------------------
-.. R21_top_grid_pairs.rst : top from R17's synthesis with the new grid
+.. R21_top_grid_pairs.rst : top from R17's synthesis with the new grid, routed
 .. ---------------------------------------------------------------------------
 
 1. Run
@@ -20,8 +20,12 @@ variant ``r21``
 on six threads: floorplan (with ``pins_clear.tcl``), placement with the
 ``scan_out`` buffers beside the partitions' pins, the tree, its repair in a
 session of its own (now reading the constraints after the placement
-estimate) and global route. Detailed routing did not start: at run R18's
-3 h 43 min it could not end before this session closed.
+estimate) and global route. Detailed routing did not start in that session:
+at run R18's 3 h 43 min on eight threads it could not end before the
+session closed. A later session routed the global-route database in detail
+(``do-5_2_route`` to ``do-5_route``, then ``do-finish``) on fourteen threads
+from commit 39c13f0, whose route and finish stages are those of a9470f9;
+the earlier stages ran on eight threads, as ``config.mk`` gives.
 
 2. Results
 ==========
@@ -44,11 +48,61 @@ estimate) and global route. Detailed routing did not start: at run R18's
   the wire to the south edge, up to about 330 um, and the global-route
   repair left them.
 
-3. Reading
+- Detailed route, fourteen threads: 1 h 44.6 min (6,274 s), peak memory
+  15.0 GB. The first pass left 10,987 violations, the third 50 and the
+  seventh 2: two shorts on M6 where ``out_data[154]`` and ``out_data[997]``
+  end at partition 0's and partition 3's east pins (x = 290.677 to
+  290.736 um), which the router held to its 34th pass and cleared at its
+  35th. It ended with 0 violations, 255,831 um of wire.
+- Finish (against the partition's views in ``base``): the flow's
+  static analysis at SS, with its own power of 40.7 mW, read 2.17 % on VDD
+  and 2.02 % on VSS; these are the flow's figures, not sign-off's.
+- Sign-off's ``ir`` check alone on the finished database (``signoff run
+  signoff/tolima_mrg.toml -D variant=r21 -D engine=base --only ir``, with
+  its own power of 318 mW): VDD 1.04 % (6.55 mV) and VSS 1.48 % (9.30 mV),
+  both under 2 %. The run's verdict is FAIL only because the pending row
+  ``tolima_mrg:ir`` then has nothing failing under it.
+
+3. Sign-off
+===========
+
+GDS (``do-gds``, with the partition's base GDS) and sign-off's whole run on
+the routed database, against the partition's base views, as R21 was built:
+``signoff run signoff/tolima_mrg.toml -D variant=r21 -D engine=base -j 11``
+(not recorded in ``runs/signoff.csv``, since the ECO round was to follow).
+
+- Passed: placement, grid, size, design, structure, parasitics, corners,
+  crossings, equiv, macros, bench, coverage, rtl, gatesim, power,
+  exceptions, constrained, sdc, mutants and lvs; the deck (drc) had not
+  ended at this commit.
+- ``ir``: VDD 1.04 % and VSS 1.48 %, under 2 %; ``routing``: no fault. Both
+  fail only on their pending rows, which had nothing left under them and
+  are removed.
+- ``slack``: setup -52.2 ps at SS in func, 14 of 10,116 endpoints, -417.6
+  ps in all, worst ``u_dispatch/step[1]`` to ``u_dispatch/cfg_data[29]``
+  through four placement buffers and a hold buffer of the global-route
+  repair; hold +3.3 ps at FF (+22.6 ps at SS), shift mode +193.3 ps.
+- ``clocks``: register clock slew 96.8 ps at TT against 60 ps on 6 pins
+  behind the job clock gate (``u_dispatch/job[12]``), as on run R18 before
+  its ECO.
+- ``electrical``: 17 pins over 320 ps at SS in both modes, the outputs of 8
+  ``scan_out`` buffers (455.0 ps at ``port_buffer_5/Y``) and 9 dispatcher
+  and placement-buffer outputs (321.2 to 353.3 ps); TT and FF pass.
+
+The own checks on R21 (``ENGINE_VARIANT=base TOP_VARIANT=r21
+TOP_PLACE_VARIANT=r21 scripts/own_checks.sh``): flat setup -52.2 ps at SS
+(18 endpoints), flat hold +3.3 ps at FF, insertion 665.4 ps and skew 110.4
+ps over the 33,376 clk sinks, starting utilization of the strips 51.50 %
+with 16 cells outside them (the ``scan_out`` buffers beside the partitions'
+pins).
+
+4. Reading
 ==========
 
 The grid change costs the partitions' columns of M7 about 4 um of signal
-tracks each and no overflow. Whether the three pairs pass the deck's M7
-rules and bring the drop under 2 % is judged only at sign-off, after
-detailed routing. The five slew misses at the ``scan_out`` buffers go to the
-ECO after routing, or to a stronger buffer in the flow.
+tracks each and no overflow, and the route closes without fault. The three
+pairs bring sign-off's drop on VSS from run R22's 2.46 % to 1.48 %; whether
+they pass the deck's M7 rules is judged by sign-off's whole run (section
+3). The ECO round on this database (run R24) found 67 slew misses on the
+extraction and mended them in its own session, without logging which nets
+they were; that round was stopped in its route.

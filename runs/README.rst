@@ -39,9 +39,10 @@ R17    tolima_mrg  f7646a1  tree, GR     +25.9     0.0          -2.2    0       
 R18    tolima_mrg  c22a7b5  routed, GDS  -0.5      -0.5         -0.7    0         2      \-
 R19    mrg_engine  f7646a1  ECO, GDS     +11.3     0.0          +1.5    0         0      \-
 R20    tolima_mrg  a9d9f6f  tree, GR     \-        \-           \-      0         \-     \-
-R21    tolima_mrg  a9470f9  tree, GR     +25.4     0.0          +14.0   0         \-     \-
+R21    tolima_mrg  a9470f9  routed, GDS  -52.2     -417.6       +3.3    0         0      \-
 R22    tolima_mrg  a9d9f6f  ECO, GDS     +2.5      0.0          +2.1    0         2      \-
 R23    tolima_mrg  08f0908  ECO route    \-        \-           \-      \-        \-     \-
+R24    tolima_mrg  661a9ed  ECO route    \-        \-           \-      \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -62,11 +63,14 @@ repair's own at global route (hold the worst over both corners). R18's are
 sign-off's timing group on its routed database (hold at FF), and its DRC is
 the router's count; its global-route figures are in its record. R19's are sign-off's on the ECO's routed database (hold
 at FF); its sign-off passes. R20 was stopped in the incremental route
-after its global-route repair. R21's figures are a new session's on its
-global-route database (hold at FF). R22's are sign-off's whole run on the
+after its global-route repair. R21's figures are sign-off's whole run on
+its routed database before any ECO, against the partition's base views
+(hold at FF); at global route a new session had read +25.4 and +14.0 ps. R22's are sign-off's whole run on the
 first ECO of R18's routed top (hold at FF), and its DRC is the router's
 count, which sign-off's routing check finds too. R23's second ECO round was
-stopped in detailed routing and wrote no database.
+stopped in detailed routing and wrote no database. R24's ECO round on
+R21 was stopped in its route (about 424 violations from its fifth pass, and
+two attempts ended on pins without access point) and wrote no database.
 
 2. Records
 ==========
@@ -98,6 +102,8 @@ stopped in detailed routing and wrote no database.
   a passing sign-off.
 - R20: the top with the south ports cleared and the ``scan_out`` buffers,
   stopped in global routing.
-- R21: the top with three M7 pairs over each partition, to global route.
+- R21: the top with three M7 pairs over each partition, routed, and its
+  whole sign-off before any ECO.
 - R22: the first timing ECO on R18's routed top, and its whole sign-off.
 - R23: a second ECO round on R22, stopped in detailed routing.
+- R24: the timing ECO on R21's routed top, stopped in detailed routing.

@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block, run R22](runs/pictures/tolima_mrg_routed_r22.png)
+![Routed block, run R21](runs/pictures/tolima_mrg_routed_r21.png)
 
 ## Targets and results
 
@@ -24,26 +24,26 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +11.3 ps at SS, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
 | Core clock, partition, hold              | no negative slack   | +4.3 ps at SS, +5.8 ps at TT, +1.5 ps at FF, routed after the timing ECO, sign-off | R19, f7646a1 (record fe03f92) |
-| Core clock, top, setup                   | no negative slack   | +2.5 ps at SS, routed after the timing ECO, sign-off's whole run; flat +1.6 ps | R22, a9d9f6f (record b53a14a) |
-| Core clock, top, hold                    | no negative slack   | +2.1 ps at FF, routed after the timing ECO, sign-off's whole run; **flat -1.1 ps at FF (4 endpoints into partition 3's write-stage registers) (miss)**; flat +17.5 ps at SS | R22, a9d9f6f (record b53a14a) |
+| Core clock, top, setup                   | no negative slack   | +2.5 ps at SS, routed after the timing ECO, sign-off's whole run; flat +1.6 ps. **R21, routed with three M7 pairs, before any ECO: -52.2 ps at SS (miss)**, 14 endpoints in the dispatcher | R22, a9d9f6f (record b53a14a); R21, a9470f9 (routed at 39c13f0) |
+| Core clock, top, hold                    | no negative slack   | +2.1 ps at FF, routed after the timing ECO, sign-off's whole run; **flat -1.1 ps at FF (4 endpoints into partition 3's write-stage registers) (miss)**; flat +17.5 ps at SS. R21 before any ECO: +3.3 ps at FF, flat +3.3 ps with the partition's base views | R22, a9d9f6f (record b53a14a); R21, a9470f9 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
 | Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
 | Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | **51.49 % of both strips, one buffer outside them (miss)**; 51.5 % in R16 | R18, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | **51.50 % of both strips, 16 cells outside them (miss)**; 51.49 % in R18 | R21, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | **669.5 ps (miss)**                       | R22, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | **107.8 ps over 33,376 clk sinks (miss)**; ring_clk 11.4 ps | R22, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | **669.5 ps (miss)**; 665.4 ps on R21 with the partition's base views | R22, R21, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **107.8 ps over 33,376 clk sinks (miss)**; ring_clk 11.4 ps; 110.4 ps on R21 | R22, R21, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
 | Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 80 % | R13, R16       |
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top **2.46 % VSS (15.5 mV) at partition 3's pin midpoint (miss)** with one 0.544 um M7 pair over each partition; 1.55 % with R16's 1.0 um pair | R19, R22, R16 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top drc and lvs pass (R22), **2 router faults on M6 at partition 1's west edge (miss)** | R19, R22 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.48 % VSS (9.30 mV) and 1.04 % VDD with three 0.544 um M7 pairs over each partition, sign-off's whole run; 2.46 % VSS with one pair (R22) | R19, R21, R22 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top routing and lvs pass on R21 (the router cleared its last 2 faults at partition pins in its 35th pass), the deck (drc) on R21 not yet read at this commit; R22 had 2 router faults on M6 at partition 1's west edge | R19, R21, R22 |
 
 ## Status
 
@@ -52,22 +52,28 @@ The partition `mrg_engine` is signed off: `signoff run signoff/mrg_engine.toml
 timing ECO (run R19, which routes every net again from its guides), setup
 +11.3 ps at SS and hold +1.5 ps at FF. The top is not signed off.
 
-The top's last whole sign-off run is on run R22, one round of the timing ECO
-(`flow/common/eco.tcl`, `make top-eco`) on run R18's routed top, against the
-signed-off partition: setup +2.5 ps at SS and hold +2.1 ps at FF in both
-modes, clock slew, the deck (drc), lvs, levels, macros and the rest pass.
-Three checks miss, each in `signoff/pending` with its figure: slew at the
-inputs of the 16 new `scan_out` buffers (821.5 ps; the buffers stood at the
-south ports), 2 router faults on M6 at partition 1's west edge, and static
-drop on VSS, 2.46 % against 2 %, through the single 0.544 um M7 pair over
-each partition. Run R23, a second ECO round on R22 with the buffers moved
-beside the partitions' pins, was stopped in its detailed route (one worker
-ran 28 minutes alone at the fifth pass) and wrote no database. The grid's
-answer to the drop, three M7 pairs over each partition, is in the flow and
-in run R21, which reached global route (no overflow, setup +25.4 ps and hold +14.0 ps) but
-not detailed routing. The flat clock insertion is 669.5 ps and the flat skew
-107.8 ps (run R22). `make signoff` has not run end to end from a clean
-checkout; its stages ran one by one in runs R13, R18, R19 and R22.
+The top has two whole sign-off runs of note. Run R22, one round of the
+timing ECO (`flow/common/eco.tcl`, `make top-eco`) on run R18's routed top
+against the signed-off partition, read setup +2.5 ps at SS and hold +2.1 ps
+at FF in both modes, and passed clock slew, the deck (drc), lvs, levels and
+macros; it missed slew at the 16 `scan_out` buffers' inputs (821.5 ps, the
+buffers then stood at the south ports), 2 router faults on M6 at partition
+1's west edge, and static drop on VSS (2.46 %) through the single M7 pair
+over each partition. Run R21, the flow of commit a9470f9 with three M7
+pairs over each partition, routed without fault (0 violations at the
+router's 35th pass) and its whole sign-off run, before any ECO and against
+the partition's base views, passes the drop (VSS 1.48 %, VDD 1.04 %),
+routing and lvs (the deck not yet read at this commit); it misses setup at SS (-52.2 ps, 14 endpoints
+in the dispatcher), clock slew behind the job clock gate (96.8 ps at TT)
+and slew at 8 `scan_out` buffers' outputs and 9 dispatcher nets (up to
+455.0 ps at SS), all of which the ECO round is for. That round on R21 (run
+R24, commit 661a9ed, with 15 ps of hold margin at the partitions' pins)
+mended them in its own session, but its route stayed at about 424
+violations from its fifth pass and twice stopped on a pin without access
+point, and it was stopped after 2.5 hours without a database. The flat
+clock insertion is 669.5 ps and the flat skew 107.8 ps (run R22). `make
+signoff` has not run end to end from a clean checkout; its stages ran one
+by one in runs R13, R18, R19, R21 and R22.
 
 **RTL freeze.** The RTL is frozen at commit 9ec2d59, the RTL that both levels
 were laid out from. A later RTL change needs a reason from a report, a review
@@ -96,21 +102,27 @@ Closed:
 - The top's setup and hold at sign-off (run R22), its clock slew behind the
   job clock gate (two leaves split by the ECO), its drc with the 0.544 um M7
   pair, and its levels and macros checks against the signed-off partition.
+- The top's static drop with three 0.544 um M7 pairs over each partition:
+  VSS 1.48 % and VDD 1.04 % at sign-off (run R21, against 2.46 % with one
+  pair), and its route without fault at partition pins (run R21).
 
 Open:
-- The top's drop on VSS (2.46 %, run R22): the three M7 pairs of run R21
-  (commit a9470f9) need its detailed route, ECO and sign-off.
-- The router's faults where nets from partition pins on M4 meet ports on M6
-  about 4.5 um away (2 on run R22, the same kind on runs R16 and R18).
-- Slew at the `scan_out` buffers: on run R22 at their inputs; on run R21's
-  global route at the outputs of five of them (377.2 ps), which drive the
-  wire from the partitions' west pins to the south ports.
+- The ECO round on run R21's routed top (run R24 stopped in its route):
+  setup at SS, clock slew behind the job clock gate and the slew misses of
+  R21 wait for it. The round's route reroutes every net from its guides,
+  stalled at about 424 violations, and stopped twice on pins without access
+  point; it needs the router's report every few passes and wires kept on
+  nets that it has not edited.
+- Slew at the `scan_out` buffers' outputs: `BUFx2_ASAP7_75t_L` beside each
+  partition's west pin drives up to about 330 um of wire to the south
+  ports (455.0 ps at SS on run R21).
 - Flat hold at FF, -1.1 ps on 4 endpoints into partition 3's write stage
-  (run R22), and flat insertion delay and skew (669.5 and 107.8 ps). The
-  trunk takes 264 ps to the partitions' pins and the routed partition 346
-  to 417 ps inside, so the cap of 595 ps cannot be met by balancing: the
-  partition's own latency has to come down.
-- Starting utilization of the top's strips, 51.49 % (run R18).
+  (run R22), for which the ECO now keeps 15 ps at the partitions' pins; flat
+  insertion delay and skew (669.5 and 107.8 ps). The trunk takes 264 ps to
+  the partitions' pins and the routed partition 346 to 417 ps inside, so
+  the cap of 595 ps cannot be met by balancing: the partition's own latency
+  has to come down.
+- Starting utilization of the top's strips, 51.50 % (run R21).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
 Known weaknesses:
@@ -159,6 +171,11 @@ Known weaknesses:
 - Run R20's global-route stage stalled in its incremental route after the
   repair (70 minutes, against 45 s in run R18), and its hold repair put 1
   buffer on 335 ends; the cause was not found, and run R21 did not stall.
+- When the ECO's route stops on a pin without access point (DRT-1231), the
+  round unroutes that pin's net and routes the whole block again from its
+  first pass; an attempt costs up to 1.5 hours on the top (run R24), and
+  if the same pin stops the next attempt too, its net has no wire left to
+  remove and the round ends with an error.
 
 ## Layout of the repository
 
