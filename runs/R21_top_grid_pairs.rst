@@ -73,8 +73,12 @@ the routed database, against the partition's base views, as R21 was built:
 
 - Passed: placement, grid, size, design, structure, parasitics, corners,
   crossings, equiv, macros, bench, coverage, rtl, gatesim, power,
-  exceptions, constrained, sdc, mutants and lvs; the deck (drc) had not
-  ended at this commit.
+  exceptions, constrained, sdc, mutants, lvs and ``drc`` (the deck, 1,960 s
+  into the run): the three M7 pairs pass M7's rules. The run took 33 min.
+- ``levels``: fails because the partition's base views come from a run
+  that does not pass sign-off (the signed-off partition is the ECO of run
+  R19); ``record``: this run's setup slack and wire length differ from the
+  figures that run R22 recorded.
 - ``ir``: VDD 1.04 % and VSS 1.48 %, under 2 %; ``routing``: no fault. Both
   fail only on their pending rows, which had nothing left under them and
   are removed.
@@ -101,8 +105,7 @@ pins).
 
 The grid change costs the partitions' columns of M7 about 4 um of signal
 tracks each and no overflow, and the route closes without fault. The three
-pairs bring sign-off's drop on VSS from run R22's 2.46 % to 1.48 %; whether
-they pass the deck's M7 rules is judged by sign-off's whole run (section
-3). The ECO round on this database (run R24) found 67 slew misses on the
+pairs bring sign-off's drop on VSS from run R22's 2.46 % to 1.48 % and pass
+the deck. The ECO round on this database (run R24) found 67 slew misses on the
 extraction and mended them in its own session, without logging which nets
 they were; that round was stopped in its route.

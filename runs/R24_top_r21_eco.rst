@@ -78,6 +78,16 @@ one delay cell. The route does not converge: unlike run R22's round
 the fifth pass on, and the pins without access point end an attempt after
 up to 1.5 hours. Neither the cause of the plateau nor that of the missing
 access points was found; the router wrote no report of the violations'
-places before it was stopped. The next round should write the router's
+places before it was stopped. A probe that made the round's edits again
+without routing (the same figures, step for step) places them: all 41 moved
+or resized cells and 58 of the 64 new ones stand in the west strip (x < 30
+um), 17 of the hold buffers in one cluster by the splitter (x = 12 to 21
+um, y = 270 to 282 um); of the other 6 new cells, 4 hold buffers stand at
+the south ports and 2 cells at the east edge.
+Of the two pins, the dispatcher register's stands 3.5 um from a
+``BUFx24_ASAP7_75t_L`` copy of a job-gate clock leaf and 3 um from two
+resized dispatcher inverters; the splitter register's has no edited cell
+within 10 um. Run R22's round also edited mostly in the west strip and
+converged, so the place alone does not explain the plateau. The next round should write the router's
 report every few passes (``-drc_report_iter_step``) and keep the wires of
 nets that it has not edited, so that the route is incremental in fact.

@@ -43,7 +43,7 @@ global-route parasitics and are estimates.
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
 | Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.48 % VSS (9.30 mV) and 1.04 % VDD with three 0.544 um M7 pairs over each partition, sign-off's whole run; 2.46 % VSS with one pair (R22) | R19, R21, R22 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top routing and lvs pass on R21 (the router cleared its last 2 faults at partition pins in its 35th pass), the deck (drc) on R21 not yet read at this commit; R22 had 2 router faults on M6 at partition 1's west edge | R19, R21, R22 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top routing and lvs pass on R21 (the router cleared its last 2 faults at partition pins in its 35th pass), the deck (drc) passes with the three M7 pairs; R22 had 2 router faults on M6 at partition 1's west edge | R19, R21, R22 |
 
 ## Status
 
@@ -63,10 +63,11 @@ over each partition. Run R21, the flow of commit a9470f9 with three M7
 pairs over each partition, routed without fault (0 violations at the
 router's 35th pass) and its whole sign-off run, before any ECO and against
 the partition's base views, passes the drop (VSS 1.48 %, VDD 1.04 %),
-routing and lvs (the deck not yet read at this commit); it misses setup at SS (-52.2 ps, 14 endpoints
+routing, lvs and the deck (drc) with the three pairs; it misses setup at SS (-52.2 ps, 14 endpoints
 in the dispatcher), clock slew behind the job clock gate (96.8 ps at TT)
 and slew at 8 `scan_out` buffers' outputs and 9 dispatcher nets (up to
-455.0 ps at SS), all of which the ECO round is for. That round on R21 (run
+455.0 ps at SS), all of which the ECO round is for; its levels check fails
+because the partition's base views are not the signed-off ones. That round on R21 (run
 R24, commit 661a9ed, with 15 ps of hold margin at the partitions' pins)
 mended them in its own session, but its route stayed at about 424
 violations from its fifth pass and twice stopped on a pin without access
