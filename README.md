@@ -69,7 +69,9 @@ and slew at 8 `scan_out` buffers' outputs and 9 dispatcher nets (up to
 455.0 ps at SS), all of which the ECO round is for; its levels check fails
 because the partition's base views are not the signed-off ones. That round on R21 (run
 R24, commit 661a9ed, with 15 ps of hold margin at the partitions' pins)
-mended them in its own session, but its route stayed at about 424
+read setup +10.4 ps, hold +10.1 ps and clock slew 46.4 ps in its own
+session after its edits, with the 67 slew misses that it found mended, but
+its route stayed at about 424
 violations from its fifth pass and twice stopped on a pin without access
 point, and it was stopped after 2.5 hours without a database. The flat
 clock insertion is 669.5 ps and the flat skew 107.8 ps (run R22). `make
