@@ -584,6 +584,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# ECO_DRC_REPORT_STEP writes the router's fault report every so many passes,
+# so that faults that stay can be placed while the route runs.
+append_env_var route_args ECO_DRC_REPORT_STEP -drc_report_iter_step 1
 lappend route_args -verbose 1
 
 # With ECO_REROUTE_ALL=1 every signal net is routed again from its guides.
@@ -597,6 +600,24 @@ if { [env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL) }
     }
   }
   utl::info FLW 1027 "eco: wires of $cleared nets removed, every net is routed from its guides"
+}
+
+# Nets with a non-default rule (the clock tree's roots) keep no wire unless
+# ECO_REROUTE_NDR=0: with their old wires loaded, the router read 234 of its
+# 476 faults after the second pass on the 64 word clock roots of the
+# dispatcher, mostly spacing to the rails on M1 and M2, and left about 424
+# faults from its fifth pass on (runs R24 and R25). They are routed again
+# from their guides, with their rule.
+if { ![env_var_exists_and_non_empty ECO_REROUTE_NDR] || $::env(ECO_REROUTE_NDR) } {
+  set cleared 0
+  set ruled   0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getNonDefaultRule] != "NULL" } {
+      incr ruled
+      incr cleared [eco_unroute $net]
+    }
+  }
+  utl::info FLW 1034 "eco: $ruled nets with a non-default rule, wires of $cleared removed"
 }
 
 # ECO_FAULT_REPORT names the input's router fault report (5_route_drc.rpt):
@@ -627,7 +648,43 @@ if { [env_var_exists_and_non_empty ECO_FAULT_REPORT] } {
 }
 
 # The router can stop on a pin without access point (DRT-1231) of a net that
-# was not edited. That net is unrouted as well, and the route is run again.
+# was not edited. The nets on every pin of that cell and of the cells within
+# ECO_BLOCKED_RADIUS um of it (2 um unless set) are unrouted as well, and the
+# route is run again. A pin that stops it a second time widens the radius.
+proc eco_unroute_around { iterm radius } {
+  set block [ord::get_db_block]
+  set inst  [$iterm getInst]
+  set box   [$inst getBBox]
+  set dbu   [$block getDbUnitsPerMicron]
+  set r     [expr { round($radius * $dbu) }]
+  set x0 [expr { [$box xMin] - $r }]
+  set y0 [expr { [$box yMin] - $r }]
+  set x1 [expr { [$box xMax] + $r }]
+  set y1 [expr { [$box yMax] + $r }]
+  set count 0
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+      continue
+    }
+    if { [[$other getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [$other getITerms] {
+      set net [$pin getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        incr count [eco_unroute $net]
+      }
+    }
+  }
+  return $count
+}
+
+set radius 2.0
+if { [env_var_exists_and_non_empty ECO_BLOCKED_RADIUS] } {
+  set radius $::env(ECO_BLOCKED_RADIUS)
+}
+set blocked_before {}
 for { set attempt 1 } { 1 } { incr attempt } {
   set route_log ""
   if { ![catch { tee -variable route_log [list detailed_route {*}$route_args] } failure] } {
@@ -637,15 +694,21 @@ for { set attempt 1 } { 1 } { incr attempt } {
   set count 0
   foreach {line pin} $blocked {
     set iterm [$block findITerm $pin]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-      incr count [eco_unroute [$iterm getNet]]
+    if { $iterm == "NULL" } {
+      continue
     }
+    set reach $radius
+    if { [lsearch -exact $blocked_before $pin] >= 0 } {
+      set reach [expr { 3 * $radius }]
+    }
+    lappend blocked_before $pin
+    incr count [eco_unroute_around $iterm $reach]
   }
-  if { $count == 0 || $attempt == 3 } {
+  if { $count == 0 || $attempt == 4 } {
     utl::error FLW 1018 "eco: detailed_route failed: $failure"
   }
   utl::info FLW 1019 "eco: DRT-1231 on [expr { [llength $blocked] / 2 }] pins,\
-    $count more nets unrouted, route again"
+    $count more nets unrouted around them, route again"
 }
 
 set violations [drt::detailed_route_num_drvs]
