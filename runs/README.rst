@@ -43,6 +43,10 @@ R21    tolima_mrg  a9470f9  routed, GDS  -52.2     -417.6       +3.3    0       
 R22    tolima_mrg  a9d9f6f  ECO, GDS     +2.5      0.0          +2.1    0         2      \-
 R23    tolima_mrg  08f0908  ECO route    \-        \-           \-      \-        \-     \-
 R24    tolima_mrg  661a9ed  ECO route    \-        \-           \-      \-        \-     \-
+R25    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        476    \-
+R26    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        2      \-
+R27    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        177    \-
+R29    mrg_engine  34ea3dc  tree         +1.9      \-           +11.8   \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -71,6 +75,15 @@ count, which sign-off's routing check finds too. R23's second ECO round was
 stopped in detailed routing and wrote no database. R24's ECO round on
 R21 was stopped in its route (about 424 violations from its fifth pass, and
 two attempts ended on pins without access point) and wrote no database.
+R25, R26 and R27 are that round again (R25 and R26 on commit 34ea3dc less
+its rerouting of nets with a non-default rule): their timing is the
+round's own session after its edits (hold at FF), and their DRC the
+router's count when each was stopped, after its second pass (R25), in its
+58th pass (R26, two faults from its 15th) and after its eleventh pass in a
+second attempt (R27). None wrote a database.
+R29's are the partition's tree stage's own session with SLVT tree buffers
+(placement parasitics; hold the worst after its repair, against a 12 ps
+margin).
 
 2. Records
 ==========
@@ -107,3 +120,11 @@ two attempts ended on pins without access point) and wrote no database.
 - R22: the first timing ECO on R18's routed top, and its whole sign-off.
 - R23: a second ECO round on R22, stopped in detailed routing.
 - R24: the timing ECO on R21's routed top, stopped in detailed routing.
+- R25: that ECO with the router's report after every pass, which placed
+  the faults on the clock roots' kept wires.
+- R26: that ECO with every net routed again from its guides, down to two
+  faults at partition pins, stopped in the router's last passes.
+- R27: that ECO with the clock roots routed again and other wires kept,
+  stopped at 177 faults.
+- R29: the partition's tree stage with SLVT buffers, judged at the tree
+  against the base tree's latency and hold buffers.

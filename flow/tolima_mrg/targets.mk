@@ -115,8 +115,12 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 # R22's flat timing read -1.1 ps at FF on paths that the top's session had
 # met at 10 ps through the partition's fast view (42 ends of R22 short of
 # 15 ps). Ports without a buffer get one, and the nets that the route's
-# faults name are routed again.
-TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=8 \
+# faults name are routed again. Every net is routed again from its guides:
+# with the unedited nets' wires kept, the route of R21's round stayed at
+# about 424 faults (run R24), and with every net routed again it reached 2
+# by its 16th pass (run R26). Seven threads, as in run R26.
+TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=7 \
+  ECO_REROUTE_ALL=1 ECO_DRC_REPORT_STEP=5 \
   ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
@@ -135,7 +139,28 @@ $(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/stamps/eco
 	  'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route.odb
+# Faults that the round's route kept are mended on its routed database
+# (flow/common/route_fix.tcl): the nets round each fault are routed again.
+# The round's own database stays as 5_route_eco.odb.
+TOP_ECO_FAULTS = $(TOP_WORK)/reports/asap7/tolima_mrg/$(TOP_ECO_VARIANT)/5_eco_drc.rpt
+
+$(TOP_WORK)/stamps/fix: content-stamps
+	scripts/content_stamp.sh $@ flow/common/route_fix.tcl
+
+$(TOP_ECO)/5_route_fixed.txt: $(TOP_ECO)/5_route.odb $(TOP_WORK)/stamps/fix
+	rm -f $@
+	test -f $(TOP_ECO_FAULTS)
+	if grep -q 'violation type' $(TOP_ECO_FAULTS); then \
+	  cp $(TOP_ECO)/5_route.odb $(TOP_ECO)/5_route_eco.odb; \
+	  cp $(TOP_ECO)/5_route.sdc $(TOP_ECO)/5_route_eco.sdc; \
+	  FIX_INPUT=$(TOP_ECO)/5_route_eco.odb FIX_REPORT=$(TOP_ECO_FAULTS) ECO_DRC_REPORT_STEP=5 NUM_CORES=7 \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix.tcl RUN_LOG_NAME_STEM=5_fix; \
+	  echo "faults of the round mended by route_fix.tcl" > $@; \
+	else \
+	  echo "the round's route left no fault" > $@; \
+	fi
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route_fixed.txt
 	$(TOP_ECO_ORFS) do-finish
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENGINE_GDS))mrg_engine.lef

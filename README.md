@@ -67,13 +67,17 @@ routing, lvs and the deck (drc) with the three pairs; it misses setup at SS (-52
 in the dispatcher), clock slew behind the job clock gate (96.8 ps at TT)
 and slew at 8 `scan_out` buffers' outputs and 9 dispatcher nets (up to
 455.0 ps at SS), all of which the ECO round is for; its levels check fails
-because the partition's base views are not the signed-off ones. That round on R21 (run
-R24, commit 661a9ed, with 15 ps of hold margin at the partitions' pins)
-read setup +10.4 ps, hold +10.1 ps and clock slew 46.4 ps in its own
-session after its edits, with the 67 slew misses that it found mended, but
-its route stayed at about 424
-violations from its fifth pass and twice stopped on a pin without access
-point, and it was stopped after 2.5 hours without a database. The flat
+because the partition's base views are not the signed-off ones. That round on R21 (runs
+R24 to R27, with 15 ps of hold margin at the partitions' pins) reads setup
++10.4 ps, hold +10.1 ps and clock slew 46.4 ps in its own session after its
+edits, with the 67 slew misses that it finds mended, but none of its routes
+has yet written a database. With the unedited nets' wires kept, the
+router held about 424 faults, most of them on the kept wires of the gated
+clock roots (runs R24 and R25), and 177 with those roots routed again (run
+R27); with every net routed again from its guides it came down to two
+faults at partition pins by its 15th pass and then spent over an hour in
+its last passes (run R26). A stage of its own (`flow/common/route_fix.tcl`,
+run R28) now takes such faults on the routed database. The flat
 clock insertion is 669.5 ps and the flat skew 107.8 ps (run R22). `make
 signoff` has not run end to end from a clean checkout; its stages ran one
 by one in runs R13, R18, R19, R21 and R22.
@@ -110,12 +114,15 @@ Closed:
   pair), and its route without fault at partition pins (run R21).
 
 Open:
-- The ECO round on run R21's routed top (run R24 stopped in its route):
-  setup at SS, clock slew behind the job clock gate and the slew misses of
-  R21 wait for it. The round's route reroutes every net from its guides,
-  stalled at about 424 violations, and stopped twice on pins without access
-  point; it needs the router's report every few passes and wires kept on
-  nets that it has not edited.
+- The ECO round on run R21's routed top (runs R24 to R27, stopped in their
+  routes): setup at SS, clock slew behind the job clock gate and the slew
+  misses of R21 wait for it. `make top-eco` now routes every net again
+  (run R26's setting) and hands faults that the route leaves to
+  `flow/common/route_fix.tcl`; that chain has not yet run end to end.
+- The router's last passes on the top: run R26 spent over an hour on two
+  faults at partition pins (pass 51 took 27 minutes, pass 58 did not end),
+  as run R23's fifth pass stalled for 28 minutes; `DETAILED_ROUTE_END_ITERATION`
+  is not set, so a stalled pass holds the round.
 - Slew at the `scan_out` buffers' outputs: `BUFx2_ASAP7_75t_L` beside each
   partition's west pin drives up to about 330 um of wire to the south
   ports (455.0 ps at SS on run R21).
@@ -175,10 +182,18 @@ Known weaknesses:
   repair (70 minutes, against 45 s in run R18), and its hold repair put 1
   buffer on 335 ends; the cause was not found, and run R21 did not stall.
 - When the ECO's route stops on a pin without access point (DRT-1231), the
-  round unroutes that pin's net and routes the whole block again from its
-  first pass; an attempt costs up to 1.5 hours on the top (run R24), and
-  if the same pin stops the next attempt too, its net has no wire left to
-  remove and the round ends with an error.
+  round unroutes the nets of the cells within 2 um of the blocked cell (6 um
+  if the same pin stops it again) and routes the whole block again from its
+  first pass; an attempt costs up to 1.5 hours on the top (runs R24 and
+  R27). In run R27 the pin that stopped it was the one that first stopped
+  run R24 (a splitter key register's D input); with every net routed again
+  (run R26) no pin stopped the route. Why that pin loses its access was not
+  found.
+- The router counts the kept wires of the gated clock roots, which carry
+  the tree's non-default rule, as faults against the rails (234 of 476
+  faults after run R25's second pass); the ECO routes those nets again
+  (`ECO_REROUTE_NDR`), but why the router reads wires that it drew itself
+  as faults was not looked into.
 
 ## Layout of the repository
 
