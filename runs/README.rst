@@ -46,6 +46,7 @@ R24    tolima_mrg  661a9ed  ECO route    \-        \-           \-      \-      
 R25    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        476    \-
 R26    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        2      \-
 R27    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        177    \-
+R28    tolima_mrg  c5343a5  route fix    \-        \-           \-      \-        197    \-
 R29    mrg_engine  34ea3dc  tree         +1.9      \-           +11.8   \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
@@ -81,7 +82,8 @@ round's own session after its edits (hold at FF), and their DRC the
 router's count when each was stopped, after its second pass (R25), in its
 58th pass (R26, two faults from its 15th) and after its eleventh pass in a
 second attempt (R27). None wrote a database.
-R29's are the partition's tree stage's own session with SLVT tree buffers
+R28's DRC is the router's count after the third pass of the route fix
+stage's first trial on R22's routed top, when it was stopped. R29's are the partition's tree stage's own session with SLVT tree buffers
 (placement parasitics; hold the worst after its repair, against a 12 ps
 margin).
 
@@ -126,5 +128,6 @@ margin).
   faults at partition pins, stopped in the router's last passes.
 - R27: that ECO with the clock roots routed again and other wires kept,
   stopped at 177 faults.
+- R28: the route fix stage's first trial, on R22's routed top, stopped.
 - R29: the partition's tree stage with SLVT buffers, judged at the tree
   against the base tree's latency and hold buffers.

@@ -6,9 +6,10 @@
 # passes, such as a short at a partition pin. This stage loads the routed
 # database (FIX_INPUT, with its .sdc beside it), removes the wires of every
 # net that the fault report (FIX_REPORT) names and of every net on a cell
-# within FIX_RADIUS um (3 unless set) of a fault, and routes the design
-# again. No cell is added, moved or resized. The result is the variant's
-# 5_route.odb, which the finish step takes.
+# within FIX_RADIUS um (3 unless set) of a fault, and of the nets with a
+# non-default rule, and routes the design again. No cell is added, moved or
+# resized. The result is the variant's 5_route.odb, which the finish step
+# takes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -125,6 +126,22 @@ foreach box $boxes {
 }
 utl::info FLW 1207 "route_fix: [llength [lsort -unique $names]] nets named, $near cells within\
   $radius um of a fault, wires of $cleared nets removed"
+
+# Nets with a non-default rule (the clock tree's roots) are routed again
+# unless FIX_REROUTE_NDR=0: loaded with their wires, run R22's database read
+# 119 of its 224 faults after the stage's second pass on them (run R28), as
+# the ECO's rounds on run R21 did (flow/common/eco.tcl, ECO_REROUTE_NDR).
+if { ![env_var_exists_and_non_empty FIX_REROUTE_NDR] || $::env(FIX_REROUTE_NDR) } {
+  set ruled 0
+  set ruled_cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getNonDefaultRule] != "NULL" } {
+      incr ruled
+      incr ruled_cleared [fix_unroute $net]
+    }
+  }
+  utl::info FLW 1211 "route_fix: $ruled nets with a non-default rule, wires of $ruled_cleared removed"
+}
 
 # ----------------------------------------------------------------------------
 # Route

@@ -76,8 +76,10 @@ router held about 424 faults, most of them on the kept wires of the gated
 clock roots (runs R24 and R25), and 177 with those roots routed again (run
 R27); with every net routed again from its guides it came down to two
 faults at partition pins by its 15th pass and then spent over an hour in
-its last passes (run R26). A stage of its own (`flow/common/route_fix.tcl`,
-run R28) now takes such faults on the routed database. The flat
+its last passes (run R26). A stage of its own (`flow/common/route_fix.tcl`)
+now takes such faults on the routed database; its first trial, on run
+R22's top, met the same faults on the kept clock roots (run R28), and it
+now routes those nets again too, a version that has not run. The flat
 clock insertion is 669.5 ps and the flat skew 107.8 ps (run R22). `make
 signoff` has not run end to end from a clean checkout; its stages ran one
 by one in runs R13, R18, R19, R21 and R22.
@@ -131,7 +133,12 @@ Open:
   insertion delay and skew (669.5 and 107.8 ps). The trunk takes 264 ps to
   the partitions' pins and the routed partition 346 to 417 ps inside, so
   the cap of 595 ps cannot be met by balancing: the partition's own latency
-  has to come down.
+  has to come down. About 200 ps of the partition's latest clock path is
+  delay added to meet its gated branches, all in LVT cells (a probe on run
+  R19); its tree stage with SLVT buffers (run R29, not committed to the
+  flow) brought the latest register from 456.3 to 390.1 ps at the tree and
+  its hold buffers from 10,476 to 4,514. With the present trunk that still
+  leaves about 625 ps flat, so the trunk has to come down too.
 - Starting utilization of the top's strips, 51.50 % (run R21).
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
