@@ -38,7 +38,9 @@ Pass      Faults   Time
 3         67       23:57
 4, 5      4        00:00, 00:02
 15 to 57  2        00:12 to 01:34; pass 51 took 27 minutes
-58        \-       began 01:34 and wrote nothing more; stopped at 02:NN
+58, 59    2        pass 58 took 91 minutes (01:34 to 03:06), pass 59 2.5
+60        \-       began 03:08; still running at 03:30, when this record
+                   was written; it ends with the session
 ========  =======  =======================================================
 
 R21's own route from scratch read 10,987, 1,720, 1,264 and 50 after its
@@ -61,11 +63,17 @@ own route also held an M6 short at a partition pin until its 35th pass;
 the second is at partition 1's west edge, about 0.7 um from the two M6
 faults that run R22's round left at the same edge (``cfg_data[16]`` and the
 net into a ``scan_out`` buffer, y = 152.9 to 153.1 um). The router then
-spent its last passes on these two: pass 51 took 27 minutes on one thread,
-and pass 58 wrote nothing for NN minutes, as run R23's fifth pass did,
-until the round was stopped; it wrote no database.
+spent its last passes on these two: pass 51 took 27 minutes and pass 58
+91 minutes, each on one thread, as run R23's fifth pass stalled for 28
+minutes. The round's passes run to the router's 64th unless
+``DETAILED_ROUTE_END_ITERATION`` is set, so the round had not written its
+database when the session's work was landed; if it ends before the stop,
+its database and the finish and GDS that follow it stay in the build folder
+for the next session, unsigned.
 
 A route that ends with such faults is now handed to a stage of its own
 (``flow/common/route_fix.tcl``, run R28), which removes the wires round
-each fault and routes again, so the round itself need not run the router's
-last passes.
+each fault and routes again. Run R28 shows that the router's last faults
+sit at the partitions' edge pins beside the partition's obstruction, which
+covers the whole block on M1 to M6, so the fix stage alone may not clear
+them either.

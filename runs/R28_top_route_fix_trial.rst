@@ -33,18 +33,33 @@ The router read 586 faults after its first pass and 224 after its second
 VDD, 142 are metal spacing on M2 and 42 on M1, and 95 lie in one 20 um
 square of the west strip (x = 0 to 20 um, y = 40 to 60 um), among the word
 clock gates; 16 name the ``scan_out`` buffer's net of chain 15 and 10
-partition 1, at the two faults that the stage was for. RESULT_LINE
+partition 1, at the two faults that the stage was for. The faults after
+each pass then went 197, 12 and 2 (from the fourth pass on); at its 32nd
+pass, when this record was written (03:30), the two left were the two that
+the stage was for, moved along the same edge:
+
+.. code-block:: text
+
+   Short          cfg_data[16] with u_engine_1,        M6, (28.512, 147.712) - (28.523, 147.744)
+   Metal Spacing  port_buffer_15_net with u_engine_1,  M6, (28.459, 151.040) - (28.512, 151.072)
+
+The stage ends with the session; it wrote no database.
 
 3. Reading
 ==========
 
-The stage met what runs R24, R25 and R27 met on run R21: the gated clock
-roots, loaded with the wires that the router itself drew, read as faults
-against the rails, here on a database whose own route had ended with 2
-faults. The fault is therefore in how the router takes those wires back,
-not in run R21's layout. The stage now routes the nets with a non-default
-rule again as well (``FIX_REROUTE_NDR``, on unless set to 0), as the ECO
-does; that version has not run. Run R27 showed that with the roots routed
-again and every other wire held, the west strip still leaves the router
-little room (177 faults after eleven passes), so the stage may need the
-whole west strip's nets, or every net, routed again.
+The kept wires of the gated clock roots read as faults on loading, as in
+runs R24, R25 and R27 on run R21, but here the router cleared them by its
+fourth pass; the stage now routes those nets again as well
+(``FIX_REROUTE_NDR``, on unless set to 0), a version that has not run.
+What stays is the pair of faults at partition 1's west edge. Both nets end
+on partition pins, which the partition's LEF draws as small shapes
+flush with its edges (422 on M4 of 0.084 by 0.024 um, such as
+``cfg_data[16]`` at x = 0 to 0.084 um, y = 56.352 um in the partition, and
+158 on M6 of 0.069 by 0.032 um), while its obstruction on M1 to M6 covers
+the whole block from x = 0; both faults are M6 wire meeting the partition
+at its edge. Run R26's last two faults lie at the
+same kind of edge (partition 3's east pins on M6, and an M2 spacing at
+partition 1's west edge). The stage does not change that geometry: it
+needs an obstruction held back from the partition's edge at its pins, or
+pins that reach beyond it, in the partition's abstract.

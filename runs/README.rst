@@ -46,7 +46,7 @@ R24    tolima_mrg  661a9ed  ECO route    \-        \-           \-      \-      
 R25    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        476    \-
 R26    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        2      \-
 R27    tolima_mrg  34ea3dc  ECO route    +10.4     \-           +10.1   \-        177    \-
-R28    tolima_mrg  c5343a5  route fix    \-        \-           \-      \-        197    \-
+R28    tolima_mrg  c5343a5  route fix    \-        \-           \-      \-        2      \-
 R29    mrg_engine  34ea3dc  tree         +1.9      \-           +11.8   \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
@@ -82,8 +82,9 @@ round's own session after its edits (hold at FF), and their DRC the
 router's count when each was stopped, after its second pass (R25), in its
 58th pass (R26, two faults from its 15th) and after its eleventh pass in a
 second attempt (R27). None wrote a database.
-R28's DRC is the router's count after the third pass of the route fix
-stage's first trial on R22's routed top, when it was stopped. R29's are the partition's tree stage's own session with SLVT tree buffers
+R28's DRC is the router's count at the 32nd pass of the route fix
+stage's first trial on R22's routed top, when its record was written;
+the stage ends with the session. R29's are the partition's tree stage's own session with SLVT tree buffers
 (placement parasitics; hold the worst after its repair, against a 12 ps
 margin).
 
@@ -128,6 +129,7 @@ margin).
   faults at partition pins, stopped in the router's last passes.
 - R27: that ECO with the clock roots routed again and other wires kept,
   stopped at 177 faults.
-- R28: the route fix stage's first trial, on R22's routed top, stopped.
+- R28: the route fix stage's first trial, on R22's routed top, down to the
+  two faults at partition 1's west pins that it was for.
 - R29: the partition's tree stage with SLVT buffers, judged at the tree
   against the base tree's latency and hold buffers.

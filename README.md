@@ -78,8 +78,11 @@ R27); with every net routed again from its guides it came down to two
 faults at partition pins by its 15th pass and then spent over an hour in
 its last passes (run R26). A stage of its own (`flow/common/route_fix.tcl`)
 now takes such faults on the routed database; its first trial, on run
-R22's top, met the same faults on the kept clock roots (run R28), and it
-now routes those nets again too, a version that has not run. The flat
+R22's top, cleared the faults on the kept clock roots by its fourth pass
+but was left with R22's two faults at partition 1's west pins (run R28).
+Those faults, and R26's, sit at partition pins, which the partition's LEF
+draws as small M4 and M6 shapes flush with its edges, beside an
+obstruction on M1 to M6 that covers the whole block. The flat
 clock insertion is 669.5 ps and the flat skew 107.8 ps (run R22). `make
 signoff` has not run end to end from a clean checkout; its stages ran one
 by one in runs R13, R18, R19, R21 and R22.
@@ -121,8 +124,14 @@ Open:
   misses of R21 wait for it. `make top-eco` now routes every net again
   (run R26's setting) and hands faults that the route leaves to
   `flow/common/route_fix.tcl`; that chain has not yet run end to end.
+- Router faults at the partitions' edge pins (runs R22, R26, R28): the
+  partition's abstract draws its pins as M4 shapes of 0.084 by 0.024 um
+  (422) and M6 shapes of 0.069 by 0.032 um (158) flush with its edges, and
+  obstructs M1 to M6 over the whole block; the abstract may need the
+  obstruction held back at the pins, or longer pins, which means new
+  partition views. Not tried.
 - The router's last passes on the top: run R26 spent over an hour on two
-  faults at partition pins (pass 51 took 27 minutes, pass 58 did not end),
+  faults at partition pins (pass 51 took 27 minutes, pass 58 91 minutes),
   as run R23's fifth pass stalled for 28 minutes; `DETAILED_ROUTE_END_ITERATION`
   is not set, so a stalled pass holds the round.
 - Slew at the `scan_out` buffers' outputs: `BUFx2_ASAP7_75t_L` beside each
