@@ -63,17 +63,6 @@ module mrg_dispatch (
     START
   } phase_t;
 
-  // Decoded configuration step
-  typedef struct packed {
-    logic [31:0] pattern;
-    logic        default_a;
-    logic        default_b;
-    logic        control;
-    logic [11:0] key;
-    logic [3:0]  targets;
-    logic [4:0]  address;
-  } step_decode_t;
-
   phase_t               phase;
   logic [5:0]           step;
 
@@ -120,11 +109,18 @@ module mrg_dispatch (
   logic [3:0]           step_targets;
   logic [4:0]           step_address;
   logic [31:0]          step_data;
-  step_decode_t         step_decode;
-  step_decode_t         following_decode;
+  logic [5:0]           bound_index;
+  logic [1:0]           bound_engine;
+  logic [1:0]           bound_field;
+  logic [1:0]           bound_key;
+  logic [1:0]           control_engine;
   logic                 read_pending;
   logic [6:0]           read_address;
   logic [31:0]          read_word;
+  logic                 read_staged;
+  logic                 read_pattern_hit;
+  logic [31:0]          read_pattern;
+  logic [31:0]          read_other;
   logic [3:0]           key_word;
   logic [31:0]          status;
   logic [31:0]          key_words [12];
@@ -362,7 +358,6 @@ module mrg_dispatch (
     if (!reset_n) begin
       phase              <= IDLE;
       step               <= 6'd0;
-      step_decode        <= decode_step(6'd0, 2'd0);
       split_done         <= 1'b0;
       splitter_start     <= 1'b0;
       sample_count_clear <= 1'b0;
@@ -373,14 +368,7 @@ module mrg_dispatch (
 
       case (phase)
 
-        // Step 0's decode for the job at the head of the queue is loaded in
-        // every idle cycle while one waits, not only on its start, to keep
-        // start_job's fan-out off the late engine status path. While idle
-        // cfg_valid is low, and the engines ignore cfg_address and cfg_data.
         IDLE: begin
-          if (queue_count != 3'd0) begin
-            step_decode <= decode_step(6'd0, head[4:3]);
-          end
           if (start_job) begin
             step  <= 6'd0;
             phase <= CONFIGURE;
@@ -392,16 +380,14 @@ module mrg_dispatch (
 
         CONFIGURE: begin
           if (step != STEP_LAST_CONTROL) begin
-            step        <= step + 6'd1;
-            step_decode <= following_decode;
+            step <= step + 6'd1;
           end
           else if (job_split) begin
             phase <= SAMPLE;
           end
           else begin
-            step        <= STEP_START;
-            step_decode <= decode_step(STEP_START, 2'd0);
-            phase       <= START;
+            step  <= STEP_START;
+            phase <= START;
           end
         end
 
@@ -417,14 +403,12 @@ module mrg_dispatch (
             split_done         <= 1'b1;
             sample_count_clear <= 1'b1;
             step               <= STEP_BOUNDS;
-            step_decode        <= decode_step(STEP_BOUNDS, 2'd0);
             phase              <= BOUNDS;
           end
         end
 
         BOUNDS: begin
-          step        <= step + 6'd1;
-          step_decode <= following_decode;
+          step <= step + 6'd1;
           if (step == STEP_LAST_BOUND) begin
             phase <= START;
           end
@@ -448,74 +432,48 @@ module mrg_dispatch (
 
   // Steps 0 to 9 write the pattern words and operands, 10 to 13 the control
   // word of each engine, 14 to 45 the bounds of a split job and 46 the start.
-  function automatic step_decode_t decode_step(logic [5:0] value, logic [1:0] slot);
-    logic [1:0] control_engine;
-    logic [5:0] bound_index;
-    logic [1:0] bound_engine;
-    logic [1:0] bound_key;
+  assign control_engine = 2'(step - STEP_CONTROL);
+  assign bound_index    = step - STEP_BOUNDS;
+  assign bound_engine   = bound_index[4:3];
+  assign bound_field    = bound_index[1:0];
+  assign bound_key      = bound_index[2] ? bound_engine : bound_engine - 2'd1;
 
-    control_engine = 2'(value - STEP_CONTROL);
-    bound_index    = value - STEP_BOUNDS;
-    bound_engine   = bound_index[4:3];
-    bound_key      = bound_index[2] ? bound_engine : bound_engine - 2'd1;
-
-    decode_step         = '0;
-    decode_step.targets = 4'b1111;
-    decode_step.address = 5'h1F;
-    if (value < 6'd8) begin
-      decode_step.pattern = 32'b1 << {slot, value[2:0]};
-      decode_step.address = {2'b00, value[2:0]};
+  always_comb begin
+    step_targets = job_engines;
+    step_address = 5'h1F;
+    step_data    = 32'd0;
+    if (step < 6'd8) begin
+      step_address = {2'b00, step[2:0]};
+      step_data    = pattern[{job_slot, step[2:0]}];
     end
-    else if (value == 6'd8) begin
-      decode_step.default_a = 1'b1;
-      decode_step.address   = 5'h09;
+    else if (step == 6'd8) begin
+      step_address = 5'h09;
+      step_data    = default_a;
     end
-    else if (value == 6'd9) begin
-      decode_step.default_b = 1'b1;
-      decode_step.address   = 5'h0A;
+    else if (step == 6'd9) begin
+      step_address = 5'h0A;
+      step_data    = default_b;
     end
-    else if (value <= STEP_LAST_CONTROL) begin
-      decode_step.control = 1'b1;
-      decode_step.targets = 4'b0001 << control_engine;
-      decode_step.address = 5'h08;
+    else if (step <= STEP_LAST_CONTROL) begin
+      step_targets = job_engines & (4'b0001 << control_engine);
+      step_address = 5'h08;
+      step_data    = {24'd0,
+                      ~job_split | (control_engine == 2'd3),
+                      ~job_split | (control_engine == 2'd0),
+                      key_fields_minus1,
+                      job_operation,
+                      tie_order[job_slot]};
     end
-    else if (value <= STEP_LAST_BOUND) begin
+    else if (step <= STEP_LAST_BOUND) begin
       // open bounds skipped
-      decode_step.address = {2'b10, bound_index[2:0]};
+      step_address = {2'b10, bound_index[2:0]};
       if ((~bound_index[2] & (bound_engine == 2'd0)) | (bound_index[2] & (bound_engine == 2'd3))) begin
-        decode_step.targets = 4'd0;
+        step_targets = 4'd0;
       end
       else begin
-        decode_step.targets = 4'b0001 << bound_engine;
-        decode_step.key     = 12'b1 << {bound_key, bound_index[1:0]};
+        step_targets = 4'b0001 << bound_engine;
+        step_data    = key_words[{bound_key, bound_field}];
       end
-    end
-  endfunction
-
-  // Outside idle, step_decode holds the decode of step and is loaded with it,
-  // so the writes below start at registers and step drives no wide mux.
-  assign following_decode = decode_step(step + 6'd1, job_slot);
-
-  // Bound steps run only in split jobs, whose job_engines is all four. In the
-  // control steps the mask is one-hot, so its end bits mark engines 0 and 3.
-  assign step_targets = job_engines & step_decode.targets;
-  assign step_address = step_decode.address;
-
-  // Write data by one-hot select
-  always_comb begin
-    step_data = ({32{step_decode.default_a}} & default_a)
-              | ({32{step_decode.default_b}} & default_b)
-              | ({32{step_decode.control}}   & {24'd0,
-                                                ~job_split | step_decode.targets[3],
-                                                ~job_split | step_decode.targets[0],
-                                                key_fields_minus1,
-                                                job_operation,
-                                                tie_order[job_slot]});
-    for (int word = 0; word < 32; word++) begin
-      step_data |= {32{step_decode.pattern[word]}} & pattern[word];
-    end
-    for (int index = 0; index < 12; index++) begin
-      step_data |= {32{step_decode.key[index]}} & key_words[index];
     end
   end
 
@@ -556,14 +514,18 @@ module mrg_dispatch (
     assign region_words[index] = region[index];
   end
 
-  // Reads take one more cycle. The address is registered here, off the wide
-  // fan-out of the write decode, and the ring waits far longer for the reply.
+  // Reads take two more cycles. The address is registered off the wide fan-out
+  // of the write decode, and the pattern words, spread over the strip, are
+  // selected apart from the other registers and joined a cycle later. The
+  // ring waits far longer for the reply.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pending <= 1'b0;
+      read_staged  <= 1'b0;
     end
     else begin
       read_pending <= request_read;
+      read_staged  <= read_pending;
     end
   end
 
@@ -581,13 +543,11 @@ module mrg_dispatch (
                      queue_overflow,
                      queue_count};
 
+  // Other registers
   always_comb begin
     read_word = 32'd0;
     if (read_address < 7'h40) begin
-      if (!read_address[3]) begin
-        read_word = pattern[{read_address[5:4], read_address[2:0]}];
-      end
-      else if (read_address[2:0] == 3'd0) begin
+      if (read_address[3] & (read_address[2:0] == 3'd0)) begin
         read_word = {31'd0, tie_order[read_address[5:4]]};
       end
     end
@@ -610,14 +570,25 @@ module mrg_dispatch (
     end
   end
 
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_pattern_hit <= (read_address < 7'h40) & ~read_address[3];
+      read_pattern     <= pattern[{read_address[5:4], read_address[2:0]}];
+      read_other       <= read_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       response_valid <= 1'b0;
       response_data  <= 32'd0;
     end
     else begin
-      response_valid <= read_pending;
-      response_data  <= read_word;
+      response_valid <= read_staged;
+      if (read_staged) begin
+        response_data <= read_pattern_hit ? read_pattern : read_other;
+      end
     end
   end
 
