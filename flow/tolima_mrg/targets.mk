@@ -115,13 +115,12 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 # cells, against 39 at 10. Hold into the partitions' pins takes 15 ps: run
 # R22's flat timing read -1.1 ps at FF on paths that the top's session had
 # met at 10 ps through the partition's fast view (42 ends of R22 short of
-# 15 ps). Ports without a buffer get one, and the nets that the route's
-# faults name are routed again. Every net is routed again from its guides:
-# with the unedited nets' wires kept, the route of R21's round stayed at
-# about 424 faults (run R24), and with every net routed again it reached 2
-# by its 16th pass (run R26). Seven threads, as in run R26.
+# 15 ps). Ports without a buffer get one. Only the nets that the round edits,
+# and those that the route's faults name, are routed again: the partition
+# pins' notches (0.072 um) give the router its access there, where runs R24
+# to R26 had to route every net again.
 TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=7 \
-  ECO_REROUTE_ALL=1 ECO_DRC_REPORT_STEP=5 \
+  ECO_REROUTE_ALL=0 ECO_DRC_REPORT_STEP=5 \
   ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 
