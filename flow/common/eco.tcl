@@ -566,6 +566,190 @@ utl::info FLW 1014 "eco: $inserted $hold_cell ahead of hold endpoints,\
 eco_step 1015 "hold endpoints" $before $slack
 
 
+# ----------------------------------------------------------------------------
+# Port margins
+# ----------------------------------------------------------------------------
+
+# The port budgets take the register nearest the mean clock arrival. This
+# session sees only the top's own registers, while flat timing averages over
+# the partitions' registers too, which arrive later. On run R35 flat timing
+# put the mean at 395.8 ps at SS and 282.3 ps at FF, 34 and 61 ps after the
+# register that this session took, and missed setup from a_in_valid by
+# 16.5 ps and hold to a_in_ready[0] by 2.6 ps, which this session met. Paths
+# from the inputs are held to ECO_PORT_SETUP_MARGIN by upsizing their cells,
+# and the outputs to ECO_PORT_HOLD_MARGIN of hold by delay cells ahead of the
+# port.
+proc eco_end { name } {
+  set port [get_ports -quiet $name]
+  if { $port != {} } {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+proc eco_path_slack { delay args } {
+  set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Larger drives of a cell's own function and flavor, in ascending order
+proc eco_larger_masters { master } {
+  if { ![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> function drive fast flavor] } {
+    return {}
+  }
+  set ranked {}
+  foreach cell [get_lib_cells -quiet */${function}x*_$flavor] {
+    set name [get_name $cell]
+    if { [regexp {^[A-Za-z0-9]+x([0-9]+)(f?)_ASAP7} $name -> other other_fast] } {
+      set rank [expr { $other * 2 + ($other_fast eq "f") }]
+      if { $rank > $drive * 2 + ($fast eq "f") } {
+        lappend ranked [list $name $rank]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 -unique $ranked] { lindex $entry 0 }]
+}
+
+proc eco_port_setup { margin hold_margin } {
+  set upsized 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $margin \
+                  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach end [lsort -unique $ends] {
+    for { set round 0 } { $round < 4 } { incr round } {
+      set path [lindex [find_timing_paths -path_delay max -from [all_inputs] -to [eco_end $end] \
+                          -group_path_count 1 -endpoint_path_count 1] 0]
+      if { $path == "" || [get_property $path slack] >= $margin } {
+        break
+      }
+      set drivers {}
+      foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set name [get_full_name $pin]
+        if { [get_property $pin direction] == "output" && [get_ports -quiet $name] == {} } {
+          lappend drivers $name
+        }
+      }
+      set progress 0
+      foreach name $drivers {
+        set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+        set old  [[$inst getMaster] getName]
+        set larger [lindex [eco_larger_masters $old] 0]
+        if { $larger == "" || [[$inst getMaster] isBlock] } {
+          continue
+        }
+        set setup_before [eco_path_slack max -to [eco_end $end]]
+        set hold_before  [eco_path_slack min -through [get_pins $name]]
+        replace_cell [$inst getName] $larger
+        set setup_after [eco_path_slack max -to [eco_end $end]]
+        set hold_after  [eco_path_slack min -through [get_pins $name]]
+        if { $setup_after > $setup_before + 0.5 && ($hold_after >= $hold_margin || $hold_after >= $hold_before) } {
+          incr upsized
+          set progress 1
+        } else {
+          replace_cell [$inst getName] $old
+        }
+      }
+      if { !$progress } {
+        break
+      }
+    }
+  }
+  return $upsized
+}
+
+# A delay cell takes the port's net, and the port's driver and other loads
+# move to a net of their own, so the port keeps its net's name.
+proc eco_port_delay_cell { port master } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set name  "eco_port_hold_$::eco_port_count"
+  incr ::eco_port_count
+  set cell  [odb::dbInst_create $block $master $name]
+  set box   [$bterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "${name}_in"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$cell findITerm A] connect $inner
+  [$cell findITerm Y] connect $net
+  return $cell
+}
+
+proc eco_remove_port_delay_cell { cell } {
+  set inner [[$cell findITerm A] getNet]
+  set net   [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  foreach iterm [$inner getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $inner
+}
+
+proc eco_port_hold { margin setup_margin master } {
+  set added 0
+  set refused {}
+  for { set round 0 } { $round < 4 } { incr round } {
+    set ports {}
+    foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set port [get_full_name [get_property $path endpoint]]
+      if { [lsearch -exact $refused $port] < 0 } {
+        lappend ports $port
+      }
+    }
+    if { [llength $ports] == 0 } {
+      break
+    }
+    foreach port [lsort -unique $ports] {
+      set cell [eco_port_delay_cell $port $master]
+      if { [eco_path_slack max -to [get_ports $port]] < $setup_margin } {
+        eco_remove_port_delay_cell $cell
+        lappend refused $port
+      } else {
+        incr added
+      }
+    }
+  }
+  return [list $added [llength $refused]]
+}
+
+foreach corner $::env(CORNERS) {
+  utl::info FLW 1037 [format "eco: mean clk arrival over the top's registers %.1f ps at %s" \
+    [mean_clock_arrival clk $corner] $corner]
+}
+
+set port_setup_margin [env_var_or_empty ECO_PORT_SETUP_MARGIN]
+set port_hold_margin  [env_var_or_empty ECO_PORT_HOLD_MARGIN]
+set ::eco_port_count 0
+if { $port_setup_margin != "" || $port_hold_margin != "" } {
+  set before [eco_masters]
+  set slack  [eco_slack]
+  set upsized 0
+  set added   0
+  set refused 0
+  if { $port_setup_margin != "" } {
+    set upsized [eco_port_setup $port_setup_margin $hold_margin]
+  }
+  if { $port_hold_margin != "" } {
+    lassign [eco_port_hold $port_hold_margin $setup_margin $hold_master] added refused
+  }
+  utl::info FLW 1035 "eco: ports, $upsized cells upsized on input paths short of ${port_setup_margin} ps,\
+    $added delay cells ahead of outputs short of ${port_hold_margin} ps of hold, $refused refused for setup"
+  eco_step 1036 "port margins" $before $slack
+}
+
+
 eco_settle 2
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_2.rpt
 
