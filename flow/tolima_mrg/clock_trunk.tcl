@@ -134,13 +134,16 @@ trunk_split $trunk_pins $spine_net $trunk_x
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# Double width and spacing between the trunk's buffers, on the clock's own
-# layers only (CLOCK_WIRE_LAYERS); the other routing layers keep their
-# default width and spacing in the rule. With the rule doubled on every layer
-# (create_ndr -width *2), the router's last 42 faults on run R33's trial were
-# all RECTONLY on M4 and M5, where the trunk's double-width wires drop to its
-# buffers' pins. A rule without the lower layers stopped the global route's
-# parasitic estimate (signal 11 in layerRC), so every routing layer has one.
+# Triple width and double spacing between the trunk's buffers, on the clock's
+# own layers only (CLOCK_WIRE_LAYERS); the other routing layers keep their
+# default width and spacing in the rule. The deck forbids an even multiple of
+# the minimum width on M6 and M7 (24 markers of M6.W.3 and M7.W.3 on run
+# R35's doubled trunk), so the width is three times the minimum. With the
+# rule doubled on every layer (create_ndr -width *2), the router's last 42
+# faults on run R33's trial were all RECTONLY on M4 and M5, where the trunk's
+# double-width wires drop to its buffers' pins. A rule without the lower
+# layers stopped the global route's parasitic estimate (signal 11 in
+# layerRC), so every routing layer has one.
 if { [$block findNonDefaultRule clock_trunk] == "NULL" } {
   set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
   set tech       [ord::get_db_tech]
@@ -153,10 +156,10 @@ if { [$block findNonDefaultRule clock_trunk] == "NULL" } {
     if { [$layer getType] != "ROUTING" } {
       continue
     }
-    set scale [expr { [$layer getName] in $::env(CLOCK_WIRE_LAYERS) ? 2 : 1 }]
+    set clock_layer [expr { [$layer getName] in $::env(CLOCK_WIRE_LAYERS) }]
     set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-    $layer_rule setWidth   [expr { $scale * [$layer getWidth] }]
-    $layer_rule setSpacing [expr { $scale * [$layer getSpacing] }]
+    $layer_rule setWidth   [expr { ($clock_layer ? 3 : 1) * [$layer getWidth] }]
+    $layer_rule setSpacing [expr { ($clock_layer ? 2 : 1) * [$layer getSpacing] }]
   }
 }
 set trunk_rule [$block findNonDefaultRule clock_trunk]
