@@ -414,8 +414,28 @@ f6e7ad7).
 The requirement is 16 cycles at most. The latency test measures it on an
 idle engine and on a sustained stream of evenly interleaved keys at every K.
 Sustained latency is 13 and 16 cycles at K = 1 and 2, and 26 and 36 cycles
-at K = 3 and 4 (latency test, commit 7426ad4), because in steady running a
-vector waits in the window while the earlier groups take their K passes.
+at K = 3 and 4 (latency test, commit 7426ad4). The worst row in steady
+running is the first row of an A vector. Its extra cycles over the idle
+depth come from three waits of the schedule, which are given in the
+following table (traced on the latency test's sustained streams, run R36).
+
+=======================================================  ====  ====  ====  ====
+Wait                                                     K=1   K=2   K=3   K=4
+=======================================================  ====  ====  ====  ====
+Row read when the side's stored half is released, one    1     2     3     4
+step before the vector is taken
+Vector held in the carry until the other side's next     1     2     3     3
+vector is taken
+Window held for free rows of the 12-row key row FIFO     0     0     6     12
+Idle depth                                               11    12    14    16
+Sustained latency                                        13    16    26    36
+=======================================================  ====  ====  ====  ====
+
+The idle case reads both sides' first groups together, so neither wait of
+the first two rows applies. At K = 4 the three waits account for 19 of the
+20 cycles over the idle depth, and the trace did not assign the last one. A vector that waits behind the same job's
+earlier groups is part of the schedule's depth, not contention, since it
+happens on every group at the engine's own rate with the output ready.
 K = 3 and 4 in steady running miss the limit and are listed as open.
 
 The pattern lookup needs the next event of the last record of a group. The
