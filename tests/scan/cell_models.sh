@@ -42,7 +42,30 @@ if ! yosys -q -p "$reads opt_clean -purge; write_verilog -noattr $output" > "$ou
   exit 1
 fi
 
-for cell in SDFHx1_ASAP7_75t_L INVx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L; do
+# Every other clock gate of the kit (the tree copies use larger and SLVT
+# ones) takes the same latch model, since read_liberty leaves them out
+gates=$(zcat -f "$library"/asap7sc7p5t_SEQ_*_TT_nldm_*.lib* | sed -n 's/^ *cell *( *"\{0,1\}\(ICG[A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' | sort -u)
+if [ -z "$gates" ]; then
+  echo "cell models: no clock gate found in the kit Liberty"
+  exit 1
+fi
+for gate in $gates; do
+  [ "$gate" = ICGx1_ASAP7_75t_L ] && continue
+  cat >> "$output" << EOF
+
+module $gate(input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+done
+
+for cell in SDFHx1_ASAP7_75t_L INVx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L ICGx3_ASAP7_75t_SL; do
   if ! grep -q "^module $cell(" "$output"; then
     echo "cell models: $cell missing from $output"
     exit 1
