@@ -55,6 +55,9 @@ R33    mrg_engine  dc4388f  ECO, GDS     +2.9      0.0          +7.4    0       
 R33    tolima_mrg  dc4388f  tree, GR     +13.6     \-           +13.3   38,011    \-     \-
 R34    tolima_mrg  67a7234  routed       \-        \-           \-      0         0      \-
 R34    tolima_mrg  e6390af  routed       \-        \-           \-      0         0      \-
+R35    tolima_mrg  07db6fb  ECO, GDS     +20.7     0.0          +10.1   0         24     3,888
+R35    tolima_mrg  3226885  ECO, GDS     +26.9     0.0          +10.0   0         0      3,879
+R36    mrg_engine  07db6fb  latency      \-        \-           \-      \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -84,6 +87,11 @@ stopped in detailed routing and wrote no database. R24's ECO round on
 R21 was stopped in its route (about 424 violations from its fifth pass, and
 two attempts ended on pins without access point) and wrote no database. R32's figures are sign-off's whole run on the flow's routed partition before its ECO (hold at FF); its ECO round and the top's stop at global route are in its record.
 R34 is a trial top with the dispatcher as before commit fc6cddd, built in a worktree and routed to no fault; it was not signed off and its timing was not read. R33's partition figures are sign-off's whole run on the ECO's routed database (hold at FF), which passes; its top figures are the tree stage's repair session (hold at FF, placement parasitics), and the overflow that of a diagnostic global route with two extra passes on the same database, after the flow's own route was stopped unconverged.
+R35's figures are sign-off's whole run on the top's ECO database (hold at
+FF, area of the top's own cells): the first row is the ECO of the route that
+ended with 3 faults, whose 24 DRC markers are the deck's W.3 rule on the
+trunk, and the second the top rebuilt from its tree stage with the wider
+trunk. R36 is a latency trial in simulation on a branch of 07db6fb.
 R25, R26 and R27 are that round again (R25 and R26 on commit 34ea3dc less
 its rerouting of nets with a non-default rule): their timing is the
 round's own session after its edits (hold at FF), and their DRC the

@@ -17,16 +17,16 @@ mrg_engine,wire_length_um,287532
 tolima_mrg,bench_cycles,20977
 tolima_mrg,bench_elements_per_lane_cycle,1
 tolima_mrg,bench_port_latency_cycles,15
-tolima_mrg,cell_area_um2,3894.26
+tolima_mrg,cell_area_um2,3878.6
 tolima_mrg,core_area_um2,103976
 tolima_mrg,die_area_um2,104677
 tolima_mrg,excepted_endpoints,324
 tolima_mrg,exceptions,17
-tolima_mrg,hold_slack_ns,0.00208
+tolima_mrg,hold_slack_ns,0.01
 tolima_mrg,max_delays_ns,7.587
 tolima_mrg,period_ns,0.909
-tolima_mrg,power_mw,317.847
-tolima_mrg,setup_slack_ns,0.00246
-tolima_mrg,synth_cells,21946
-tolima_mrg,timed_endpoints,21335
-tolima_mrg,wire_length_um,264821
+tolima_mrg,power_mw,316.64
+tolima_mrg,setup_slack_ns,0.026918
+tolima_mrg,synth_cells,22402
+tolima_mrg,timed_endpoints,22069
+tolima_mrg,wire_length_um,256105

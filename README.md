@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block, run R21](runs/pictures/tolima_mrg_routed_r21.png)
+![Routed block after its timing ECO, run R35](runs/pictures/tolima_mrg_routed_r35.png)
 
 ## Targets and results
 
@@ -24,59 +24,51 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +2.9 ps at SS, routed after the timing ECO, sign-off's whole run (R19's partition: +11.3 ps) | R33, dc4388f |
 | Core clock, partition, hold              | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's whole run (R19's partition: +1.5 ps) | R33, dc4388f |
-| Core clock, top, setup                   | no negative slack   | +2.5 ps at SS, routed after the timing ECO, sign-off's whole run; flat +1.6 ps. **R21, routed with three M7 pairs, before any ECO: -52.2 ps at SS (miss)**, 14 endpoints in the dispatcher | R22, a9d9f6f (record b53a14a); R21, a9470f9 (routed at 39c13f0) |
-| Core clock, top, hold                    | no negative slack   | +2.1 ps at FF, routed after the timing ECO, sign-off's whole run; **flat -1.1 ps at FF (4 endpoints into partition 3's write-stage registers) (miss)**; flat +17.5 ps at SS. R21 before any ECO: +3.3 ps at FF, flat +3.3 ps with the partition's base views | R22, a9d9f6f (record b53a14a); R21, a9470f9 |
+| Core clock, top, setup                   | no negative slack   | +26.9 ps at SS, routed after the timing ECO, sign-off's whole run; flat +2.9 ps at SS | R35, 3226885 |
+| Core clock, top, hold                    | no negative slack   | +10.0 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.8 ps at FF (func), +9.2 ps (shift) | R35, 3226885 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
 | Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
-| Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)** | latency test, 7426ad4 |
+| Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)**; schedule trials reached 19 and 23, not taken in | latency test, 7426ad4; R36 |
 | Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 52.47 % of both strips (west 59.7 % with its memories, east 2.8 %), every cell in a strip, at global placement against R33's partition; R21: 51.50 % | R33, dc4388f, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | 51.93 % of both strips (west 59.0 % with its memories, east 2.8 %), every cell in a strip, at global placement; R33: 52.47 % | R35, 4297704, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | 447.1 ps on a trial top (earlier dispatcher) routed against R33's partition, not the checkout's top; 669.5 ps on R22 | R34 (trial, e6390af), R22, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | 71.4 ps over 33,376 clk sinks on the same trial (375.7 to 447.1 ps); 109.0 ps on its earlier attempt; ring_clk 11.6 ps; **107.8 ps on R22 (miss)** | R34 (trial, e6390af), R22, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | 433.4 ps (356.5 to 433.4 ps over 33,442 clk sinks) | R35, 3226885, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | 76.9 ps; ring_clk 8.0 ps                  | R35, 3226885, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
+| Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,870 and 8 memories, after the timing ECO | R33, dc4388f |
+| Placed cells, top                        | about 16,000        | 28,801, 4 memories and 4 partitions, after the timing ECO | R35, 3226885 |
+| Placed cells, whole block                | about 120,000       | 184,281 (4 x 38,870 + 28,801) and 36 memories | R33, R35 |
 | Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
-| Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 80 % | R13, R16       |
-| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.6 % | R13, R16   |
+| Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 85 % | R13, R35       |
+| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.8 % | R13, R35   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.48 % VSS (9.30 mV) and 1.04 % VDD with three 0.544 um M7 pairs over each partition, sign-off's whole run; 2.46 % VSS with one pair (R22) | R19, R21, R22 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (routing, drc and lvs pass, R19); top routing and lvs pass on R21 (the router cleared its last 2 faults at partition pins in its 35th pass), the deck (drc) passes with the three M7 pairs; R22 had 2 router faults on M6 at partition 1's west edge | R19, R21, R22 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.02 % VDD (6.44 mV) and 1.02 % VSS, sign-off's whole run | R19, R35 |
+| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (R33); top routed with no fault after 7 passes, its ECO routed 124 nets with no fault, routing, drc and lvs pass | R33, R35 |
 
 ## Status
 
-The partition `mrg_engine` is signed off: `signoff run signoff/mrg_engine.toml
--D variant=eco` gives SIGNOFF PASS on the database of its timing ECO (run
-R33, commit dc4388f: setup +2.9 ps at SS, hold +7.4 ps at FF), with its
-clock gates copied to the tree's leaf level, SLVT tree buffers and scan
-chains reordered by clock leaf. Its clock window at the registers is 194.9
-to 242.2 ps at SS (run R19: 346.1 to 416.6 ps), and its tree stage adds
-3,399 hold buffers (10,476 before). Sign-off's rtl comparison holds the scan
-flops' shift inputs at 0 together with `scan_en` (run R33 gives the
-reason). The top is not signed off: against this partition its global route
-overflows in the west strip (run R33), where a trial with the dispatcher as
-before its step decode routes with no fault (run R34, not a build of the
-checkout), and its misses in `signoff/pending` are those last measured on
-runs R21 and R22 unless a row names R33 or R34.
+Both levels are signed off on the checkout. The partition `mrg_engine`
+gives SIGNOFF PASS on the database of its timing ECO (runs R33 and R35:
+setup +2.9 ps at SS, hold +7.4 ps at FF). The top `tolima_mrg` gives SIGNOFF
+PASS on the database of its own timing ECO with the partition's views (run
+R35, commit 3226885: setup +26.9 ps at SS, hold +10.0 ps at FF), and the
+project's flat checks pass on both netlists with their extractions (clock
+insertion 433.4 ps, skew 76.9 ps, setup +2.9 ps at SS, hold +7.8 ps at FF).
+These figures come from the build folder of that session, not yet from one
+`make signoff` on a clean checkout.
 
-The RTL was frozen at commit 9ec2d59. One change has followed, with its
-reason from a report: the dispatcher's configuration step is decoded into
-a register (commit fc6cddd) for run R21's setup miss into `cfg_data`.
+The RTL was frozen at commit 9ec2d59. The dispatcher has changed since, with
+reasons from the reports: its configuration words come from the step mux as
+before commit fc6cddd, whose step decode made the top overflow at global
+route, and register reads take one more cycle, with the pattern words
+selected apart from the other registers (commit 4297704, run R35).
 
-Open, each with its figure in `signoff/pending`:
-- The top against the new partition: setup at SS into `cfg_data`, clock
-  slew behind the job clock gate, slew on the `scan_out` nets, and flat
-  timing, all last measured on run R21 or R22.
-- Flat clock insertion and skew on the checkout's top: a trial top with the
-  earlier dispatcher, routed against the partition of run R33, reads
-  447.1 ps and 71.4 ps (run R34, limits 595 and 100 ps); the checkout's
-  top has not been routed with this partition.
-- The top's global route (run R33), which overflows in the west strip with
-  the dispatcher's step decode of commit fc6cddd; the same top with the
-  earlier dispatcher routes with no fault (run R34).
-- Sustained latency at K = 3 and 4 (26 and 36 cycles against 16).
+Open, with its figure in `signoff/pending`: sustained latency at K = 3 and
+4 (26 and 36 cycles against 16). Two schedule trials in simulation reached
+19 and 23 cycles and were not taken in (run R36).
 
 Run records, the table of runs and the earlier status notes with the
 known weaknesses are in `runs/README.rst`.
