@@ -11,24 +11,25 @@ Tolima-MRG Merge Engine: Integration
 
 Tolima-MRG is the sorted key-value merge engine of the accelerator. The top
 ``tolima_mrg`` takes two sorted input streams on its west edge, presents the
-merged results on its east edge and is configured over a byte-wide ring on
-its south edge. It holds four hardened partitions ``mrg_engine``
-(``u_engine_0`` to ``u_engine_3``) and 36 ``fakeram_256x64`` memories, of
-which 32 sit in the partitions and 4 in the top. The block is built in ASAP7
-for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V, 100 C)
-unless another corner is named. The block's function, ports and registers
-are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG Merge
-Engine: Interface.
+merged results on its east edge and is configured over a byte-wide ring on its
+south edge. It holds four hardened partitions ``mrg_engine`` (``u_engine_0``
+to ``u_engine_3``) and 36 ``fakeram_256x64`` memories, of which 32 sit in the
+partitions and 4 in the top. Each partition places 38,870 cells and 8 memories
+(run R33), and the top places 28,801 cells, 4 memories and the four partitions
+(run R35), which gives 184,281 placed cells for the block. The block is built
+in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V,
+100 C) unless another corner is named. The block's function, ports and
+registers are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG
+Merge Engine: Interface.
 
-The partition is signed off on its timing ECO (run R19, flow commit
-f7646a1). The top is not signed off. Its latest whole sign-off runs are run
-R21, the present flow with three M7 strap pairs over each partition (commit
-a9470f9, routed at 39c13f0), before any ECO, and run R22, the first timing
-ECO on run R18's routed top against the signed-off partition (commit
-a9d9f6f). The partition is being rebuilt with a new clock tree in run v2
-(commit 0354cc3, record R30), and the top will be rebuilt against it. Every
-layout, clock, timing and power figure below therefore belongs to the run
-named beside it and will be measured again on the rebuilt block.
+Both levels are signed off. The partition passes sign-off on the database
+of its timing ECO (run R33, flow commit dc4388f), and it passed again on the
+same database in run R35. The top passes sign-off on the database of its
+timing ECO, built against that partition (run R35, flow commit 3226885). The
+project's flat clock and timing checks pass on both netlists with their
+extractions in run R35. Every layout, clock, timing and power figure below
+belongs to the run named beside it. The one open item is the sustained
+latency at K = 3 and 4 (section 9).
 
 The memories have a typical timing view only, which the constraints derate by
 10 % at every corner, and their power comes from the same model. The top is
@@ -42,8 +43,8 @@ either are marked as estimates.
 -----------
 
 The block is a rectangle with its origin at the lower-left corner of the die.
-Its outline is given in the following table (run R21, die area as sign-off
-read it in run R22).
+Its outline is given in the following table (run R35, die area as sign-off
+read it).
 
 ========================  ============================================
 Figure                    Value
@@ -61,7 +62,7 @@ unrotated. A west strip holds the west port registers, the sample memories,
 the splitter, the dispatcher, the ring node and the clock entry. An east
 strip holds only the port buffers, the ``out_valid`` OR and the
 ``out_ready`` fan-out, and has no clocked cell. The partition origins are
-given in the following table (run R21).
+given in the following table (run R35).
 
 ==============  ===================  ===========
 Instance        Origin (um)          Orientation
@@ -79,8 +80,10 @@ Map, section Placement.
 --------
 
 Every signal port is a pin 0.3 um deep at the die edge, 0.024 um wide on M4
-and M5 and 0.032 um wide on M6 and M7. The edges and layers of the 2,167
-signal ports are given in the following table (run R21).
+and M5 and 0.032 um wide on M6 and M7. The pins follow the top's pin order,
+which was taken from run R21, and the pin check of run R35 finds all 2,167
+signal ports on their edges and layers within 0.002 um. Their edges and
+layers are given in the following table (run R35).
 
 ======  ===================================  ========================  =====
 Edge    Ports                                Layers (pins)             Count
@@ -93,7 +96,7 @@ South   ``clk``, ``rst_n``, ``ring_*``,      M5 (31), M7 (30)          61
 
 The west and east ports of engine p lie at the height of the partition pins
 that they feed. Their spans along the edge are given in the following table
-(run R21). The ports shared by all engines sit near the middle of the block.
+(run R35). The ports shared by all engines sit near the middle of the block.
 ``a_in_valid``, ``b_in_valid``, ``a_in_sample`` and ``b_in_sample`` are on M6
 at y = 189.056 to 189.472 um on the west edge, and ``out_valid`` and
 ``out_ready`` are on M4 at y = 177.264 to 177.384 um on the east edge.
@@ -108,7 +111,7 @@ Engine  West ports, y (um)        East ports, y (um)
 ======  ========================  ========================
 
 The south ports lie under the west strip. Their spans along the edge are given
-in the following table (run R21).
+in the following table (run R35).
 
 =====================================  ====================  ===========
 Ports                                  x (um)                Layers
@@ -124,17 +127,18 @@ Ports                                  x (um)                Layers
 ``scan_out``                           21.952 to 27.528      M5, M7
 =====================================  ====================  ===========
 
-The rebuilt top places its ports by the same rule. The partition of run v2
-keeps every pin at the place and on the layer of run R19's partition, read
-from its global-route database, and draws its pins 0.3 um long (run R30).
+The partition's pins are held to the partition's pin order in the same way,
+and the pin check of run R35 finds all 580 of them in place.
 
 2.3 Partition Views
 -------------------
 
-The partition's abstract is 262.224 x 82.08 um (run R19). Its signal pins are
-on the west and east edges on M4 and M6, its supply pins are 15 VDD and 15
-VSS straps on M6, and an obstruction covers M1 to M6 over the whole
-partition. The top reaches the supply pins with M7 straps.
+The partition's abstract is 262.224 x 82.08 um (run R33). Its 580 signal
+pins are drawn 0.3 um long on the west and east edges, 422 on M4 and 158 on
+M6. Its supply pins are 15 VDD and 15 VSS straps on M6. An obstruction
+covers M1 to M6 over the whole partition, with a notch beside each signal
+pin that leaves 0.072 um of clearance. The top reaches the supply pins with
+M7 straps.
 
 3. Clocks
 =========
@@ -144,12 +148,12 @@ partition. The top reaches the supply pins with M7 straps.
 
 The block has two clocks, which are asynchronous to each other. Both are
 defined with a 50 % duty cycle. They are listed in the following table
-(sinks from run R22).
+(sinks from run R35).
 
 ============  ============  ===============  ==========  ======
 Clock         Pin           Functional mode  Shift mode  Sinks
 ============  ============  ===============  ==========  ======
-``clk``       South, M7     909 ps           10 ns       33,376
+``clk``       South, M7     909 ps           10 ns       33,442
 ``ring_clk``  South, M5     10 ns            10 ns       371
 ============  ============  ===============  ==========  ======
 
@@ -162,47 +166,48 @@ resets.
 
 Insertion delay is measured flat from the ``clk`` pin to every flop and memory
 clock pin of both levels. The port budgets of section 5 count from the mean
-clock arrival at the top's registers. The figures of the two latest top runs
-are given in the following table. Run R22 times the signed-off partition of
-run R19, and run R21 the partition's base views, whose clock window differs
-from run R19's by less than 1 ps. Both runs belong to the present partition
-and will be replaced when the top is rebuilt.
+clock arrival at the top's registers. The figures of run R35 are given in the
+following table. The sink arrivals and the skew come from the flat clock check
+on both netlists with their extractions. The mean arrival, the spread of the
+port registers and the register clock slew come from the top's sign-off,
+which times the partitions through their views. The trunk was read without
+derates on the top's hand-off netlist with its SS extraction.
 
-==========================================  ==========  ===============  ===============
-Figure at SS                                Limit       Run R22          Run R21
-==========================================  ==========  ===============  ===============
-Earliest to latest sink                     595 ps      561.7 to         555.0 to
-                                                        669.5 ps         665.4 ps
-Skew                                        100 ps      107.8 ps         110.4 ps
-Mean arrival at the top's registers         \-          578.1 ps         572.8 ps
-Same at TT                                  \-          435.5 ps         430.6 ps
-Same at FF                                  \-          352.7 ps         347.5 ps
-Port registers, furthest from that mean     45.5 ps     23.1 ps          24.1 ps
-Trunk, pin to the partitions' clock pins    230 ps      about 264 ps     not read
+==========================================  ==========  ===================
+Figure at SS                                Limit       Run R35
+==========================================  ==========  ===================
+Earliest to latest sink                     595 ps      356.5 to 433.4 ps
+Skew                                        100 ps      76.9 ps
+Top's registers, earliest to latest         \-          356.5 to 416.7 ps
+Partitions' registers, earliest to latest   \-          381.7 to 433.4 ps
+Mean arrival at the top's registers         \-          373.2 ps
+Same at TT                                  \-          282.4 ps
+Same at FF                                  \-          230.6 ps
+Port registers, furthest from that mean     45.5 ps     21.5 ps
+Trunk, pin to the partitions' clock pins    230 ps      195.9 to 201.6 ps
                                             (share)
-Register clock slew at TT                   60 ps       48.9 ps          96.8 ps
-==========================================  ==========  ===============  ===============
+Register clock slew at TT                   60 ps       44.7 ps
+==========================================  ==========  ===================
 
 For balancing with the scratchpad banks, the block's port registers are
-clocked within a window of 555.0 to 601.2 ps after the ``clk`` pin at SS,
-which is the mean arrival with their spread on either side (run R22). Inside
-the partition the registers and memories are clocked 346.1 to 416.6 ps after
-its clock pin (run R19), against a share of 300 ps (Tolima-MRG Merge Engine:
+clocked within a window of 351.7 to 394.7 ps after the ``clk`` pin at SS,
+which is the mean arrival with their spread on either side (run R35). Inside
+the partition the registers and memories are clocked 194.9 to 242.2 ps after
+its clock pin (run R33), against a share of 300 ps (Tolima-MRG Merge Engine:
 Specification, section 8.5).
 
-Run v2 copies each clock gate of the partition per cluster of at most 16
-registers, so that gated and free registers sit at the same depth. At its
-tree stage, with placement parasitics, it clocks the partition's registers
-246.7 to 292.4 ps after the partition's clock pin, against 456.3 ps for the
-latest register of run R19's base at the same stage (run R30, estimate). The
-block's insertion, skew and mean arrival are not yet measured with it.
+The partition's tree copies each clock gate per cluster of at most 16
+registers, so that gated and free registers sit at the same depth (run R33).
+The trunk clocks the top's registers earlier than the partitions' registers,
+as the table shows. Section 5.2 gives the margins that the top's
+ECO keeps at the core ports for this difference.
 
 3.3 Ring Clock
 --------------
 
-``ring_clk`` reaches its 371 sinks 124.4 to 135.8 ps after its pin at SS, with
-11.4 ps of skew and a mean arrival of 126.6 ps (run R22). Run R21 read 121.6
-to 138.7 ps and 17.1 ps of skew. The limits are those of the core clock.
+``ring_clk`` reaches its 371 sinks 124.8 to 132.9 ps after its pin at SS, with
+8.0 ps of skew and a mean arrival of 126.1 ps (run R35). The limits are those
+of the core clock.
 
 4. Resets
 =========
@@ -300,21 +305,26 @@ The slack of the block against these budgets is given in the following table.
 Sign-off times the top through the partition's views, so its figures are
 estimates. Flat timing reads both netlists with their parasitics.
 
-==================================  ================  ================
-Figure                              Run R22           Run R21
-==================================  ================  ================
-Setup at SS, sign-off               +2.5 ps           -52.2 ps, 14
-                                                      endpoints
-Hold at FF, sign-off                +2.1 ps           +3.3 ps
-Setup at SS, flat                   +1.6 ps           -52.2 ps, 18
-                                                      endpoints
-Hold at FF, flat                    -1.1 ps, 4        +3.3 ps
-                                    endpoints
-==================================  ================  ================
+==================================  ================
+Figure                              Run R35
+==================================  ================
+Setup at SS, sign-off               +26.9 ps
+Hold at FF, sign-off                +10.0 ps
+Setup at SS, flat                   +2.9 ps
+Hold at FF, flat, functional mode   +7.8 ps
+Hold at FF, flat, shift mode        +9.2 ps
+==================================  ================
 
-The misses of run R21 lie in the dispatcher and are what the ECO round on that
-run is for. The flat hold miss of run R22 ends at partition 3's write-stage
-input registers, in both modes.
+Flat timing takes the reference of the port budgets from the mean clock
+arrival over all 33,442 registers, while the top's sessions take it over the
+top's 3,974 registers, which the trunk clocks earlier. On the first ECO of run
+R35 the flat mean was 395.8 ps at SS and 282.3 ps at FF, against 362.1 and
+221.1 ps in the top's session, and flat timing missed 16.5 ps of setup and
+2.6 ps of hold at the core ports. The top's ECO therefore keeps separate
+margins at the core ports, 50 ps of setup from the inputs, met by upsizing,
+and 70 ps of hold at the outputs, met by delay cells. On the final ECO its
+session read a mean of 370.3 ps at SS, 279.8 ps at TT and 228.0 ps at FF over
+the top's registers before its route (run R35).
 
 6. Power
 ========
@@ -324,7 +334,7 @@ input registers, in both modes.
 
 The block has one supply domain with the nets VDD and VSS. Their pins are
 the M9 straps, and the mesh under them is given in the following table
-(run R21).
+(run R35).
 
 =====  ===========  ==========================================================
 Layer  Direction    Straps
@@ -353,16 +363,16 @@ power is left out. The memories' power rests on their typical-only model and
 on 4 mW for each active memory, so every figure here is an estimate. The
 figures are given in the following table.
 
-==================================  ==================  ==================
+==================================  ==================  ==========================
 Mode                                Block               Each partition
-==================================  ==================  ==================
-Functional, sustained workload      317.8 mW (run R22)  70.7 mW (run R19)
+==================================  ==================  ==========================
+Functional, sustained workload      316.6 mW (run R35)  70.2 mW (runs R33 and R35)
 Shift                               not measured        not measured
 Idle, or held in reset              not measured        not measured
-==================================  ==================  ==================
+==================================  ==================  ==========================
 
-The block's figure counts each partition with the 70.7 mW of run R19. Run
-R21 read 317.7 mW for the block.
+The block's figure counts each partition with the 70.2 mW of the partition's
+sign-off.
 
 6.3 IR Drop
 -----------
@@ -373,15 +383,16 @@ Engine: Specification, section 8.5). The analysis holds the level's supply
 pins ideal and draws each level's power of section 6.2, so its figures are
 estimates. They are given in the following table.
 
-==========  ======  ===================  ===================  ======
+==========  ======  ===================  ===================  ============
 Level       Share   VDD                  VSS                  Run
-==========  ======  ===================  ===================  ======
-Partition   1 %     0.52 % (3.29 mV)     0.51 % (3.19 mV)     R19
-Top         2 %     1.04 % (6.55 mV)     1.48 % (9.30 mV)     R21
-==========  ======  ===================  ===================  ======
+==========  ======  ===================  ===================  ============
+Partition   1 %     0.52 % (3.29 mV)     0.51 % (3.19 mV)     R33 and R35
+Top         2 %     1.03 % (6.51 mV)     1.47 % (9.24 mV)     R35
+==========  ======  ===================  ===================  ============
 
-The drops add to at most 2.0 % on VSS. Run R22, with one M7 pair over each
-partition in place of three, read 2.46 % on VSS in the top.
+The drops of the two levels add to about 1.6 % on VDD and 2.0 % on VSS. The
+top's worst drops lie at x = 159.6 um, on VDD over ``u_engine_1`` and on VSS
+over ``u_engine_3``.
 
 7. Scan
 =======
@@ -389,29 +400,29 @@ partition in place of three, read 2.46 % on VSS in the top.
 Scan is full. Every flop is an ``SDFHx1``, stitched by location into chains
 per clock domain and per partition, 19 chains in all. Chain n shifts in at
 ``scan_in[n]`` and out at ``scan_out[n]``. The chains are given in the
-following table (partition of run R19, top of run R21).
+following table (partition of run R33, top of run R35).
 
 =========  ==============================  ============  ===========================
 Chains     Level                           Shift clock   Length (flops)
 =========  ==============================  ============  ===========================
 0 to 15    Partition p, chains 4p to 4p+3  ``clk``       1,837 for chain 4p, 1,838
                                                          for the other three
-16, 17     Top                             ``clk``       1,950 each
+16, 17     Top                             ``clk``       1,983 each
 18         Top                             ``ring_clk``  371
 =========  ==============================  ============  ===========================
 
 ``SDFHx1`` has only an inverting output, so a chain of odd length inverts.
-Chains 0, 4, 8, 12 and 18 invert. ``scan_en`` high selects shift, in which
-both clocks run at 100 MHz, and drives the test enable of every clock gate.
-The block has no other test-mode input. Each chain reaches its ``scan_out``
-bit through an AND gate with ``scan_en``, so every ``scan_out`` bit is 0 in
-functional mode. The scan shift test flushes every chain of both levels and
-checks each ``scan_out`` bit at 0 with ``scan_en`` low (runs R13, R16 and
-R22).
+Chains 0, 4, 8, 12, 16, 17 and 18 invert. ``scan_en`` high selects shift, in
+which both clocks run at 100 MHz, and drives the test enable of every clock
+gate. The block has no other test-mode input. Each chain reaches its
+``scan_out`` bit through an AND gate with ``scan_en``, so every ``scan_out``
+bit is 0 in functional mode. The scan shift test flushes every chain of both
+levels and checks each ``scan_out`` bit at 0 with ``scan_en`` low. It passes
+on all 19 chains of the block and the 4 chains of the partition (run R35).
 
-The partition of run v2 reorders each chain leaf by leaf after its clock tree.
-Each chain keeps its flops and its last flop, so ports and lengths stay as
-above (run R30).
+The partition's chains are reordered leaf by leaf after its clock tree. Each
+chain keeps its flops and its last flop, so ports and lengths stay as above
+(run R33).
 
 8. Hand-Off Views
 =================
@@ -430,6 +441,7 @@ Liberty at SS, TT and FF    ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,
                             ``LEVEL_fast.lib``
 Sign-off's extraction       ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
 Constraints of both modes   ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+Pin order                   ``LEVEL_pin_order.csv``
 ==========================  ======================================================
 
 The target ends by writing ``build/handoff/MANIFEST.txt``, which gives each
@@ -438,17 +450,18 @@ missing or empty. The views come from the timing ECO of each level, the
 partition's from ``make engine-eco`` and the top's from ``make top-eco``.
 ``make signoff`` builds the hand-off first and then signs off both levels.
 
-The partition's views are those of run R19, whose abstract is the same file
-as that of the partition the top was built against. The top's ECO on the
-present flow has not yet written a database (runs R24 to R27), so the top's
-views of that flow have not been built.
+The present views were gathered at commit cde67e1 from the timing ECO of each
+level, the partition's of run R33 and the top's of run R35. They come from the
+databases that passed sign-off, and the partition's abstract is the one that
+the top was built against. Sign-off uses one set of RC rules for the slow and
+the fast corner, so the three extraction files of each level are the same
+file.
 
 9. Known Limits and Open Items
 ==============================
 
-The top is not signed off. The misses of setup and hold (section 5.2) and of
-clock insertion, skew and register clock slew (section 3.2) are open, and the
-other open items are given in the following table.
+Both levels are signed off, and the one open item is given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -458,43 +471,23 @@ other open items are given in the following table.
      - Measured
      - Limit
      - Run
-   * - Slew at SS at the outputs of 8 ``scan_out`` buffers and of 9
-       dispatcher and placement buffers
-     - up to 455.0 ps on 17 pins
-     - 320 ps
-     - R21
-   * - Router faults at partition pins
-     - 2
-     - 0
-     - R22, R26, R28
-   * - Starting utilization of the top's strips
-     - 51.50 %
-     - 52 %
-     - R21
    * - Sustained latency at K = 3 and 4
      - 26 and 36 cycles
      - 16 cycles
-     - latency test
-
-The ``scan_out`` buffers are ``BUFx2_ASAP7_75t_L`` cells beside the
-partitions' west pins, each driving up to about 330 um of wire to the south
-ports. The ECO round on run R21 (runs R24 to R27) reads setup +10.4 ps, hold
-+10.1 ps and register clock slew 46.4 ps in its own session after its edits,
-and it mends the 67 slew misses that it finds, but none of its routes has
-written a database. Its router has stalled in its last passes on two faults at
-partition pins, and the number of detailed-route passes is not capped. The
-partition's abstract draws its pins as short M4 and M6 shapes flush with its
-edges beside an obstruction over the whole partition. Run v2 draws them
-0.3 um long with room beside them (run R30), which a routed top has not yet
-shown.
-
-The clock insertion cap cannot be met by balancing, since the trunk and the
-routed partition together already exceed it (section 3.2). The partition's
-tree of run v2 shortens its part, and the trunk has to come down as well.
+     - latency test, R35
 
 The sustained latency was measured by the latency test at commits 7426ad4 and
-9ec2d59. The idle latency is 11, 12, 14 and 16 cycles at K = 1 to 4, and the
-sustained latency at K = 1 and 2 is 13 and 16 cycles.
+9ec2d59 and again with the checks of run R35. The idle latency is 11, 12, 14
+and 16 cycles at K = 1 to 4, and the sustained latency at K = 1 and 2 is 13
+and 16 cycles. Two schedule trials in simulation, taken together, reached 16
+and 23 cycles at K = 3 and 4, but 19 cycles at K = 3 on keys that tie in their
+upper field, and they were not taken into the design (run R36). The present
+pipeline is 18 cycles deep at K = 4, so K = 4 cannot reach 16 cycles without
+removing cycles from the network and lookup stages.
+
+The top's registers are clocked earlier than the partitions' registers
+(section 3.2), and the core ports rely on the margins that the top's ECO
+keeps for this (section 5.2).
 
 At ``LANES`` = 2, elements 4p+2 and 4p+3 of ``out_data`` and
 ``out_elem_valid`` never carry a result and read 0. A stretch of merged

@@ -45,7 +45,7 @@ global-route parasitics and are estimates.
 | Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 85 % | R13, R35       |
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.8 % | R13, R35   |
 | SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.02 % VDD (6.44 mV) and 1.02 % VSS, sign-off's whole run | R19, R35 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.03 % VDD (6.51 mV) and 1.47 % VSS (9.24 mV), sign-off's whole run with the partitions' own power | R19, R35 |
 | Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (R33); top routed with no fault after 7 passes, its ECO routed 124 nets with no fault, routing, drc and lvs pass | R33, R35 |
 
 ## Status
