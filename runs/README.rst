@@ -58,6 +58,8 @@ R34    tolima_mrg  e6390af  routed       \-        \-           \-      0       
 R35    tolima_mrg  07db6fb  ECO, GDS     +20.7     0.0          +10.1   0         24     3,888
 R35    tolima_mrg  3226885  ECO, GDS     +26.9     0.0          +10.0   0         0      3,879
 R36    mrg_engine  07db6fb  latency      \-        \-           \-      \-        \-     \-
+R37    mrg_engine  ab637ba  release      +2.9      0.0          +7.4    0         0      5,711
+R37    tolima_mrg  ab637ba  release      +26.9     0.0          +10.0   0         0      3,879
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -91,7 +93,8 @@ R35's figures are sign-off's whole run on the top's ECO database (hold at
 FF, area of the top's own cells): the first row is the ECO of the route that
 ended with 3 faults, whose 24 DRC markers are the deck's W.3 rule on the
 trunk, and the second the top rebuilt from its tree stage with the wider
-trunk. R36 is a latency trial in simulation on a branch of 07db6fb.
+trunk. R36 is a latency trial in simulation on a branch of 07db6fb. R37's are the
+release runs of sign-off on the databases of R33 and R35 (hold at FF).
 R25, R26 and R27 are that round again (R25 and R26 on commit 34ea3dc less
 its rerouting of nets with a non-default rule): their timing is the
 round's own session after its edits (hold at FF), and their DRC the

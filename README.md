@@ -50,25 +50,26 @@ global-route parasitics and are estimates.
 
 ## Status
 
-Both levels are signed off on the checkout. The partition `mrg_engine`
-gives SIGNOFF PASS on the database of its timing ECO (runs R33 and R35:
-setup +2.9 ps at SS, hold +7.4 ps at FF). The top `tolima_mrg` gives SIGNOFF
-PASS on the database of its own timing ECO with the partition's views (run
-R35, commit 3226885: setup +26.9 ps at SS, hold +10.0 ps at FF), and the
-project's flat checks pass on both netlists with their extractions (clock
-insertion 433.4 ps, skew 76.9 ps, setup +2.9 ps at SS, hold +7.8 ps at FF).
-These figures come from the build folder of that session, not yet from one
-`make signoff` on a clean checkout.
+Release 1.0 (run R37, commit 3226885 for the flow and RTL). Both levels give
+SIGNOFF PASS under the release bars. The partition `mrg_engine` is signed off
+on the database of its timing ECO (runs R33 and R37: setup +2.9 ps at SS,
+hold +7.4 ps at FF). The top `tolima_mrg` is signed off on the database of
+its own timing ECO with the partition's views (runs R35 and R37: setup
++26.9 ps at SS, hold +10.0 ps at FF), and the project's flat checks pass on
+both netlists with their extractions (clock insertion 433.4 ps, skew
+76.9 ps, setup +2.9 ps at SS, hold +7.8 ps at FF).
+
+The block is not closed on every target. Sustained latency at K = 3 and 4
+is 26 and 36 cycles against 16, and stands in `signoff/pending`. Two
+schedule trials in simulation reached 19 and 23 cycles and were not taken in
+(run R36). The release figures come from one build folder that `make` kept
+up to date, not from a `make signoff` on a clean checkout, which was not run.
 
 The RTL was frozen at commit 9ec2d59. The dispatcher has changed since, with
 reasons from the reports: its configuration words come from the step mux as
 before commit fc6cddd, whose step decode made the top overflow at global
 route, and register reads take one more cycle, with the pattern words
 selected apart from the other registers (commit 4297704, run R35).
-
-Open, with its figure in `signoff/pending`: sustained latency at K = 3 and
-4 (26 and 36 cycles against 16). Two schedule trials in simulation reached
-19 and 23 cycles and were not taken in (run R36).
 
 Run records, the table of runs and the earlier status notes with the
 known weaknesses are in `runs/README.rst`.
