@@ -111,6 +111,7 @@ module mrg_engine_latency_tb;
   int           fields;
   int           groups;
   int           cycle;
+  bit           tie_first;
 
   logic [127:0] beat_data   [2][MAX_BEATS];
   logic [1:0]   beat_valid  [2][MAX_BEATS];
@@ -126,6 +127,8 @@ module mrg_engine_latency_tb;
 
   int           results;
   int           result_beats;
+  int           first_beat_cycle;
+  int           last_beat_cycle;
   bit           job_done;
 
   logic [4:0]   config_address [16];
@@ -162,7 +165,12 @@ module mrg_engine_latency_tb;
     config_count++;
   endtask
 
+  // With +tie_first, field 0 is the same in every key at K > 1, so the
+  // order is decided in field 1 and later
   function automatic logic [31:0] key_field(input int side, input int record, input int field);
+    if (tie_first && fields > 1 && field == 0) begin
+      return 32'h00C0_FFEE;
+    end
     return 32'(((2 * record + side) << 8) | field);
   endfunction
 
@@ -234,11 +242,13 @@ module mrg_engine_latency_tb;
         first_output[side][row] = -1;
       end
     end
-    results        = 0;
-    result_beats   = 0;
-    job_done       = 1'b0;
-    config_count   = 0;
-    config_pointer = 0;
+    results          = 0;
+    result_beats     = 0;
+    first_beat_cycle = 0;
+    last_beat_cycle  = 0;
+    job_done         = 1'b0;
+    config_count     = 0;
+    config_pointer   = 0;
     build_streams(group_count);
 
     // Registers, and the start unless the rows go in first
@@ -291,15 +301,12 @@ module mrg_engine_latency_tb;
         if (out_elem_valid[element]) begin
           field_value = out_data[64 * element + 32 +: 32];
           value       = out_data[64 * element +: 32];
-          field       = int'(field_value[7:0]);
-          rank        = int'(field_value >> 8);
-          side        = rank % 2;
-          record      = rank / 2;
-          if (field != result_beats % fields) begin
-            error($sformatf("beat %0d carries field %0d", result_beats, field));
-          end
-          if (record >= 4 * groups || value != record_value(side, record)) begin
-            error($sformatf("result key %08h value %08h matches no record", field_value, value));
+          field       = result_beats % fields;
+          side        = int'(value >> 16);
+          record      = int'(value[15:0]);
+          rank        = 2 * record + side;
+          if (side > 1 || record >= 4 * groups || field_value != key_field(side, record, field)) begin
+            error($sformatf("beat %0d: key %08h value %08h matches no record", result_beats, field_value, value));
           end
           if (field == 0) begin
             if (rank != results) begin
@@ -313,6 +320,10 @@ module mrg_engine_latency_tb;
           end
         end
       end
+      if (result_beats == 0) begin
+        first_beat_cycle = cycle;
+      end
+      last_beat_cycle = cycle;
       result_beats++;
     end
     if (out_last) begin
@@ -425,10 +436,14 @@ module mrg_engine_latency_tb;
       end
     end
     $display("LATENCY %s %0d", name, worst);
+    $display("RATE %s %0d beats in %0d cycles, %0.3f", name, result_beats,
+             last_beat_cycle - first_beat_cycle + 1,
+             real'(result_beats) / real'(last_beat_cycle - first_beat_cycle + 1));
   endtask
 
   initial begin : latency_test
-    cycle = 0;
+    cycle     = 0;
+    tie_first = $test$plusargs("tie_first");
 
     // Idle engine with its rows in the buffers
     for (int k = 1; k <= 4; k++) begin

@@ -7,13 +7,15 @@ set -u
 
 limit=16
 build=""
+plusargs=""
 
 # Options
 while [ $# -gt 0 ]; do
   case "$1" in
-    --limit) limit="$2"; shift 2 ;;
-    --build) build="$2"; shift 2 ;;
-    *)       echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR]"; exit 2 ;;
+    --limit)     limit="$2"; shift 2 ;;
+    --build)     build="$2"; shift 2 ;;
+    --tie-first) plusargs="+tie_first"; shift ;;
+    *)           echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR] [--tie-first]"; exit 2 ;;
   esac
 done
 case "$limit" in
@@ -40,9 +42,9 @@ if ! verilator --binary --timing -j 2 -Wno-fatal \
 fi
 
 # Run
-"$build/latency_tb" > "$build/run.log" 2>&1
+"$build/latency_tb" $plusargs > "$build/run.log" 2>&1
 status=$?
-grep '^LATENCY' "$build/run.log"
+grep -E '^(LATENCY|RATE)' "$build/run.log"
 
 # Judge
 passed=0
