@@ -30,6 +30,7 @@ module mrg_bitonic #(
   input  logic [LANES-1:0]       direct_slot_valid,
 
   // Next event of the previous step
+  output logic                   token_soon,
   output logic                   token_valid,
   output logic                   token_next_valid,
   output logic                   token_next_side,
@@ -212,6 +213,7 @@ module mrg_bitonic #(
   assign flush_equal = &flush_field_equal;
   assign token_now   = advance & ~loaded_first_step
                      & (loaded_final_step ? first_pass : loaded_last_pass);
+  assign token_soon  = token_now;
 
   // --------------------------------------------------------------------------
   // Carry registers

@@ -27,6 +27,7 @@ module mrg_match #(
   input  logic [LANES-1:0]       emit_side,
 
   // Next event of the previous step
+  input  logic                   token_soon,
   input  logic                   token_valid,
   input  logic                   token_next_valid,
   input  logic                   token_next_side,
@@ -43,6 +44,8 @@ module mrg_match #(
   output logic [LANES-1:0][1:0]  command_b,
   output logic [LANES-1:0]       produce
 );
+
+  localparam int LAST = LANES - 1;
 
   localparam logic [1:0] VALID = 2'd1;
 
@@ -124,6 +127,9 @@ module mrg_match #(
   logic [LANES-1:0] candidate_side;
   logic [LANES-2:0] candidate_equal;
   logic             lookup;
+  logic             late_ready;
+  logic             late_lookup;
+  logic             group_late;
 
   assign arriving        = advance & emit_last_pass;
   assign candidate_valid = pending_valid | arriving;
@@ -165,6 +171,7 @@ module mrg_match #(
   logic            token_pop;
   logic            token_direct;
   logic            token_ready;
+  logic            late_take;
   logic [3:0]      token;
 
   // At two lanes a group's next event can come from a full K-pass step where
@@ -174,7 +181,7 @@ module mrg_match #(
   // need it.
   assign token_direct = (LANES < 4) & (token_fill == 2'd0);
   assign token_push   = token_valid & ~stall;
-  assign token_pop    = lookup & ~candidate_final_step;
+  assign token_pop    = (lookup & ~candidate_final_step & ~late_lookup) | late_take;
   assign token_ready  = (token_fill != 2'd0) | (token_direct & token_valid);
   assign token        = token_direct ? {token_next_final, token_next_equal, token_next_side, token_next_valid}
                                      : token_entry[token_head];
@@ -203,24 +210,43 @@ module mrg_match #(
   // Lookup spacing
   // --------------------------------------------------------------------------
 
-  // A group with results holds the compaction for K cycles
+  // A group with results holds the compaction for K cycles. A late group
+  // always counts as one with results, which keeps the table out of this
+  // path and costs nothing while groups arrive K cycles apart.
   logic [1:0]       spacing;
   logic [LANES-1:0] next_produce;
+  logic [3:0]       late_produce_next;
+  logic             may_produce;
+
+  assign may_produce = late_lookup | (next_produce != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       spacing <= 2'd0;
     end
     else if (lookup) begin
-      spacing <= next_produce != '0 ? k_minus_1 : 2'd0;
+      spacing <= may_produce ? k_minus_1 : 2'd0;
     end
     else if (!stall && spacing != 2'd0) begin
       spacing <= spacing - 2'd1;
     end
   end
 
-  assign lookup = candidate_valid & (candidate_final_step | token_ready)
-                & (spacing == 2'd0) & ~stall;
+  // --------------------------------------------------------------------------
+  // Late next event
+  // --------------------------------------------------------------------------
+
+  // Only the last lane needs the next step's first record. When its token
+  // is due next cycle, the lookup goes ahead with all four entries of that
+  // lane and the command register picks one as the token arrives, at two
+  // lanes only since the token comes straight from the merge stage. The
+  // next lookup waits for that token, which holds its eq_prev.
+  assign late_ready  = (LANES < 4) & token_soon & ~token_ready;
+  assign late_lookup = ~candidate_final_step & ~token_ready;
+  assign late_take   = group_valid & group_late & ~stall;
+
+  assign lookup = candidate_valid & (candidate_final_step | token_ready | late_ready)
+                & (spacing == 2'd0) & ~(group_valid & group_late) & ~stall;
 
   // --------------------------------------------------------------------------
   // Event window and run state
@@ -236,6 +262,7 @@ module mrg_match #(
   logic                  include_a;
   logic                  include_b;
   logic [LANES-1:0][3:0] entry;
+  logic [3:0][3:0]       late_entry_next;
 
   assign next_valid = ~candidate_final_step & token[0];
   assign next_side  = ~candidate_final_step & token[1];
@@ -270,6 +297,17 @@ module mrg_match #(
                          & (entry[lane][3:2] != 2'd0);
       include_a   = run_a | ~candidate_side[lane];
       include_b   = run_b | candidate_side[lane];
+
+      // Every outcome of next_b and eq_next for the last lane
+      if (lane == LAST) begin
+        for (int outcome = 0; outcome < 4; outcome++) begin
+          index                      = {candidate_side[lane], outcome[1], lane_equal[lane], outcome[0],
+                                        run_a, run_b};
+          late_entry_next[outcome]   = table_entry[index];
+          late_produce_next[outcome] = candidate_lane_valid[lane] & (late_entry_next[outcome][1:0] != 2'd0)
+                                     & (late_entry_next[outcome][3:2] != 2'd0);
+        end
+      end
     end
   end
 
@@ -279,10 +317,17 @@ module mrg_match #(
       previous_a     <= 1'b0;
       previous_b     <= 1'b0;
     end
-    else if (lookup) begin
-      previous_equal <= next_equal;
-      previous_a     <= include_a;
-      previous_b     <= include_b;
+    else begin
+      if (lookup & ~late_lookup) begin
+        previous_equal <= next_equal;
+      end
+      else if (late_take) begin
+        previous_equal <= token_next_equal;
+      end
+      if (lookup) begin
+        previous_a <= include_a;
+        previous_b <= include_b;
+      end
     end
   end
 
@@ -290,23 +335,54 @@ module mrg_match #(
   // Command register
   // --------------------------------------------------------------------------
 
+  logic                  held_last;
+  logic [LANES-1:0][1:0] held_command_a;
+  logic [LANES-1:0][1:0] held_command_b;
+  logic [LANES-1:0]      held_produce;
+  logic [3:0][3:0]       late_entry;
+  logic [3:0]            late_produce;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       group_valid <= 1'b0;
+      group_late  <= 1'b0;
     end
     else if (!stall) begin
       group_valid <= lookup;
+      group_late  <= lookup & late_lookup;
     end
     if (lookup) begin
-      group_last  <= is_last;
-      group_final <= candidate_final_step;
-      event_valid <= candidate_lane_valid;
-      event_side  <= candidate_side;
+      held_last    <= is_last;
+      group_final  <= candidate_final_step;
+      event_valid  <= candidate_lane_valid;
+      event_side   <= candidate_side;
+      late_entry   <= late_entry_next;
+      late_produce <= late_produce_next;
       for (int lane = 0; lane < LANES; lane++) begin
-        command_a[lane] <= entry[lane][1:0];
-        command_b[lane] <= entry[lane][3:2];
-        produce[lane]   <= next_produce[lane];
+        held_command_a[lane] <= entry[lane][1:0];
+        held_command_b[lane] <= entry[lane][3:2];
+        held_produce[lane]   <= next_produce[lane];
       end
+    end
+  end
+
+  // Late pick, with next_b and eq_next from the token. A late group's token
+  // is always the one just registered by the merge stage, because the FIFO
+  // was empty at its lookup and nothing is pushed before it is taken.
+  logic [1:0] late_outcome;
+
+  assign late_outcome = {token_next_valid & token_next_side, token_next_equal};
+
+  always_comb begin
+    command_a  = held_command_a;
+    command_b  = held_command_b;
+    produce    = held_produce;
+    group_last = held_last;
+    if (group_late) begin
+      command_a[LAST] = late_entry[late_outcome][1:0];
+      command_b[LAST] = late_entry[late_outcome][3:2];
+      produce[LAST]   = late_produce[late_outcome];
+      group_last      = token_next_final & ~token_next_valid;
     end
   end
 

@@ -293,6 +293,35 @@ module mrg_window #(
     logic [1:0] value_read;
   } decision_t;
 
+  // --------------------------------------------------------------------------
+  // Head reads
+  // --------------------------------------------------------------------------
+
+  // Latency counts from the read, so the first row of a side's next vector
+  // waits for the last pass before that side is taken, known from the
+  // registered compare once an earlier field has settled it (K > 2). Any
+  // other row is read as soon as the prefetch is free. The terms come from
+  // registers only and do not lengthen the read loop.
+  logic       steady;
+  logic       settled;
+  logic       settled_a;
+  logic       step_ending;
+  logic [1:0] own_row;
+  logic [1:0] head_ok;
+
+  assign steady      = loaded[0] & loaded[1] & ~ended[0] & ~ended[1];
+  assign settled     = (compare_state != TIE) | (compare_field == k);
+  assign settled_a   = (compare_state == LESS) | ((compare_state == TIE) & ~b_first);
+  assign step_ending = ~in_group | pass_last;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      own_row[side] = rows_busy[side] & (~pass_last | (prefetch_state[side] == EMPTY));
+      head_ok[side] = own_row[side]
+                    | (step_ending & (~steady | ~settled | (settled_a ^ side[0])));
+    end
+  end
+
   // Start, take and reads for one outcome of the side decision
   function automatic decision_t decide(input logic side_chosen);
     decision_t outcome;
@@ -304,8 +333,9 @@ module mrg_window #(
     outcome.start_normal = job_active & ~in_group & ~both_ended & decision_ready & ~stall
                          & throttle_ok & vector_ready[side_chosen];
     outcome.take         = outcome.start_normal | start_flush
-                         | (in_group & ~stall & (group_flush | group_stored
-                                                 | (row_ready[group_side] & (~group_dual | row_ready[0]))));
+                         | (in_group & ~stall & throttle_ok
+                            & (group_flush | group_stored
+                               | (row_ready[group_side] & (~group_dual | row_ready[0]))));
     outcome.take_side    = in_group ? group_side   : outcome.start_side;
     outcome.take_dual    = in_group ? group_dual   : outcome.start_normal & dual;
     outcome.take_stored  = in_group ? group_stored : outcome.start_normal & pending[outcome.start_side];
@@ -327,7 +357,7 @@ module mrg_window #(
                                     | (in_group & group_stored & (group_side == side[0])));
       outcome.key_read[side]     = ((prefetch_state[side] == EMPTY) | outcome.consume_side[side])
                                  & ~defer & (job_active | (in_group & ~group_flush))
-                                 & readable[side] & ~write_force[side];
+                                 & readable[side] & ~write_force[side] & head_ok[side];
       outcome.value_read[side]   = outcome.starting[side] & ~pending[side];
     end
 
@@ -571,10 +601,11 @@ module mrg_window #(
     end
     else begin
       value_capture <= value_read;
-      in_flight     <= flight_kept + (start ? {2'd0, k} : 5'd0);
-      // Room for the next group, registered with this cycle's start
-      throttle_ok   <= (start & ({1'b0, flight_kept} + {2'd0, k, 1'b0} <= 6'(KEY_ROWS)))
-                     | (~start & ({1'b0, flight_kept} + {3'd0, k} <= 6'(KEY_ROWS)));
+      // Rows are reserved pass by pass, because a step's last row reaches
+      // the key row FIFO K - 1 cycles after its first.
+      in_flight     <= flight_kept + {4'd0, take};
+      throttle_ok   <= (take & ({1'b0, flight_kept} + 6'd2 <= 6'(KEY_ROWS)))
+                     | (~take & ({1'b0, flight_kept} + 6'd1 <= 6'(KEY_ROWS)));
 
       if (start | job_start) begin
         compare_state <= TIE;

@@ -137,30 +137,48 @@ module mrg_write_stage #(
     // ------------------------------------------------------------------------
 
     // A closing row goes straight to the buffers when the port is free and
-    // waits here otherwise. The window keeps off the port only when a row
-    // closes while another still waits.
-    logic         row_waiting;
-    logic [127:0] waiting_keys;
-    logic [127:0] waiting_values;
-    logic [7:0]   write_pointer;
-    logic [7:0]   write_pointer_next;
-    logic         port_free;
-    logic         write_now;
-    logic         wait_load;
+    // waits here otherwise. Two rows can wait, since the window reads the K
+    // rows of a vector in consecutive cycles and a source at full rate
+    // closes a row every other cycle. The window keeps off the port only
+    // when a row closes while two still wait.
+    logic [1:0]        wait_fill;
+    logic [1:0][127:0] waiting_keys;
+    logic [1:0][127:0] waiting_values;
+    logic [7:0]        write_pointer;
+    logic [7:0]        write_pointer_next;
+    logic              row_waiting;
+    logic              port_free;
+    logic              write_now;
+    logic [1:0]        fill_if_free;
+    logic [1:0]        fill_if_busy;
+    logic [1:0]        load_if_free;
+    logic [1:0]        load_if_busy;
+    logic [1:0]        wait_load;
 
+    assign row_waiting       = wait_fill != 2'd0;
     assign port_free         = ~key_read[side] & ~value_read[side];
-    assign write_force[side] = row_waiting & row_complete;
+    assign write_force[side] = (wait_fill == 2'd2) & row_complete;
     assign write_now         = (row_waiting | row_complete) & port_free;
-    assign wait_load         = row_complete & (row_waiting | ~port_free);
+
+    // Both outcomes of the port come from registers, and the late port_free
+    // picks one last. Entry 0 holds the older row, and a full pair moves up
+    // as entry 0 is written.
+    assign fill_if_free = wait_fill - {1'b0, row_waiting} + {1'b0, row_complete & row_waiting};
+    assign fill_if_busy = wait_fill + {1'b0, row_complete};
+    assign load_if_free = {row_complete & (wait_fill == 2'd2),
+                           (wait_fill == 2'd2) | (row_complete & (wait_fill == 2'd1))};
+    assign load_if_busy = {row_complete & (wait_fill == 2'd1),
+                           row_complete & (wait_fill == 2'd0)};
+    assign wait_load    = ({2{port_free}} & load_if_free) | ({2{~port_free}} & load_if_busy);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        row_waiting        <= 1'b0;
+        wait_fill          <= 2'd0;
         write_pointer      <= 8'd0;
         write_pointer_next <= 8'd1;
       end
       else begin
-        row_waiting <= wait_load | (row_waiting & ~write_now);
+        wait_fill <= ({2{port_free}} & fill_if_free) | ({2{~port_free}} & fill_if_busy);
         // The next address has its own register, so the late write_now
         // selects between registers instead of entering an incrementer.
         write_pointer      <= ({8{write_now}} & write_pointer_next) | ({8{~write_now}} & write_pointer);
@@ -168,24 +186,40 @@ module mrg_write_stage #(
       end
     end
 
-    logic waiting_clock;
+    for (genvar slot = 0; slot < 2; slot++) begin : waiting
 
-    mrg_clock_gate u_waiting_gate (
-      .clk         (clk),
-      .enable      (wait_load),
-      .test_enable (scan_en),
-      .gated_clk   (waiting_clock)
-    );
+      logic         waiting_clock;
+      logic [127:0] slot_keys;
+      logic [127:0] slot_values;
 
-    always_ff @(posedge waiting_clock) begin
-      waiting_keys   <= row_keys;
-      waiting_values <= row_values;
+      mrg_clock_gate u_waiting_gate (
+        .clk         (clk),
+        .enable      (wait_load[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (waiting_clock)
+      );
+
+      // Entry 0 of a full pair loads only from entry 1
+      always_ff @(posedge waiting_clock) begin
+        if (slot == 0 && wait_fill == 2'd2) begin
+          slot_keys   <= waiting_keys[1];
+          slot_values <= waiting_values[1];
+        end
+        else begin
+          slot_keys   <= row_keys;
+          slot_values <= row_values;
+        end
+      end
+
+      assign waiting_keys[slot]   = slot_keys;
+      assign waiting_values[slot] = slot_values;
+
     end
 
     assign write_enable[side]     = write_now;
     assign write_address[side]    = write_pointer;
-    assign key_write_data[side]   = row_waiting ? waiting_keys : row_keys;
-    assign value_write_data[side] = row_waiting ? waiting_values : row_values;
+    assign key_write_data[side]   = row_waiting ? waiting_keys[0] : row_keys;
+    assign value_write_data[side] = row_waiting ? waiting_values[0] : row_values;
 
     // ------------------------------------------------------------------------
     // Last-row runs
