@@ -36,7 +36,7 @@ module mrg_engine #(
   output logic [3:0]   scan_out
 );
 
-  localparam int KEY_ROWS   = 12;
+  localparam int KEY_ROWS   = 14;
   localparam int VALUE_ROWS = 6;
 
   // Chains are stitched in the flow
