@@ -298,27 +298,28 @@ module mrg_window #(
   // --------------------------------------------------------------------------
 
   // Latency counts from the read, so the first row of a side's next vector
-  // waits for the last pass before that side is taken, known from the
-  // registered compare once an earlier field has settled it (K > 2). Any
-  // other row is read as soon as the prefetch is free. The terms come from
-  // registers only and do not lengthen the read loop.
+  // waits for the last pass before that side is taken. Any other row is
+  // read as soon as the prefetch is free.
+  //
+  // The side is known once the tail compare has settled, counting the field
+  // compared in this cycle, so fields 0 to K - 2 decide it in the last pass.
+  // Once settled, the side decision already picks the next side, so each
+  // outcome below opens only its own side's head read. Only the OR of the
+  // compare state is added, and the pick stays the last gate of the reads.
   logic       steady;
   logic       settled;
-  logic       settled_a;
   logic       step_ending;
+  logic [1:0] compare_ahead;
   logic [1:0] own_row;
-  logic [1:0] head_ok;
 
-  assign steady      = loaded[0] & loaded[1] & ~ended[0] & ~ended[1];
-  assign settled     = (compare_state != TIE) | (compare_field == k);
-  assign settled_a   = (compare_state == LESS) | ((compare_state == TIE) & ~b_first);
-  assign step_ending = ~in_group | pass_last;
+  assign steady        = loaded[0] & loaded[1] & ~ended[0] & ~ended[1];
+  assign compare_ahead = compare_step ? compare_merged : compare_state;
+  assign settled       = compare_ready | (compare_ahead != TIE);
+  assign step_ending   = ~in_group | pass_last;
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       own_row[side] = rows_busy[side] & (~pass_last | (prefetch_state[side] == EMPTY));
-      head_ok[side] = own_row[side]
-                    | (step_ending & (~steady | ~settled | (settled_a ^ side[0])));
     end
   end
 
@@ -328,6 +329,7 @@ module mrg_window #(
     logic      split_after;
     logic      release_store;
     logic      defer;
+    logic      head_ok;
 
     outcome.start_side   = side_chosen | dual;
     outcome.start_normal = job_active & ~in_group & ~both_ended & decision_ready & ~stall
@@ -355,9 +357,11 @@ module mrg_window #(
                                  & ((outcome.taken_side[side] & ~outcome.take_stored & take_last & split_after)
                                     | (pending[side] & ~rows_busy[side])
                                     | (in_group & group_stored & (group_side == side[0])));
+      head_ok                    = own_row[side]
+                                 | (step_ending & (~steady | ~settled | (side[0] == side_chosen)));
       outcome.key_read[side]     = ((prefetch_state[side] == EMPTY) | outcome.consume_side[side])
                                  & ~defer & (job_active | (in_group & ~group_flush))
-                                 & readable[side] & ~write_force[side] & head_ok[side];
+                                 & readable[side] & ~write_force[side] & head_ok;
       outcome.value_read[side]   = outcome.starting[side] & ~pending[side];
     end
 
