@@ -210,9 +210,20 @@ module mrg_bitonic #(
     end
   end
 
+  // A step's next event is sent in the first pass that decides it, which is
+  // when the head compare is no longer tied and the record can no longer
+  // equal the last one emitted. Keys that differ in field 0 send it in the
+  // first pass, and the last pass always sends it.
+  logic token_sent;
+  logic token_decided;
+
+  assign token_decided = (new_state[0][0] != TIE)
+                       & (~equal_next | (first_class != VALID) | ~last_valid);
+
   assign flush_equal = &flush_field_equal;
   assign token_now   = advance & ~loaded_first_step
-                     & (loaded_final_step ? first_pass : loaded_last_pass);
+                     & (loaded_final_step ? first_pass
+                                          : ~token_sent & (loaded_last_pass | token_decided));
   assign token_soon  = token_now;
 
   // --------------------------------------------------------------------------
@@ -285,6 +296,13 @@ module mrg_bitonic #(
     if (advance) begin
       state            <= new_state;
       equal_accumulate <= equal_next;
+    end
+
+    if (!reset_n | job_start) begin
+      token_sent <= 1'b0;
+    end
+    else if (advance) begin
+      token_sent <= ~loaded_last_pass & (token_sent | token_now);
     end
 
     if (token_now & loaded_final_step) begin
