@@ -320,222 +320,265 @@ module mrg_bitonic #(
   end
 
   // ==========================================================================
-  // Merge input registers
+  // Emitted row
   // ==========================================================================
 
-  logic                   merge_valid;
-  logic [1:0]             merge_pass;
-  logic                   merge_last_pass;
-  logic                   merge_first_step;
-  logic                   merge_final_step;
-  logic [LANES-1:0][31:0] merge_carry_field;
-  logic [LANES-1:0][1:0]  merge_carry_class;
-  logic [LANES-1:0]       merge_carry_side;
-  logic [LANES-1:0][31:0] merge_loaded_field;
-  logic [LANES-1:0]       merge_loaded_valid;
-  logic                   merge_loaded_side;
+  // At two lanes the emitted pair is ranks 0 and 1 of the carry stage, which
+  // are the head record and the record the last-field bank already takes.
+  // The row is registered here, two cycles ahead of the network used at four
+  // lanes, so the lookup of a group follows its last pass by one cycle.
+  if (LANES == 2) begin : ranked
 
-  logic merge_clock;
+    logic emit_clock;
 
-  mrg_clock_gate u_merge_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (scan_en),
-    .gated_clk   (merge_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      merge_valid <= 1'b0;
-    end
-    else if (!stall) begin
-      merge_valid <= loaded_valid;
-    end
-  end
-
-  always_ff @(posedge merge_clock) begin
-    merge_pass         <= loaded_pass;
-    merge_last_pass    <= loaded_last_pass;
-    merge_first_step   <= loaded_first_step;
-    merge_final_step   <= loaded_final_step;
-    merge_carry_field  <= carry_row;
-    merge_carry_class  <= carry_class;
-    merge_carry_side   <= carry_side;
-    merge_loaded_field <= loaded_keys;
-    merge_loaded_valid <= loaded_slot_valid;
-    merge_loaded_side  <= loaded_side;
-  end
-
-  // ==========================================================================
-  // Bitonic stage 1
-  // ==========================================================================
-
-  logic                   merge_advance;
-  logic                   merge_first_pass;
-  logic [LANES-1:0][31:0] half_field;
-  logic [LANES-1:0][1:0]  half_class;
-  logic [LANES-1:0]       half_side;
-  logic [LANES-1:0][2:0]  half_origin;
-
-  assign merge_advance    = merge_valid & ~stall;
-  assign merge_first_pass = merge_pass == 2'd0;
-
-  // Carry ascending against the loaded row reversed is a bitonic sequence,
-  // so the lower outputs of the half cleaner are the smallest records.
-  for (genvar slot = 0; slot < LANES; slot++) begin : stage_one
-
-    mrg_compare_swap u_compare_swap (
+    mrg_clock_gate u_emit_gate (
       .clk         (clk),
-      .advance     (merge_advance),
-      .first_pass  (merge_first_pass),
-      .final_pass  (merge_last_pass),
-      .b_first     (b_first),
-      .x_field     (merge_carry_field[slot]),
-      .x_class     (merge_carry_class[slot]),
-      .x_side      (merge_carry_side[slot]),
-      .x_origin    (3'(slot)),
-      .y_field     (merge_loaded_field[LANES - 1 - slot]),
-      .y_class     (merge_loaded_valid[LANES - 1 - slot] ? VALID : INVALID),
-      .y_side      (merge_loaded_side),
-      .y_origin    (3'(2 * LANES - 1 - slot)),
-      .low_field   (half_field[slot]),
-      .low_class   (half_class[slot]),
-      .low_side    (half_side[slot]),
-      .low_origin  (half_origin[slot]),
-      .high_field  (),
-      .high_class  (),
-      .high_side   (),
-      .high_origin ()
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (emit_clock)
     );
 
-  end
-
-  logic                   stage_valid;
-  logic [1:0]             stage_pass;
-  logic                   stage_last_pass;
-  logic                   stage_first_step;
-  logic                   stage_final_step;
-  logic [LANES-1:0][31:0] stage_field;
-  logic [LANES-1:0][1:0]  stage_class;
-  logic [LANES-1:0]       stage_side;
-  logic [LANES-1:0][2:0]  stage_origin;
-
-  logic stage_clock;
-
-  mrg_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (merge_advance),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        emit_valid <= 1'b0;
+      end
+      else if (!stall) begin
+        emit_valid <= loaded_valid;
+      end
     end
-    else if (!stall) begin
-      stage_valid <= merge_valid;
+
+    always_ff @(posedge emit_clock) begin
+      emit_pass       <= loaded_pass;
+      emit_last_pass  <= loaded_last_pass;
+      emit_first_step <= loaded_first_step;
+      emit_final_step <= loaded_final_step;
+      emit_field      <= {rank_field[1], first_is_carry ? carry_row[0] : loaded_keys[0]};
+      emit_class      <= {rank_class[1], first_class};
+      emit_side       <= {rank_side[1], first_side};
     end
+
   end
+  else begin : network
 
-  always_ff @(posedge stage_clock) begin
-    stage_pass       <= merge_pass;
-    stage_last_pass  <= merge_last_pass;
-    stage_first_step <= merge_first_step;
-    stage_final_step <= merge_final_step;
-    stage_field      <= half_field;
-    stage_class      <= half_class;
-    stage_side       <= half_side;
-    stage_origin     <= half_origin;
-  end
+    // =========================================================================
+    // Merge input registers
+    // =========================================================================
 
-  // ==========================================================================
-  // Bitonic sort of the lower half
-  // ==========================================================================
+    logic                   merge_valid;
+    logic [1:0]             merge_pass;
+    logic                   merge_last_pass;
+    logic                   merge_first_step;
+    logic                   merge_final_step;
+    logic [LANES-1:0][31:0] merge_carry_field;
+    logic [LANES-1:0][1:0]  merge_carry_class;
+    logic [LANES-1:0]       merge_carry_side;
+    logic [LANES-1:0][31:0] merge_loaded_field;
+    logic [LANES-1:0]       merge_loaded_valid;
+    logic                   merge_loaded_side;
 
-  logic                             stage_advance;
-  logic                             stage_first_pass;
-  logic [LEVELS:0][LANES-1:0][31:0] level_field;
-  logic [LEVELS:0][LANES-1:0][1:0]  level_class;
-  logic [LEVELS:0][LANES-1:0]       level_side;
-  logic [LEVELS:0][LANES-1:0][2:0]  level_origin;
+    logic merge_clock;
 
-  assign stage_advance    = stage_valid & ~stall;
-  assign stage_first_pass = stage_pass == 2'd0;
+    mrg_clock_gate u_merge_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clock)
+    );
 
-  assign level_field[0]  = stage_field;
-  assign level_class[0]  = stage_class;
-  assign level_side[0]   = stage_side;
-  assign level_origin[0] = stage_origin;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        merge_valid <= 1'b0;
+      end
+      else if (!stall) begin
+        merge_valid <= loaded_valid;
+      end
+    end
 
-  // Pair distance halves at each level, (0,2) and (1,3) then (0,1) and (2,3)
-  for (genvar level = 0; level < LEVELS; level++) begin : sort_level
+    always_ff @(posedge merge_clock) begin
+      merge_pass         <= loaded_pass;
+      merge_last_pass    <= loaded_last_pass;
+      merge_first_step   <= loaded_first_step;
+      merge_final_step   <= loaded_final_step;
+      merge_carry_field  <= carry_row;
+      merge_carry_class  <= carry_class;
+      merge_carry_side   <= carry_side;
+      merge_loaded_field <= loaded_keys;
+      merge_loaded_valid <= loaded_slot_valid;
+      merge_loaded_side  <= loaded_side;
+    end
 
-    localparam int DISTANCE = LANES >> (level + 1);
+    // =========================================================================
+    // Bitonic stage 1
+    // =========================================================================
 
-    for (genvar pair = 0; pair < LANES / 2; pair++) begin : sort_pair
+    logic                   merge_advance;
+    logic                   merge_first_pass;
+    logic [LANES-1:0][31:0] half_field;
+    logic [LANES-1:0][1:0]  half_class;
+    logic [LANES-1:0]       half_side;
+    logic [LANES-1:0][2:0]  half_origin;
 
-      localparam int LOW  = (pair / DISTANCE) * 2 * DISTANCE + pair % DISTANCE;
-      localparam int HIGH = LOW + DISTANCE;
+    assign merge_advance    = merge_valid & ~stall;
+    assign merge_first_pass = merge_pass == 2'd0;
+
+    // Carry ascending against the loaded row reversed is a bitonic sequence,
+    // so the lower outputs of the half cleaner are the smallest records.
+    for (genvar slot = 0; slot < LANES; slot++) begin : stage_one
 
       mrg_compare_swap u_compare_swap (
         .clk         (clk),
-        .advance     (stage_advance),
-        .first_pass  (stage_first_pass),
-        .final_pass  (stage_last_pass),
+        .advance     (merge_advance),
+        .first_pass  (merge_first_pass),
+        .final_pass  (merge_last_pass),
         .b_first     (b_first),
-        .x_field     (level_field[level][LOW]),
-        .x_class     (level_class[level][LOW]),
-        .x_side      (level_side[level][LOW]),
-        .x_origin    (level_origin[level][LOW]),
-        .y_field     (level_field[level][HIGH]),
-        .y_class     (level_class[level][HIGH]),
-        .y_side      (level_side[level][HIGH]),
-        .y_origin    (level_origin[level][HIGH]),
-        .low_field   (level_field[level + 1][LOW]),
-        .low_class   (level_class[level + 1][LOW]),
-        .low_side    (level_side[level + 1][LOW]),
-        .low_origin  (level_origin[level + 1][LOW]),
-        .high_field  (level_field[level + 1][HIGH]),
-        .high_class  (level_class[level + 1][HIGH]),
-        .high_side   (level_side[level + 1][HIGH]),
-        .high_origin (level_origin[level + 1][HIGH])
+        .x_field     (merge_carry_field[slot]),
+        .x_class     (merge_carry_class[slot]),
+        .x_side      (merge_carry_side[slot]),
+        .x_origin    (3'(slot)),
+        .y_field     (merge_loaded_field[LANES - 1 - slot]),
+        .y_class     (merge_loaded_valid[LANES - 1 - slot] ? VALID : INVALID),
+        .y_side      (merge_loaded_side),
+        .y_origin    (3'(2 * LANES - 1 - slot)),
+        .low_field   (half_field[slot]),
+        .low_class   (half_class[slot]),
+        .low_side    (half_side[slot]),
+        .low_origin  (half_origin[slot]),
+        .high_field  (),
+        .high_class  (),
+        .high_side   (),
+        .high_origin ()
       );
 
     end
 
-  end
+    logic                   stage_valid;
+    logic [1:0]             stage_pass;
+    logic                   stage_last_pass;
+    logic                   stage_first_step;
+    logic                   stage_final_step;
+    logic [LANES-1:0][31:0] stage_field;
+    logic [LANES-1:0][1:0]  stage_class;
+    logic [LANES-1:0]       stage_side;
+    logic [LANES-1:0][2:0]  stage_origin;
 
-  // ==========================================================================
-  // Emitted row register
-  // ==========================================================================
+    logic stage_clock;
 
-  logic emit_clock;
+    mrg_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (merge_advance),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock)
+    );
 
-  mrg_clock_gate u_emit_gate (
-    .clk         (clk),
-    .enable      (stage_advance),
-    .test_enable (scan_en),
-    .gated_clk   (emit_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      emit_valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stage_valid <= 1'b0;
+      end
+      else if (!stall) begin
+        stage_valid <= merge_valid;
+      end
     end
-    else if (!stall) begin
-      emit_valid <= stage_valid;
-    end
-  end
 
-  always_ff @(posedge emit_clock) begin
-    emit_pass       <= stage_pass;
-    emit_last_pass  <= stage_last_pass;
-    emit_first_step <= stage_first_step;
-    emit_final_step <= stage_final_step;
-    emit_field      <= level_field[LEVELS];
-    emit_class      <= level_class[LEVELS];
-    emit_side       <= level_side[LEVELS];
+    always_ff @(posedge stage_clock) begin
+      stage_pass       <= merge_pass;
+      stage_last_pass  <= merge_last_pass;
+      stage_first_step <= merge_first_step;
+      stage_final_step <= merge_final_step;
+      stage_field      <= half_field;
+      stage_class      <= half_class;
+      stage_side       <= half_side;
+      stage_origin     <= half_origin;
+    end
+
+    // =========================================================================
+    // Bitonic sort of the lower half
+    // =========================================================================
+
+    logic                             stage_advance;
+    logic                             stage_first_pass;
+    logic [LEVELS:0][LANES-1:0][31:0] level_field;
+    logic [LEVELS:0][LANES-1:0][1:0]  level_class;
+    logic [LEVELS:0][LANES-1:0]       level_side;
+    logic [LEVELS:0][LANES-1:0][2:0]  level_origin;
+
+    assign stage_advance    = stage_valid & ~stall;
+    assign stage_first_pass = stage_pass == 2'd0;
+
+    assign level_field[0]  = stage_field;
+    assign level_class[0]  = stage_class;
+    assign level_side[0]   = stage_side;
+    assign level_origin[0] = stage_origin;
+
+    // Pair distance halves at each level, (0,2) and (1,3) then (0,1) and (2,3)
+    for (genvar level = 0; level < LEVELS; level++) begin : sort_level
+
+      localparam int DISTANCE = LANES >> (level + 1);
+
+      for (genvar pair = 0; pair < LANES / 2; pair++) begin : sort_pair
+
+        localparam int LOW  = (pair / DISTANCE) * 2 * DISTANCE + pair % DISTANCE;
+        localparam int HIGH = LOW + DISTANCE;
+
+        mrg_compare_swap u_compare_swap (
+          .clk         (clk),
+          .advance     (stage_advance),
+          .first_pass  (stage_first_pass),
+          .final_pass  (stage_last_pass),
+          .b_first     (b_first),
+          .x_field     (level_field[level][LOW]),
+          .x_class     (level_class[level][LOW]),
+          .x_side      (level_side[level][LOW]),
+          .x_origin    (level_origin[level][LOW]),
+          .y_field     (level_field[level][HIGH]),
+          .y_class     (level_class[level][HIGH]),
+          .y_side      (level_side[level][HIGH]),
+          .y_origin    (level_origin[level][HIGH]),
+          .low_field   (level_field[level + 1][LOW]),
+          .low_class   (level_class[level + 1][LOW]),
+          .low_side    (level_side[level + 1][LOW]),
+          .low_origin  (level_origin[level + 1][LOW]),
+          .high_field  (level_field[level + 1][HIGH]),
+          .high_class  (level_class[level + 1][HIGH]),
+          .high_side   (level_side[level + 1][HIGH]),
+          .high_origin (level_origin[level + 1][HIGH])
+        );
+
+      end
+
+    end
+
+    // =========================================================================
+    // Emitted row register
+    // =========================================================================
+
+    logic emit_clock;
+
+    mrg_clock_gate u_emit_gate (
+      .clk         (clk),
+      .enable      (stage_advance),
+      .test_enable (scan_en),
+      .gated_clk   (emit_clock)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        emit_valid <= 1'b0;
+      end
+      else if (!stall) begin
+        emit_valid <= stage_valid;
+      end
+    end
+
+    always_ff @(posedge emit_clock) begin
+      emit_pass       <= stage_pass;
+      emit_last_pass  <= stage_last_pass;
+      emit_first_step <= stage_first_step;
+      emit_final_step <= stage_final_step;
+      emit_field      <= level_field[LEVELS];
+      emit_class      <= level_class[LEVELS];
+      emit_side       <= level_side[LEVELS];
+    end
+
   end
 
 endmodule
