@@ -112,6 +112,7 @@ module mrg_engine_latency_tb;
   int           groups;
   int           cycle;
   bit           tie_first;
+  bit           tie_upper;
 
   logic [127:0] beat_data   [2][MAX_BEATS];
   logic [1:0]   beat_valid  [2][MAX_BEATS];
@@ -166,9 +167,10 @@ module mrg_engine_latency_tb;
   endtask
 
   // With +tie_first, field 0 is the same in every key at K > 1, so the
-  // order is decided in field 1 and later
+  // order is decided in field 1 and later. With +tie_upper every field but
+  // the last is the same, which is the latest the order can be decided.
   function automatic logic [31:0] key_field(input int side, input int record, input int field);
-    if (tie_first && fields > 1 && field == 0) begin
+    if (field < fields - 1 && (tie_upper || (tie_first && field == 0))) begin
       return 32'h00C0_FFEE;
     end
     return 32'(((2 * record + side) << 8) | field);
@@ -444,6 +446,7 @@ module mrg_engine_latency_tb;
   initial begin : latency_test
     cycle     = 0;
     tie_first = $test$plusargs("tie_first");
+    tie_upper = $test$plusargs("tie_upper");
 
     // Idle engine with its rows in the buffers
     for (int k = 1; k <= 4; k++) begin

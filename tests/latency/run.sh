@@ -15,7 +15,8 @@ while [ $# -gt 0 ]; do
     --limit)     limit="$2"; shift 2 ;;
     --build)     build="$2"; shift 2 ;;
     --tie-first) plusargs="+tie_first"; shift ;;
-    *)           echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR] [--tie-first]"; exit 2 ;;
+    --tie-upper) plusargs="+tie_upper"; shift ;;
+    *)           echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR] [--tie-first | --tie-upper]"; exit 2 ;;
   esac
 done
 case "$limit" in
