@@ -30,7 +30,6 @@ module mrg_bitonic #(
   input  logic [LANES-1:0]       direct_slot_valid,
 
   // Next event of the previous step
-  output logic                   token_soon,
   output logic                   token_valid,
   output logic                   token_next_valid,
   output logic                   token_next_side,
@@ -224,7 +223,6 @@ module mrg_bitonic #(
   assign token_now   = advance & ~loaded_first_step
                      & (loaded_final_step ? first_pass
                                           : ~token_sent & (loaded_last_pass | token_decided));
-  assign token_soon  = token_now;
 
   // --------------------------------------------------------------------------
   // Carry registers

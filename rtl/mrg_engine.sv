@@ -294,7 +294,6 @@ module mrg_engine #(
   // Carry and bitonic network
   // ==========================================================================
 
-  logic                   token_soon;
   logic                   token_valid;
   logic                   token_next_valid;
   logic                   token_next_side;
@@ -331,7 +330,6 @@ module mrg_engine #(
     .direct_pass       (direct_pass),
     .direct_keys       (direct_keys),
     .direct_slot_valid (direct_slot_valid),
-    .token_soon        (token_soon),
     .token_valid       (token_valid),
     .token_next_valid  (token_next_valid),
     .token_next_side   (token_next_side),
@@ -379,7 +377,6 @@ module mrg_engine #(
     .emit_field       (emit_field),
     .emit_class       (emit_class),
     .emit_side        (emit_side),
-    .token_soon       (token_soon),
     .token_valid      (token_valid),
     .token_next_valid (token_next_valid),
     .token_next_side  (token_next_side),

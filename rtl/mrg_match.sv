@@ -27,7 +27,6 @@ module mrg_match #(
   input  logic [LANES-1:0]       emit_side,
 
   // Next event of the previous step
-  input  logic                   token_soon,
   input  logic                   token_valid,
   input  logic                   token_next_valid,
   input  logic                   token_next_side,
@@ -128,6 +127,8 @@ module mrg_match #(
   logic [LANES-2:0] candidate_equal;
   logic             lookup;
   logic             late_ready;
+  logic             late_waiting;
+  logic             group_loaded;
   logic             late_lookup;
   logic             group_late;
 
@@ -212,7 +213,8 @@ module mrg_match #(
 
   // A group with results holds the compaction for K cycles. A late group
   // always counts as one with results, which keeps the table out of this
-  // path and costs nothing while groups arrive K cycles apart.
+  // path and costs nothing while groups arrive K cycles apart. The count
+  // holds while a late group waits, since its K cycles start at the permute.
   logic [1:0]       spacing;
   logic [LANES-1:0] next_produce;
   logic [3:0]       late_produce_next;
@@ -227,7 +229,7 @@ module mrg_match #(
     else if (lookup) begin
       spacing <= may_produce ? k_minus_1 : 2'd0;
     end
-    else if (!stall && spacing != 2'd0) begin
+    else if (!stall && !late_waiting && spacing != 2'd0) begin
       spacing <= spacing - 2'd1;
     end
   end
@@ -236,17 +238,19 @@ module mrg_match #(
   // Late next event
   // --------------------------------------------------------------------------
 
-  // Only the last lane needs the next step's first record. When its token
-  // is due next cycle, the lookup goes ahead with all four entries of that
-  // lane and the command register picks one as the token arrives, at two
-  // lanes only since the token comes straight from the merge stage. The
+  // Only the last lane needs the next step's first record. At two lanes the
+  // lookup does not wait for it. It goes ahead with all four entries of that
+  // lane, and the group waits in the command register until the token
+  // arrives and picks one. The lookup then depends on registers only, since
+  // the token is decided by the merge stage's compare in the same cycle. The
   // next lookup waits for that token, which holds its eq_prev.
-  assign late_ready  = (LANES < 4) & token_soon & ~token_ready;
-  assign late_lookup = ~candidate_final_step & ~token_ready;
-  assign late_take   = group_valid & group_late & ~stall;
+  assign late_ready   = LANES < 4;
+  assign late_lookup  = ~candidate_final_step & ~token_ready;
+  assign late_waiting = group_loaded & group_late & ~token_valid;
+  assign late_take    = group_loaded & group_late & token_valid & ~stall;
 
   assign lookup = candidate_valid & (candidate_final_step | token_ready | late_ready)
-                & (spacing == 2'd0) & ~(group_valid & group_late) & ~stall;
+                & (spacing == 2'd0) & ~(group_loaded & group_late) & ~stall;
 
   // --------------------------------------------------------------------------
   // Event window and run state
@@ -344,12 +348,12 @@ module mrg_match #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      group_valid <= 1'b0;
-      group_late  <= 1'b0;
+      group_loaded <= 1'b0;
+      group_late   <= 1'b0;
     end
     else if (!stall) begin
-      group_valid <= lookup;
-      group_late  <= lookup & late_lookup;
+      group_loaded <= lookup | late_waiting;
+      group_late   <= (lookup & late_lookup) | late_waiting;
     end
     if (lookup) begin
       held_last    <= is_last;
@@ -367,9 +371,11 @@ module mrg_match #(
   end
 
   // Late pick, with next_b and eq_next from the token. A late group's token
-  // is always the one just registered by the merge stage, because the FIFO
+  // is always the next one registered by the merge stage, because the FIFO
   // was empty at its lookup and nothing is pushed before it is taken.
   logic [1:0] late_outcome;
+
+  assign group_valid = group_loaded & ~late_waiting;
 
   assign late_outcome = {token_next_valid & token_next_side, token_next_equal};
 
