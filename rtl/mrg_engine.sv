@@ -139,6 +139,7 @@ module mrg_engine #(
 
   logic              stall;
   logic [1:0]        write_force;
+  logic [1:0]        write_wanted;
   logic [1:0]        write_enable;
   logic [1:0][7:0]   write_address;
   logic [1:0][127:0] key_write_data;
@@ -175,6 +176,7 @@ module mrg_engine #(
     .value_read         (value_read),
     .row_taken          (row_taken),
     .write_force        (write_force),
+    .write_wanted       (write_wanted),
     .write_enable       (write_enable),
     .write_address      (write_address),
     .key_write_data     (key_write_data),
@@ -259,7 +261,7 @@ module mrg_engine #(
     .k_minus_1          (k_minus_1),
     .b_first            (b_first),
     .scan_en            (scan_en),
-    .row_written        (write_enable),
+    .write_wanted       (write_wanted),
     .write_force        (write_force),
     .boundary_valid     (boundary_valid),
     .boundary_start     (boundary_start),

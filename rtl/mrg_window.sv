@@ -16,7 +16,7 @@ module mrg_window #(
   input  logic                   scan_en,
 
   // Write stage, side 0 is A
-  input  logic [1:0]             row_written,
+  input  logic [1:0]             write_wanted,
   input  logic [1:0]             write_force,
   input  logic [1:0]             boundary_valid,
   input  logic [1:0][8:0]        boundary_start,
@@ -395,6 +395,13 @@ module mrg_window #(
   assign key_read     = decision.key_read;
   assign value_read   = decision.value_read;
   assign row_taken    = consume_side;
+
+  // The write stage writes a waiting row whenever the window leaves the port
+  // free. The window forms the same term from its own reads, so its row
+  // counters do not wait for the write stage's port logic.
+  logic [1:0] row_written;
+
+  assign row_written = write_wanted & ~key_read & ~value_read;
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin

@@ -24,6 +24,7 @@ module mrg_write_stage #(
 
   // Buffer writes
   output logic [1:0]        write_force,
+  output logic [1:0]        write_wanted,
   output logic [1:0]        write_enable,
   output logic [1:0][7:0]   write_address,
   output logic [1:0][127:0] key_write_data,
@@ -156,9 +157,10 @@ module mrg_write_stage #(
     logic [1:0]        wait_load;
 
     assign row_waiting       = wait_fill != 2'd0;
-    assign port_free         = ~key_read[side] & ~value_read[side];
-    assign write_force[side] = (wait_fill == 2'd2) & row_complete;
-    assign write_now         = (row_waiting | row_complete) & port_free;
+    assign port_free          = ~key_read[side] & ~value_read[side];
+    assign write_force[side]  = (wait_fill == 2'd2) & row_complete;
+    assign write_wanted[side] = row_waiting | row_complete;
+    assign write_now          = write_wanted[side] & port_free;
 
     // Both outcomes of the port come from registers, and the late port_free
     // picks one last. Entry 0 holds the older row, and a full pair moves up
