@@ -324,8 +324,8 @@ Unit                    Function
                         used as a circular FIFO
 ``mrg_window``          Chooses the side to load, issues key and value reads,
                         holds the prefetched vector and the taken tail per side
-``mrg_bitonic``         Rank-selected carry and the three-stage bitonic
-                        network with two-bit comparator states
+``mrg_bitonic``         Rank-selected carry with two-bit comparator states,
+                        the emitted group and each step's next event
 ``mrg_match``           Three-event window, run state and pattern lookup
 ``mrg_permute``         Value windows, most recent values and operand pairs
 ``mrg_lane``            INT32 add, minimum, maximum and select, and FP32 add
@@ -352,6 +352,15 @@ so the merged stream is exact. This is the standard vector merge argument: the
 side with the smaller tail is the only side whose next vector can hold an
 element smaller than the carry's largest.
 
+The window reads each key row one cycle before the pass that takes it. The
+tail comparison runs one field a cycle, and field f of the taken side is
+compared in the cycle after pass f. The first row of a side's next vector is
+read in the last pass of the step before that side is taken, once the
+comparison, counting the field compared in that cycle, has decided which side
+is next. Fields 0 to K - 2 can decide it in that pass. When they tie, and at
+K = 1, the row is read as soon as the side's prefetch register is free, at
+most one step early.
+
 5.3 Carry and bitonic network
 -----------------------------
 
@@ -359,11 +368,12 @@ The carry holds the ``LANES`` largest records seen so far, sorted. Each step
 compares every carry record with every loaded record (sixteen comparisons at
 ``LANES`` = 4, four at 2). The ranks of all the records follow from these
 comparisons, since each input is sorted, and the upper ``LANES`` become the new
-carry in one comparator level. The old carry and the loaded vector are
-registered and a bitonic merge network sorts them feed-forward: three stages of
-four compare-and-swap elements at ``LANES`` = 4, and at ``LANES`` = 2 a half
-cleaner of two elements and one more for the lower pair. Its lower ``LANES``
-outputs form the emitted group.
+carry in one comparator level. The lower ``LANES`` form the emitted group. At
+``LANES`` = 2 these are ranks 0 and 1 of the same selection, and the emitted
+row is registered with the carry. At ``LANES`` = 4 the old carry and the loaded
+vector are registered and a bitonic merge network sorts them feed-forward in
+three stages of four compare-and-swap elements, whose lower four outputs form
+the emitted group.
 
 For K > 1 each comparison runs one field per pass, field 0 first. Each
 comparator keeps a two-bit state (tie, less, greater). A tie defers to the next
@@ -380,70 +390,94 @@ never delivered.
 -----------
 
 Latency is counted from the read of a key row to the first result at the
-output port that carries a key from that row. The depth at K = 1 is given in
-the following table.
+output port that carries a key from that row, without contention. Contention
+is a wait imposed from outside the engine's schedule: ``out_ready`` low (which
+stalls the pipeline through the skid register), a forced write taking a
+buffer's port (section 5.5), or rows that the source has not yet written. A
+record that waits for smaller keys of the other side waits on the data order
+and is not counted either. Every other wait is part of the schedule and
+counts, on an idle engine and at full rate alike. The depth on an idle engine
+at K = 1 and ``LANES`` = 2 is given in the following table.
 
 =====  ===========================================================
 Cycle  Stage
 =====  ===========================================================
 0      Key and value read issued
-1      Read data captured in the window
-2      Carry update and merge input registers
-3      Bitonic stage 1
-4      Bitonic stages 2 and 3, emitted group registered
-5      Pattern lookup
-6      Permute, operand pairs registered
-7      Lane stage 1
-8      Lane stage 2
-9      Lane stage 3
-10     Bounds and packing
-11     Output register
+1      Read data taken into the loaded row register
+2      Carry update and emitted row registered
+3      Pattern lookup
+4      Permute, operand pairs registered
+5      Lane stage 1
+6      Lane stage 2
+7      Lane stage 3
+8      Bounds and packing
+9      Output register
 =====  ===========================================================
 
 Every lane operation takes three lane stages, so the keys and the results of
-one group stay aligned whatever the operation.
+one group stay aligned whatever the operation. At ``LANES`` = 4 the network
+adds two cycles between the carry update and the lookup.
 
-At K > 1 a group takes K passes in the window, the carry and the network, and
-the lookup waits for the last pass. Reading both sides' first groups together
-at the start of a job keeps the first side from waiting for the second side's
-passes. At ``LANES`` = 2 the depth from a key row's read to its first result
-at the port is 11, 12, 14 and 16 cycles at K = 1 to 4 on an idle engine, and
-at most 13 cycles on the K = 1 sustained workload (latency test, commit
-f6e7ad7).
+At K > 1 a group takes K passes in the window and the carry, and the lookup
+waits for the last pass. Reading both sides' first groups together at the
+start of a job keeps the first side from waiting for the second side's passes.
 
-The requirement is 16 cycles at most. The latency test measures it on an
-idle engine and on a sustained stream of evenly interleaved keys at every K.
-Sustained latency is 13 and 16 cycles at K = 1 and 2, and 26 and 36 cycles
-at K = 3 and 4 (latency test, commit 7426ad4). The worst row in steady
-running is the first row of an A vector. Its extra cycles over the idle
-depth come from three waits of the schedule, which are given in the
-following table (traced on the latency test's sustained streams, run R36).
+The lookup also needs the next event of the group's last record. This is the
+first record of the next step, and its equality with the group's last record
+is accumulated field by field in that step's passes. The merge stage sends it
+in the first pass that decides it, which is the first pass in which the head
+comparison of the carry and the loaded vector is no longer tied and the
+record can no longer equal the group's last record. Only the last lane's index
+bits ``next_b`` and ``eq_next`` depend on it, and the last flag of a group
+whose following step is a flush without a record. At ``LANES`` = 2 the lookup
+does not wait. It registers the last lane's entries for all four values of the
+two index bits, and the group waits in the command register until the next
+event arrives and picks one.
 
-=======================================================  ====  ====  ====  ====
-Wait                                                     K=1   K=2   K=3   K=4
-=======================================================  ====  ====  ====  ====
-Row read when the side's stored half is released, one    1     2     3     4
-step before the vector is taken
-Vector held in the carry until the other side's next     1     2     3     3
-vector is taken
-Window held for free rows of the 12-row key row FIFO     0     0     6     12
-Idle depth                                               11    12    14    16
-Sustained latency                                        13    16    26    36
-=======================================================  ====  ====  ====  ====
+In steady running the worst row is the first row of a vector whose records
+wait in the carry for the other side's next vector. The following table gives
+its cycles at ``LANES`` = 2 on evenly interleaved keys that differ in field 0.
 
-The idle case reads both sides' first groups together, so neither wait of
-the first two rows applies. At K = 4 the three waits account for 19 of the
-20 cycles over the idle depth, and the trace did not assign the last one. A vector that waits behind the same job's
-earlier groups is part of the schedule's depth, not contention, since it
-happens on every group at the engine's own rate with the output ready.
-K = 3 and 4 in steady running miss the limit and are listed as open.
+====================================================  ======  ======  ======  ======
+Event                                                 K=1     K=2     K=3     K=4
+====================================================  ======  ======  ======  ======
+Key row read                                          0       0       0       0
+Passes of the row's vector                            2       1-2     1-3     1-4
+Passes of the other side's next vector                3       3-4     4-6     5-8
+Last pass in the carry stage, emitted row registered  4       5       7       9
+Pattern lookup                                        6       6       8       10
+Permute and pick of the next event                    7       7       9       11
+Lane stages                                           8-10    8-10    10-12   12-14
+Bounds and packing                                    11      11      13      15
+First result at the port                              12      12      14      16
+====================================================  ======  ======  ======  ======
 
-The pattern lookup needs the next event of the last record of a group. The
-merge stage computes it one step ahead: the first record of step n+1 is the
-rank-0 record of that step's carry comparison, and its equality with the last
-emitted record of step n is accumulated field by field during step n+1's
-passes. The lookup therefore waits only for the next step's carry pass, not
-for its network, which keeps K = 4 within the limit.
+At K > 1 this is 2K + 8 cycles. At K = 1 no field decides the side before the
+last pass, so the row is read one step early, and since groups then reach the
+match every cycle, each waits one cycle in its pending register once a group
+has waited for its next event. Keys that first differ in a later field add
+cycles in two places. When fields 0 to K - 2 of the two tails tie, the head
+row is read one step early (K cycles), and when the next event is decided in
+pass d of its step, the group waits d cycles for it.
+
+The requirement is 16 cycles at most. The latency test measures it on an idle
+engine and on a sustained stream of evenly interleaved keys at every K, with
+the output port always ready. Its option ``--tie-first`` makes field 0 the
+same in every key and ``--tie-upper`` every field but the last. The results
+at ``LANES`` = 2 are given in the following table (latency test, commit
+f49941b). The stream rate is one row a cycle in every case.
+
+===  ====  =========  ============  ============
+K    Idle  Sustained  --tie-first   --tie-upper
+===  ====  =========  ============  ============
+1    9     12         12            12
+2    10    12         15            15
+3    11    14         15            19 (miss)
+4    12    16         17 (miss)     23 (miss)
+===  ====  =========  ============  ============
+
+Keys that tie in their upper fields therefore stay above the limit at K = 3
+and 4, and are listed as open.
 
 5.5 Flow control
 ----------------
@@ -452,14 +486,26 @@ The write stage returns one credit pulse on ``x_wr_credit`` for every key row
 that the window has read for the last time. The top keeps one credit counter
 per engine and side, starting at 256 rows, next to the west port. A key row and
 a value row are written in cycles when the window does not read that buffer.
-A row that closes while the port is busy waits in one register per buffer. When
-a second row closes while one still waits, the waiting row takes the port and
-the window waits that cycle.
+A row that closes while the port is busy waits in a register of two rows per
+side, because the window reads the K rows of a vector in consecutive cycles
+while a source at full rate closes a row every other cycle. When a row closes
+while two still wait, the older one takes the port and the window waits that
+cycle. A short last group, whose rows are one beat each, can still force such
+a write, which counts as contention. The write stage tells the window that it
+has a row to write, and the window counts the row as written in any cycle in
+which it leaves the port free.
+
+The compaction keeps the key rows of emitted groups in a FIFO of 14 rows
+until their beats leave. The window reserves one row of it for each pass it
+takes and takes a pass only while a row is free. Twelve rows keep the full
+rate on keys that differ in field 0, and the other two keep it when the next
+event waits for the last field.
 
 The output stage has a two-entry skid register. When it holds two beats, the
 registered stall stops every pipeline stage from the window's step onwards. A
 read already issued is still captured by the window's prefetch register, so no
-read data is lost.
+read data is lost. A group that waits for its next event in the match's
+command register holds no stage but its own, and the lookups after it wait.
 
 6. Top Architecture
 ===================
