@@ -465,7 +465,8 @@ engine and on a sustained stream of evenly interleaved keys at every K, with
 the output port always ready. Its option ``--tie-first`` makes field 0 the
 same in every key and ``--tie-upper`` every field but the last. The results
 at ``LANES`` = 2 are given in the following table (latency test, commit
-f49941b). The stream rate is one row a cycle in every case.
+f49941b). In every sustained run the port gives one row a cycle, apart from
+one empty cycle in the 1,001 cycles of the K = 1 stream.
 
 ===  ====  =========  ============  ============
 K    Idle  Sustained  --tie-first   --tie-upper
