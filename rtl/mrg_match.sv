@@ -241,9 +241,9 @@ module mrg_match #(
   // Only the last lane needs the next step's first record. At two lanes the
   // lookup does not wait for it. It goes ahead with all four entries of that
   // lane, and the group waits in the command register until the token
-  // arrives and picks one. The lookup then depends on registers only, since
-  // the token is decided by the merge stage's compare in the same cycle. The
-  // next lookup waits for that token, which holds its eq_prev.
+  // arrives and picks one. This keeps the merge stage's compare, which
+  // decides the token, out of the lookup. The next lookup waits for that
+  // token, which holds its eq_prev.
   assign late_ready   = LANES < 4;
   assign late_lookup  = ~candidate_final_step & ~token_ready;
   assign late_waiting = group_loaded & group_late & ~token_valid;

@@ -156,7 +156,7 @@ module mrg_write_stage #(
     logic [1:0]        load_if_busy;
     logic [1:0]        wait_load;
 
-    assign row_waiting       = wait_fill != 2'd0;
+    assign row_waiting        = wait_fill != 2'd0;
     assign port_free          = ~key_read[side] & ~value_read[side];
     assign write_force[side]  = (wait_fill == 2'd2) & row_complete;
     assign write_wanted[side] = row_waiting | row_complete;
