@@ -21,8 +21,9 @@ the last RTL commit, f49941b.
    tests/latency/run.sh --tie-upper
    tests/latency/compare.sh
    tests/lanes4/run.sh
-   signoff run signoff/mrg_engine.toml --only bench
-   signoff run signoff/tolima_mrg.toml --only bench
+   signoff run signoff/mrg_engine.toml --only lock,design,bench,coverage
+   signoff run signoff/tolima_mrg.toml --only lock,design,bench,coverage
+   signoff run signoff/mrg_engine.toml --only mutants
 
 The latency test gained two key modes. ``--tie-first`` makes field 0 the same
 in every key at K > 1, and ``--tie-upper`` every field but the last. It now
@@ -87,13 +88,19 @@ The latency test gave the following lines at f49941b.
    RATE sustained_k4 4000 beats in 4000 cycles, 1.000
    8 passed, 0 failed
 
-The other checks gave 32 passed, 0 failed (compare), ``LANES4 PASS`` and
-``PASS bench 15 of 15 items passed`` and ``16 of 16`` (bench figures
-``bench_port_latency_cycles=13 bench_cycles=20974``, against 15 and 20977 in
-run R33). A probe in the comparison bench counted 5 late groups that took
-their last flag from a flush without a record, the pick of review item L4. The before and after
-figures are given in the following table (latency test, cycles, and rows a
-cycle on the sustained stream).
+The other checks gave 32 passed, 0 failed (compare, and 100 of 100 on 100
+seeds), ``LANES4 PASS``, and lock, design, bench and coverage passed at both
+levels (bench figures ``bench_port_latency_cycles=13 bench_cycles=20974``,
+against 15 and 20977 in run R33). The mutants check passed (``PASS mutants 2
+of 2 items passed``) with eight survivors noted, as many as at 905f7e1. Two of
+them are new and in the logic of run R36's trials, the head read's
+``~pass_last`` term, which changes only when a row is read, and the
+pass-by-pass reservation of key rows, which the 14-row FIFO never reaches in
+the bench. A probe in the comparison bench counted 5 late groups that took
+their last flag from a flush without a record, the pick of review item L4.
+
+The before and after figures are given in the following table (latency test,
+cycles, and rows a cycle on the sustained stream).
 
 ===  ===============  ===============  ==================  ==================  ===============
 K    Idle             Sustained        ``--tie-first``     ``--tie-upper``     Rate
