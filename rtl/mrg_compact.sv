@@ -121,9 +121,9 @@ module mrg_compact #(
   // Key row FIFO
   // --------------------------------------------------------------------------
 
-  // Rows wait here for their group's lookup and beats, about K + 8 cycles
-  // from the window's take. The window reserves one row per pass against
-  // KEY_ROWS.
+  // Rows wait here for their group's lookup and beats, K + 6 cycles from the
+  // window's take and up to K - 1 more while the group waits for its next
+  // event. The window reserves one row per pass against KEY_ROWS.
   logic [KEY_ROWS-1:0][LANES-1:0][31:0] key_row;
   logic [KEY_ROWS-1:0][LANES-1:0]       key_mask;
   logic [ROW_BITS-1:0]                  row_tail;
