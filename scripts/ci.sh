@@ -92,6 +92,8 @@ step top_mutants signoff_verdict "$log_dir/top_mutants.signoff" \
 # ----------------------------------------------------------------------------
 
 step latency          tests/latency/run.sh --build build/ci/latency
+step latency_tie_first tests/latency/run.sh --build build/ci/latency_tie_first --tie-first
+step latency_tie_upper tests/latency/run.sh --build build/ci/latency_tie_upper --tie-upper
 step latency_bad      fails tests/latency/run.sh --build build/ci/latency_bad --limit 8
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,8 @@ step flat_timing_fast   env REPORT_DIR=$log_dir/flat_sta scripts/flat_sta.sh fas
 step scan_shift         tests/scan/run.sh --level both --engine-netlist $engine/6_final.v
 step reset_x            tests/reset_x/run.sh --engine-netlist $engine/6_final.v
 step latency            tests/latency/run.sh --build $log_dir/latency
+step latency_tie_first  tests/latency/run.sh --build $log_dir/latency_tie_first --tie-first
+step latency_tie_upper  tests/latency/run.sh --build $log_dir/latency_tie_upper --tie-upper
 step withdrawn          scripts/check_withdrawn.sh build/platform build/mrg_engine build/tolima_mrg
 
 echo
