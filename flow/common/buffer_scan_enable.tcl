@@ -11,10 +11,25 @@ if { [llength $scan_enable] == 0 } {
   utl::error FLW 991 "buffer_scan_enable: no scan_en port"
 }
 
+# The chain ends' port buffers are kept for the placer and freed here, since a
+# chain can end far from its port, and repair_design stops (RSZ-3006) when it
+# must buffer ahead of a kept cell.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "scan_out_buffer_*" [$inst getName]] && [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend port_buffers $inst
+  }
+}
+
 unset_case_analysis $scan_enable
 estimate_parasitics -placement
 repair_design -verbose
 set_case_analysis 0 $scan_enable
+
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
 
 detailed_placement
 global_connect
