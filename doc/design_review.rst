@@ -207,3 +207,159 @@ it stood, and a fix where the run failed.
        registers that a ring reset does not change.
      - Bench run ``ring_reset`` (a queued job on a written pattern slot
        across a ring reset).
+
+3. Latency Change Review
+========================
+
+The change on top of commit 07db6fb reads the first row of a side's next
+vector in the last pass before that side is taken, reserves key rows pass by
+pass, holds two waiting rows per side in the write stage, and lets the lookup
+go ahead with the last lane's four table entries while the next step's first
+record is still due (commits b1f5423 and 55e4e12, specification sections 5.2,
+5.4 and 5.5 in commit 824afe8). The cases below were worked by hand through
+the changed specification and then run on the RTL of commit 55e4e12. The
+runs were the latency test, copies of it with other keys, stream lengths and
+output stalls, the bench runs ``kfields``, ``last_groups``, ``job_boundary``,
+``held_beats`` and ``port_hold`` with counters on the new paths, and
+``tests/lanes4/run.sh``. All of them produced correct results. The latency
+test gives 11, 12, 13 and 15 cycles idle and 13, 16, 16 and 23 cycles
+sustained at K = 1 to 4, as section 5.4 states.
+
+3.1 Findings
+------------
+
+The findings are listed in the following table in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - In the last pass the registered tail compare has settled field 0 only
+       at K = 3 and fields 0 and 1 at K = 4, one field fewer than section
+       5.2 states. Sorted keys often share their upper field. When the tails
+       tie in field 0 at K = 3, the first row of an A vector is read in the
+       last pass of A's stored half and waits through B's three passes, so
+       it reaches the port after 19 cycles instead of 16. With keys that
+       differ only in the last field, K = 4 reaches 27 cycles.
+     - High
+     - Section 5.4 gives the sustained figure for tails that tie before the
+       last field, and K = 3 stays open beside K = 4. The latency entry of
+       signoff/pending, which still gives 26 and 36 cycles, takes the new
+       figures. Section 5.2 states the condition as the RTL has it, or the
+       compare takes each tail field from the prefetched row a cycle
+       earlier to match the text. Neither removes the wait for tails that
+       differ only in the last field.
+     - Open. The latency test's keys differ in every field. A copy of the
+       test with field 0 equal in every key measures 19 cycles at K = 3.
+   * - L2
+     - At K = 4 the key row FIFO of 12 rows holds the window for two cycles
+       in every ten on the sustained stream (4,000 beats in 4,997 cycles),
+       which is 0.8 elements per lane and cycle on evenly interleaved
+       inputs. Section 5.4 counts this wait in the latency but states no
+       rate, and the workload run is at K = 1 only.
+     - Medium
+     - The FIFO holds 14 rows, with which a copy of the RTL gives 4,000
+       beats in 4,000 cycles and 19 cycles of latency at K = 4 (13 rows give
+       4,498 cycles and 21). Otherwise the rate at K = 4 is listed as a
+       miss.
+     - Open. No run measures the rate at K > 1.
+   * - L3
+     - Section 5.5 bases the second waiting row on a source that closes a
+       row every other cycle. The rows of a last group of one or two
+       records are one beat each and close in consecutive cycles. On a
+       K = 3 stream of B alone (A empty) whose last group holds one record,
+       the third such row closes while two wait, the forced write holds the
+       window's start for a cycle, and the latency reaches 17 cycles.
+     - Low
+     - No RTL change. Section 5.5 states that a short last group can still
+       force a write, which section 5.4 counts as contention.
+     - Bench runs ``kfields``, ``last_groups`` and ``job_boundary`` reach
+       forced writes that delay a read at K = 3 and 4, and pass.
+   * - L4
+     - Section 5.4 names ``next_b`` and ``eq_next`` as the only bits that
+       wait for the next step's first record. When the final step has no
+       record, the group before it also takes its last flag from that
+       record, and the RTL picks the flag at the permute with the command.
+       No run reaches this pick, because the final step's first pass
+       normally reaches the carry before the group reaches the lookup.
+     - Low
+     - Section 5.4 names the last flag with the two index bits. A directed
+       case with both sides ending in one-record vectors and the final step
+       held back two or more cycles is added, or the pick is shown to be
+       unreachable and taken out.
+     - Open. Neither the bench runs nor the latency test and its copies
+       reach it.
+   * - L5
+     - Section 5.4 now counts a vector held in the carry while the other
+       side's vectors pass as a wait of the schedule, without a bound on
+       their number. Both first groups are read at the start of a job.
+       When nine A records precede B's first key, B's first row waits for
+       A's steps and reaches the port after 17 cycles at K = 1 and 25 at
+       K = 3. Steady running on the same streams stays at 13 and 16 cycles.
+     - Medium
+     - Section 5.4 decides whether a record that waits for smaller keys of
+       the other side waits on the data order or on the schedule. The
+       latency is then either stated for streams that interleave from their
+       first record, or that wait is left out of the count.
+     - Open. The latency test's streams interleave from the first record.
+   * - L6
+     - The change adds about 535 flops to the partition (a second row of
+       256 key and value bits per side, and 21 bits in the lookup) and two
+       clock gates, counted in a generic elaboration of commits 07db6fb and
+       55e4e12. As ``SDFHx1`` the flops alone take about 195 um2, about one
+       point of utilization above the 52 % of the present outline. The
+       outline of section 8.2, the chain lengths of section 7.3 and the
+       gate count of section 8.5 come from the frozen RTL, and the partition
+       signed off in run R33 no longer matches it.
+     - Medium
+     - The partition is synthesized again, sections 7.3, 8.2 and 8.5 are
+       derived from that synthesis, and the partition's flow is run again
+       before the change lands under the RTL freeze.
+     - Open.
+
+3.2 Cases Found Clean
+---------------------
+
+At K = 3 on the interleaved stream with tails that differ in field 0, the
+first row of an A vector is read in the last pass of B's stored half (cycle
+0). A takes cycles 1 to 3 and B cycles 4 to 6, B's last row is emitted in
+cycle 10 as the next step's last pass reaches the carry, the late lookup is
+made in cycle 10 and the first beat leaves in cycle 16. The latency test
+measures 16 cycles. At K = 4 the same count gives 19 cycles, and the
+measured 23 includes the FIFO waits of item L2. The change raises the
+sustained rate on the latency test's streams from 0.75 to 1.0 at K = 3 and
+from 0.57 to 0.80 at K = 4.
+
+A side that ends in a partial vector leaves the other side as the only one
+to take, and that side's first rows are then read in the last pass of each
+step. Streams with either side 50 groups shorter, last groups of one to
+three records and an empty side gave correct results at 16 cycles at K = 3,
+apart from the forced write of item L3. At the end of the stream the final
+step's first pass gives the token in time, so no late pick is needed there.
+
+An output stall holds a late group and its token, since ``token_valid`` and
+the token registers change only with an advance, and the waiting rows drain
+while the window does not read. Stalls of nine cycles at 81 places in a
+K = 4 stream, 8 of them with two rows waiting, gave correct results. Bench
+run ``kfields`` reaches a stall with two rows waiting at K = 4 in one cycle
+only, so this case has no directed test. A forced write in the cycle of a
+read due just in time moves the read and the start one cycle later, which
+section 5.4 counts as contention. Bench runs ``kfields``, ``last_groups``
+and ``job_boundary`` reach it.
+
+With equal keys across a step boundary at K = 3, the four entries of the
+last lane are formed with its ``eq_prev`` and run bits, the pick takes
+``next_b`` and ``eq_next`` from the token, and the next group's ``eq_prev``
+is loaded from the token when the pick is made. Bench runs ``kfields``,
+``last_groups`` and ``job_boundary`` make such picks with ``eq_next`` set
+and pass. At a job boundary no waiting row is left, because the flush
+follows the last read of both sides, the count of reserved rows returns to
+zero as the last group leaves, and the token FIFO is cleared at the start.
+Bench run ``job_boundary``, with 26 changes of K on engines 0 and 2, passes.
+``tests/lanes4/run.sh`` passes at ``LANES`` = 4.
