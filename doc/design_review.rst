@@ -363,3 +363,159 @@ follows the last read of both sides, the count of reserved rows returns to
 zero as the last group leaves, and the token FIFO is cleared at the start.
 Bench run ``job_boundary``, with 26 changes of K on engines 0 and 2, passes.
 ``tests/lanes4/run.sh`` passes at ``LANES`` = 4.
+
+4. Third Latency Change Review
+==============================
+
+The third latency change builds on run R36's trials (section 3). The window
+reads a side's head row once the tail compare, counting the field compared in
+that cycle, has settled in the last pass. The key row FIFO holds 14 rows, and
+the merge stage sends a step's next event in the first pass that decides it.
+At ``LANES`` = 2 the emitted pair comes from ranks 0 and 1 of the carry stage
+without the bitonic network, and a group whose next event is late waits for
+it in the match's command register (specification sections 5.2 to 5.5,
+commits 905f7e1 to e06c179). The cases below were worked by hand through the
+changed specification and then run on the RTL of commit e06c179.
+
+The runs were the latency test in its three key modes and in the two modes
+added with this review, the two builds of
+``tests/latency/compare.sh`` on seeds 1 to 3,000, a copy of the comparison
+bench at ``LANES`` = 4 against commit 905f7e1 on seeds 1 to 1,000, and
+``tests/lanes4/run.sh``. A copy of the latency test was also run with other
+keys, tie orders, side lengths, output stalls, source and ready rates, a
+reset during a wait and back-to-back jobs. It checks every result against a
+stable merge in the pattern's tie order and counts events on the new paths.
+Every run produced correct results, and the comparisons found no beat that
+differs.
+Item L6 stays open. No layout was made, and the change's own timing of the
+unplaced netlist shows the last-field bank path losing about 78 ps, while the
+partition signed off in run R33 with 2.9 ps of setup slack.
+
+4.1 Findings
+------------
+
+The findings are listed in the following table in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - On the latency test's sustained stream at K = 4, only B record 10 is
+       given the key of A record 10. The head compare of the carry and the
+       loaded vector then ties in every field at that step, so the group
+       before it waits three cycles for its next event. Section 5.4 charges
+       these cycles to that group alone. In the RTL the lookup spacing is
+       held while the late group waits, and groups keep arriving every K
+       cycles, so every later group waits three cycles in the pending
+       register until the job ends. The 1,976 key rows read after the pair reach the port
+       after 15 or 19 cycles instead of 12 or 16. K = 3 gives 16 cycles in
+       the same case. Section 5.4 states such a carried wait for K = 1 only.
+     - High
+     - RTL change. The cycles that a late group waits must not carry to the
+       groups behind it, for example by letting the group enter the permute
+       with the four entries of its last lane and picking one where that
+       lane's command is first used, so that the lookup keeps its phase. Until then, section 5.4 states that one late
+       next event adds up to K - 1 cycles to every later group of a
+       full-rate job, and the pending list keeps K = 4 open for keys that
+       differ in field 0.
+     - Latency test ``--one-equal`` (added): 12, 13, 16 and 19 cycles at
+       K = 1 to 4, failing at K = 4. Not yet in CI or the own checks.
+   * - M2
+     - Keys that are equal on both sides are the matches that intersection
+       and join look for. When the heads of the carry and the loaded vector
+       are equal, the side of the step's first record follows from the tie
+       order in the last pass, so the next event is sent in pass K - 1. With
+       every B record equal to the A record of the same index, the latency
+       test gives 12, 13, 16 and 19 cycles at K = 1 to 4. With runs of three
+       equal keys that span both sides and A first, the copy of the test
+       gives 19 and 23 cycles at K = 3 and 4, as ``--tie-upper`` does.
+       Section 5.4 and the pending list give the open misses for keys tied
+       in their upper fields only.
+     - High
+     - No RTL change beyond M1. The table of section 5.4 gains a column for
+       equal keys, and the pending entries name equal keys on both sides.
+       CI and the own checks run ``--equal`` and ``--one-equal`` under
+       pending keys. The wait of the group before an equal pair stays open
+       with the tied-key misses.
+     - Latency test ``--equal`` (added), failing at K = 4 with 19 cycles.
+       Not yet in CI or the own checks.
+   * - M3
+     - Section 5.4 states that the network adds two cycles at ``LANES`` = 4,
+       which would give 14, 14, 16 and 18 cycles sustained at K = 1 to 4.
+       The copy of the latency test at ``LANES`` = 4 measures 13, 14, 17 and
+       21 (905f7e1: 13, 18, 29 and 40). The lookup still waits for the next
+       event at four lanes. When every key field but the last ties, K = 4
+       gives 29 cycles and 1,200 beats in 1,496 cycles (0.80 a cycle), and
+       the window waits 296 cycles for free rows of the 14-row key row
+       FIFO.
+     - Low
+     - No RTL change, since ``LANES`` = 2 is the built design. Section 5.4
+       gives the four-lane figures as measured and states that the limit
+       and the full rate are met at two lanes only.
+     - Open. The latency test builds the engine at its default ``LANES``
+       only. ``tests/lanes4/run.sh`` covers function at four lanes.
+
+4.2 Cases Found Clean
+---------------------
+
+On the latency test's keys, which differ in field 0, the worst row at K = 4
+is read in cycle 0, its vector passes in cycles 1 to 4 and the other side's
+next vector in cycles 5 to 8. The last pass reaches the carry stage in cycle
+9, the lookup is made in cycle 10 and the first beat leaves in cycle 16, as
+the table of section 5.4 gives. The test measures 14 and 16 cycles at K = 3
+and 4 at one row a cycle. With field 0 tied, field 1 settles the side in the
+last pass, so the head row is not read early, and the next event is sent in
+pass 1. Section 5.4's rule then gives 15 and 17 cycles, and with only the last
+field differing it gives 19 and 23. The test measures these figures, which
+are the misses already listed, at one row a cycle in all three modes.
+
+With B ending 100 groups before A, K = 1 to 4 give 12, 12, 14 and 16 cycles
+at full rate. An empty side gives 13, 12, 14 and 16 cycles. At K = 1 a stream
+with one empty side gives 0.67 beats a cycle, as it does at 905f7e1. Last
+groups of one to three records and sides of one record also gave correct
+results.
+
+Output stalls of 3 to 9 cycles every 7 to 37 cycles at every K, on keys
+differing in field 0, tied in all but the last field and equal on both
+sides, gave correct results. A side held both waiting rows for up to 54
+stalled cycles of one run, and late groups held their next event across
+stalls. Random source and ready rates reached forced writes in cycles in
+which the window had an empty prefetch register and a row to read (up to 24
+in a run), with correct results. Section 5.4 counts these waits as
+contention.
+
+Equal keys across step boundaries were run with equal records on both
+sides, runs of three equal keys across the sides, equal pairs within a side
+that cross a group boundary, and every key equal. Each key set was run with
+A first and with B first at ``LANES`` = 2 and 4, and every result came in
+the order of a stable merge in that tie order. A job whose sides both end
+in one-record vectors leaves no record for the flush, so the group before
+it takes its last flag from the late pick of item L4. This is reached in
+every such job (1 and 1 records, 401 and 401 records at K = 2 to 4), and the
+last beat is correct.
+
+Settings written while the engine is busy are dropped, busy ends only after
+the final group has left the compaction, and the final group never waits
+late. No group can therefore wait in the command register at a job start.
+Twelve pairs of back-to-back jobs with every change of K, whose second
+streams follow the first without a gap and whose registers are written as
+soon as the engine reads idle, gave correct results, and the match held no
+group, token or pending candidate at any job start. Asserting ``rst_n``
+while a late group waited at K = 2 to 4 cleared the command register, the
+pending register and the token. A following job at K = 1 or 4, written from
+the first cycle after the reset, gave correct results.
+
+At ``LANES`` = 2, ranks 0 and 1 of the carry stage are the two smallest of
+the four records. Records still tied in a pass have equal fields up to that
+pass, and the tie order (A first or B first) is applied in the last pass as
+it is for the carry, so the emitted pair keeps the tie order that the network
+gave. The comparison of every output beat with commit 905f7e1 found no
+difference on 3,000 seeds at two lanes and 1,000 seeds at four lanes, over
+random tables, operations, ties and duplicates. ``tests/lanes4/run.sh``
+passes.

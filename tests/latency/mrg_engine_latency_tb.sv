@@ -113,6 +113,8 @@ module mrg_engine_latency_tb;
   int           cycle;
   bit           tie_first;
   bit           tie_upper;
+  bit           equal_keys;
+  bit           one_equal;
 
   logic [127:0] beat_data   [2][MAX_BEATS];
   logic [1:0]   beat_valid  [2][MAX_BEATS];
@@ -169,9 +171,15 @@ module mrg_engine_latency_tb;
   // With +tie_first, field 0 is the same in every key at K > 1, so the
   // order is decided in field 1 and later. With +tie_upper every field but
   // the last is the same, which is the latest the order can be decided.
+  // With +equal_keys each B record has the key of the A record of the same
+  // index, and with +one_equal only B record 10 does. A is first on equal
+  // keys, so the rank order below still holds.
   function automatic logic [31:0] key_field(input int side, input int record, input int field);
     if (field < fields - 1 && (tie_upper || (tie_first && field == 0))) begin
       return 32'h00C0_FFEE;
+    end
+    if (equal_keys || (one_equal && record == 10)) begin
+      return 32'(((2 * record) << 8) | field);
     end
     return 32'(((2 * record + side) << 8) | field);
   endfunction
@@ -444,9 +452,11 @@ module mrg_engine_latency_tb;
   endtask
 
   initial begin : latency_test
-    cycle     = 0;
-    tie_first = $test$plusargs("tie_first");
-    tie_upper = $test$plusargs("tie_upper");
+    cycle      = 0;
+    tie_first  = $test$plusargs("tie_first");
+    tie_upper  = $test$plusargs("tie_upper");
+    equal_keys = $test$plusargs("equal_keys");
+    one_equal  = $test$plusargs("one_equal");
 
     // Idle engine with its rows in the buffers
     for (int k = 1; k <= 4; k++) begin

@@ -16,7 +16,9 @@ while [ $# -gt 0 ]; do
     --build)     build="$2"; shift 2 ;;
     --tie-first) plusargs="+tie_first"; shift ;;
     --tie-upper) plusargs="+tie_upper"; shift ;;
-    *)           echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR] [--tie-first | --tie-upper]"; exit 2 ;;
+    --equal)     plusargs="+equal_keys"; shift ;;
+    --one-equal) plusargs="+one_equal"; shift ;;
+    *)           echo "usage: tests/latency/run.sh [--limit CYCLES] [--build DIR] [--tie-first | --tie-upper | --equal | --one-equal]"; exit 2 ;;
   esac
 done
 case "$limit" in
