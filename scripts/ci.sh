@@ -91,10 +91,12 @@ step top_mutants signoff_verdict "$log_dir/top_mutants.signoff" \
 # Latency
 # ----------------------------------------------------------------------------
 
-step latency          tests/latency/run.sh --build build/ci/latency
+step latency           tests/latency/run.sh --build build/ci/latency
 step latency_tie_first tests/latency/run.sh --build build/ci/latency_tie_first --tie-first
 step latency_tie_upper tests/latency/run.sh --build build/ci/latency_tie_upper --tie-upper
-step latency_bad      fails tests/latency/run.sh --build build/ci/latency_bad --limit 8
+step latency_equal     tests/latency/run.sh --build build/ci/latency_equal --equal
+step latency_one_equal tests/latency/run.sh --build build/ci/latency_one_equal --one-equal
+step latency_bad       fails tests/latency/run.sh --build build/ci/latency_bad --limit 8
 
 # ----------------------------------------------------------------------------
 # Engine at four lanes

@@ -92,6 +92,8 @@ step reset_x            tests/reset_x/run.sh --engine-netlist $engine/6_final.v
 step latency            tests/latency/run.sh --build $log_dir/latency
 step latency_tie_first  tests/latency/run.sh --build $log_dir/latency_tie_first --tie-first
 step latency_tie_upper  tests/latency/run.sh --build $log_dir/latency_tie_upper --tie-upper
+step latency_equal      tests/latency/run.sh --build $log_dir/latency_equal --equal
+step latency_one_equal  tests/latency/run.sh --build $log_dir/latency_one_equal --one-equal
 step withdrawn          scripts/check_withdrawn.sh build/platform build/mrg_engine build/tolima_mrg
 
 echo
