@@ -425,7 +425,10 @@ The findings are listed in the following table in the form of section 1.
        full-rate job, and the pending list keeps K = 4 open for keys that
        differ in field 0.
      - Latency test ``--one-equal`` (added): 12, 13, 16 and 19 cycles at
-       K = 1 to 4, failing at K = 4. Not yet in CI or the own checks.
+       K = 1 to 4, failing at K = 4. CI and the own checks run it under the
+       pending key ``latency_one_equal``. Run R41 tried the fix in
+       simulation (16 cycles at K = 4, 811 more flops) and was not taken
+       in, so the item stays open.
    * - M2
      - Keys that are equal on both sides are the matches that intersection
        and join look for. When the heads of the carry and the loaded vector
@@ -444,7 +447,8 @@ The findings are listed in the following table in the form of section 1.
        pending keys. The wait of the group before an equal pair stays open
        with the tied-key misses.
      - Latency test ``--equal`` (added), failing at K = 4 with 19 cycles.
-       Not yet in CI or the own checks.
+       CI and the own checks run it under the pending key
+       ``latency_equal``.
    * - M3
      - Section 5.4 states that the network adds two cycles at ``LANES`` = 4,
        which would give 14, 14, 16 and 18 cycles sustained at K = 1 to 4.

@@ -463,22 +463,30 @@ pass d of its step, the group waits d cycles for it.
 The requirement is 16 cycles at most. The latency test measures it on an idle
 engine and on a sustained stream of evenly interleaved keys at every K, with
 the output port always ready. Its option ``--tie-first`` makes field 0 the
-same in every key and ``--tie-upper`` every field but the last. The results
-at ``LANES`` = 2 are given in the following table (latency test, commit
-f49941b). In every sustained run the port gives one row a cycle, apart from
-one empty cycle in the 1,001 cycles of the K = 1 stream.
+same in every key and ``--tie-upper`` every field but the last. With
+``--equal`` each B record has the key of the A record of the same index, and
+with ``--one-equal`` only B record 10 does. The sustained results at
+``LANES`` = 2 are given in the following table (latency test, commit
+c353741). Idle latency is 9, 10, 11 and 12 cycles at K = 1 to 4 on the
+default keys. In every sustained run the port gives one row a cycle, apart
+from one empty cycle in the 1,001 cycles of the K = 1 stream and up to three
+with the equal keys.
 
-===  ====  =========  ============  ============
-K    Idle  Sustained  --tie-first   --tie-upper
-===  ====  =========  ============  ============
-1    9     12         12            12
-2    10    12         15            15
-3    11    14         15            19 (miss)
-4    12    16         17 (miss)     23 (miss)
-===  ====  =========  ============  ============
+===  =========  ============  ============  =========  =============
+K    Sustained  --tie-first   --tie-upper   --equal    --one-equal
+===  =========  ============  ============  =========  =============
+1    12         12            12            12         12
+2    12         15            15            13         13
+3    14         15            19 (miss)     16         16
+4    16         17 (miss)     23 (miss)     19 (miss)  19 (miss)
+===  =========  ============  ============  =========  =============
 
-Keys that tie in their upper fields therefore stay above the limit at K = 3
-and 4, and are listed as open.
+An equal pair across a step decides the next event only in the last pass.
+The group before it then waits in the command register, and since the
+lookup spacing is held meanwhile while groups keep arriving every K cycles,
+every later group of a full-rate job waits as long (3 cycles at K = 4). Keys
+that tie in their upper fields or across the two sides therefore stay above
+the limit at K = 3 and 4, and are listed as open.
 
 5.5 Flow control
 ----------------

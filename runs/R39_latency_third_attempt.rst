@@ -168,6 +168,7 @@ removes 244 flops and two gates of the network.
   row and the next event. The partition must be synthesized and run through the flow,
   and sections 6.2 (pipeline drain), 7.3, 8.2 and 8.5 derived again, before
   the change lands under the RTL freeze.
-- The latency test now passes, while ``signoff/pending`` still lists its
-  latency row, so the CI step reports it. The row was not edited here.
-- The README and the integration notes still give the release's figures.
+- The latency test's default mode now passes, and its row left the pending
+  list. The tied-key modes, and the ``--equal`` and ``--one-equal`` modes of
+  the review in section 4 of the design review, run in CI and the own
+  checks under pending keys of their own.

@@ -61,6 +61,7 @@ R36    mrg_engine  07db6fb  latency      \-        \-           \-      \-      
 R37    mrg_engine  ab637ba  release      +2.9      0.0          +7.4    0         0      5,711
 R37    tolima_mrg  ab637ba  release      +26.9     0.0          +10.0   0         0      3,879
 R39    mrg_engine  f49941b  latency      \-        \-           \-      \-        \-     \-
+R41    mrg_engine  4976476  latency      \-        \-           \-      \-        \-     \-
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -94,8 +95,9 @@ R35's figures are sign-off's whole run on the top's ECO database (hold at
 FF, area of the top's own cells): the first row is the ECO of the route that
 ended with 3 faults, whose 24 DRC markers are the deck's W.3 rule on the
 trunk, and the second the top rebuilt from its tree stage with the wider
-trunk. R36 is a latency trial in simulation on a branch of 07db6fb, and R39 a
-third attempt in simulation on a branch of 905f7e1. R37's are the
+trunk. R36 is a latency trial in simulation on a branch of 07db6fb, R39 a
+third attempt in simulation on a branch of 905f7e1, and R41 a change to its
+late group in simulation on a branch of 61860e0. R37's are the
 release runs of sign-off on the databases of R33 and R35 (hold at FF).
 R25, R26 and R27 are that round again (R25 and R26 on commit 34ea3dc less
 its rerouting of nets with a non-default rule): their timing is the
