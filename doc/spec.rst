@@ -547,9 +547,9 @@ Unit                    Function
 
 A job descriptor is two ring frames, 14 ``ring_clk`` cycles or 154 ``clk``
 cycles. Starting an engine takes its register writes (20 ``clk`` cycles) and
-the drain of its pipeline (12 cycles) after the previous job. A single-engine
+the drain of its pipeline (10 cycles) after the previous job. A single-engine
 job at K = 1 runs at 90 % of the engine's rate or more when it keeps the engine
-busy for nine times that gap, which is 288 cycles or 1,152 elements, and the
+busy for nine times that gap, which is 270 cycles or 1,080 elements, and the
 ring keeps up with one such job per 154 cycles. Four single-engine jobs in
 parallel need one descriptor for each, so each must last at least 616 cycles
 (2,464 elements) for the ring to keep all four engines busy. Since a side's
@@ -611,14 +611,14 @@ Each chain ends at its ``scan_out`` bit through an AND gate with ``scan_en``,
 so functional mode has no path from a chain's last register to the port.
 Because ``SDFHx1`` has only an inverting output, a chain of odd length
 inverts. The chains and their lengths are given in the following table, as
-the flow stitched them (scan_chains.rpt of each level).
+the flow stitched them in run R40 (scan_chains.rpt of each level).
 
 =============  =================  ========  ==========================
 Chains         Scan ports         Domain    Length
 =============  =================  ========  ==========================
-Partition 0-3  ``scan_in[4p+i]``  ``clk``   1,837 for chain 0, 1,838
-               ``scan_out[4p+i]``           for chains 1 to 3
-Top            bits 16 and 17     ``clk``   1,950 each
+Partition 0-3  ``scan_in[4p+i]``  ``clk``   1,942 for chains 0 and 2,
+               ``scan_out[4p+i]``           1,943 for chains 1 and 3
+Top            bits 16 and 17     ``clk``   1,983 each
 Top            bit 18             ring_clk  371
 =============  =================  ========  ==========================
 
@@ -652,6 +652,12 @@ of at most 12 um. The height of 82.08 um, a multiple of the row height and of
 the M4 and M6 track pitches (4.32 um), meets this with channels of about 8.4 um.
 The core is then 296 rows tall and 4,816 sites wide, and the die is
 262.224 x 82.08 um.
+
+The outline was fixed with the RTL freeze, and its die (21,523 um2) is at
+the 21,530 um2 cap that the specification gives the partition. The latency
+change of run R39 synthesizes to 34,884 cells with 7,770 flops, and fills
+53.0 % of the same core at the floorplan (5,398.5 um2 of cells), which is
+above the 52 % start and is listed as open.
 
 8.3 Memory row
 --------------
@@ -689,8 +695,9 @@ differences between the levels. The static IR-drop limit of 3 % per rail is
 shared as 1 % inside a partition and 2 % in the top, because the drops of
 the two levels add. Each active memory is counted at 4 mW.
 
-About 84 % of a partition's flops sit behind one of its 108 clock gates,
-22 of which gate 128 registers or more. A gate at the root of its own
+In the frozen RTL about 84 % of a partition's flops sat behind one of its
+108 clock gates, 22 of which gated 128 registers or more, and the latency
+change of run R39 brings the gates to 110. A gate at the root of its own
 subtree puts its registers a gate and two tree levels below the free ones,
 and the tree builder then delays the free branch to match. Each gate is
 therefore copied once for every cluster of at most 16 nearby registers,
