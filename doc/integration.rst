@@ -14,22 +14,24 @@ Tolima-MRG is the sorted key-value merge engine of the accelerator. The top
 merged results on its east edge and is configured over a byte-wide ring on its
 south edge. It holds four hardened partitions ``mrg_engine`` (``u_engine_0``
 to ``u_engine_3``) and 36 ``fakeram_256x64`` memories, of which 32 sit in the
-partitions and 4 in the top. Each partition places 38,870 cells and 8 memories
-(run R33), and the top places 28,801 cells, 4 memories and the four partitions
-(run R35), which gives 184,281 placed cells for the block. The block is built
+partitions and 4 in the top. Each partition places 38,595 cells and 8 memories,
+and the top places TOPCELLS cells, 4 memories and the four partitions, which
+gives ALLCELLS placed cells for the block (run R40). The block is built
 in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V,
 100 C) unless another corner is named. The block's function, ports and
 registers are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG
 Merge Engine: Interface.
 
-Both levels are signed off. The partition passes sign-off on the database
-of its timing ECO (run R33, flow commit dc4388f), and it passed again on the
-same database in run R35. The top passes sign-off on the database of its
-timing ECO, built against that partition (run R35, flow commit 3226885). The
-project's flat clock and timing checks pass on both netlists with their
-extractions in run R35. Every layout, clock, timing and power figure below
-belongs to the run named beside it. The one open item is the sustained
-latency at K = 3 and 4 (section 9).
+Both levels are signed off. Run R40 rebuilt both from a clean checkout of
+commit 7233e9e, which carries the latency change of run R39, and each level
+passes sign-off on the database of its timing ECO, the top with the
+partition's views. The project's flat clock and timing checks pass on both
+netlists with their extractions in the same run. Every layout, clock,
+timing and power figure below belongs to the run named beside it, and the
+pins and outline, which the pin order files and the locked outline fix, are
+the same in runs R35 and R40. The open items are the sustained latency on
+keys that tie in their upper fields or across the two sides, and the
+partition's starting utilization (section 9).
 
 The memories have a typical timing view only, which the constraints derate by
 10 % at every corner, and their power comes from the same model. The top is
@@ -148,12 +150,12 @@ M7 straps.
 
 The block has two clocks, which are asynchronous to each other. Both are
 defined with a 50 % duty cycle. They are listed in the following table
-(sinks from run R35).
+(sinks from run R40).
 
 ============  ============  ===============  ==========  ======
 Clock         Pin           Functional mode  Shift mode  Sinks
 ============  ============  ===============  ==========  ======
-``clk``       South, M7     909 ps           10 ns       33,442
+``clk``       South, M7     909 ps           10 ns       35,118
 ``ring_clk``  South, M5     10 ns            10 ns       371
 ============  ============  ===============  ==========  ======
 
@@ -166,7 +168,7 @@ resets.
 
 Insertion delay is measured flat from the ``clk`` pin to every flop and memory
 clock pin of both levels. The port budgets of section 5 count from the mean
-clock arrival at the top's registers. The figures of run R35 are given in the
+clock arrival at the top's registers. The figures of run R40 are given in the
 following table. The sink arrivals and the skew come from the flat clock check
 on both netlists with their extractions. The mean arrival, the spread of the
 port registers and the register clock slew come from the top's sign-off,
@@ -174,30 +176,31 @@ which times the partitions through their views. The trunk was read without
 derates on the top's hand-off netlist with its SS extraction.
 
 ==========================================  ==========  ===================
-Figure at SS                                Limit       Run R35
+Figure at SS                                Limit       Run R40
 ==========================================  ==========  ===================
-Earliest to latest sink                     595 ps      356.5 to 433.4 ps
-Skew                                        100 ps      76.9 ps
-Top's registers, earliest to latest         \-          356.5 to 416.7 ps
-Partitions' registers, earliest to latest   \-          381.7 to 433.4 ps
-Mean arrival at the top's registers         \-          373.2 ps
-Same at TT                                  \-          282.4 ps
-Same at FF                                  \-          230.6 ps
-Port registers, furthest from that mean     45.5 ps     21.5 ps
+Earliest to latest sink                     595 ps      356.8 to 437.8 ps
+Skew                                        100 ps      81.1 ps
+Top's registers, earliest to latest         \-          356.8 to 404.4 ps
+Partitions' registers, earliest to latest   \-          385.8 to 437.8 ps
+Mean arrival at the top's registers         \-          370.4 ps
+Same at TT                                  \-          282.5 ps
+Same at FF                                  \-          232.3 ps
+Port registers, furthest from that mean     45.5 ps     25.0 ps
 Trunk, pin to the partitions' clock pins    230 ps      195.9 to 201.6 ps
+                                                        (run R35)
                                             (share)
-Register clock slew at TT                   60 ps       44.7 ps
+Register clock slew at TT                   60 ps       48.0 ps
 ==========================================  ==========  ===================
 
 For balancing with the scratchpad banks, the block's port registers are
-clocked within a window of 351.7 to 394.7 ps after the ``clk`` pin at SS,
-which is the mean arrival with their spread on either side (run R35). Inside
-the partition the registers and memories are clocked 194.9 to 242.2 ps after
-its clock pin (run R33), against a share of 300 ps (Tolima-MRG Merge Engine:
+clocked within a window of 345.4 to 395.4 ps after the ``clk`` pin at SS,
+which is the mean arrival with their spread on either side (run R40). Inside
+the partition the registers and memories are clocked 194.0 to 241.5 ps after
+its clock pin (run R40), against a share of 300 ps (Tolima-MRG Merge Engine:
 Specification, section 8.5).
 
 The partition's tree copies each clock gate per cluster of at most 16
-registers, so that gated and free registers sit at the same depth (run R33).
+registers, so that gated and free registers sit at the same depth.
 The trunk clocks the top's registers earlier than the partitions' registers,
 as the table shows. Section 5.2 gives the margins that the top's
 ECO keeps at the core ports for this difference.
@@ -205,8 +208,8 @@ ECO keeps at the core ports for this difference.
 3.3 Ring Clock
 --------------
 
-``ring_clk`` reaches its 371 sinks 124.8 to 132.9 ps after its pin at SS, with
-8.0 ps of skew and a mean arrival of 126.1 ps (run R35). The limits are those
+``ring_clk`` reaches its 371 sinks 126.5 to 133.0 ps after its pin at SS, with
+6.5 ps of skew (run R40). The limits are those
 of the core clock.
 
 4. Resets
@@ -357,7 +360,7 @@ M7     Vertical     0.544 um straps at 10.8 um pitch per net in the west
 -----------------
 
 Sign-off computes power at SS from the activity of the bench's sustained
-workload, 20,977 cycles of ``clk`` at 909 ps with ``ring_clk`` at 10 ns, in
+workload, 20,974 cycles of ``clk`` at 909 ps with ``ring_clk`` at 10 ns, in
 functional mode. The activity comes from a run without cell delays, so glitch
 power is left out. The memories' power rests on their typical-only model and
 on 4 mW for each active memory, so every figure here is an estimate. The
@@ -366,12 +369,12 @@ figures are given in the following table.
 ==================================  ==================  ==========================
 Mode                                Block               Each partition
 ==================================  ==================  ==========================
-Functional, sustained workload      316.6 mW (run R35)  70.2 mW (runs R33 and R35)
+Functional, sustained workload      317.0 mW (run R40)  70.3 mW (run R40)
 Shift                               not measured        not measured
 Idle, or held in reset              not measured        not measured
 ==================================  ==================  ==========================
 
-The block's figure counts each partition with the 70.2 mW of the partition's
+The block's figure counts each partition with the 70.3 mW of the partition's
 sign-off.
 
 6.3 IR Drop
@@ -386,13 +389,13 @@ estimates. They are given in the following table.
 ==========  ======  ===================  ===================  ============
 Level       Share   VDD                  VSS                  Run
 ==========  ======  ===================  ===================  ============
-Partition   1 %     0.52 % (3.29 mV)     0.51 % (3.19 mV)     R33 and R35
-Top         2 %     1.03 % (6.51 mV)     1.47 % (9.24 mV)     R35
+Partition   1 %     0.52 % (3.28 mV)     0.51 % (3.19 mV)     R40
+Top         2 %     1.85 % (11.7 mV)     1.48 % (9.3 mV)      R40
 ==========  ======  ===================  ===================  ============
 
-The drops of the two levels add to about 1.6 % on VDD and 2.0 % on VSS. The
-top's worst drops lie at x = 159.6 um, on VDD over ``u_engine_1`` and on VSS
-over ``u_engine_3``.
+The drops of the two levels add to about 2.4 % on VDD and 2.0 % on VSS. The
+top's worst drops on both rails lie at the trunk buffer ``clkbuf_1_1_0_clk``
+(x = 26.8 um, y = 184.4 um), in the west strip.
 
 7. Scan
 =======
@@ -400,29 +403,29 @@ over ``u_engine_3``.
 Scan is full. Every flop is an ``SDFHx1``, stitched by location into chains
 per clock domain and per partition, 19 chains in all. Chain n shifts in at
 ``scan_in[n]`` and out at ``scan_out[n]``. The chains are given in the
-following table (partition of run R33, top of run R35).
+following table (run R40).
 
 =========  ==============================  ============  ===========================
 Chains     Level                           Shift clock   Length (flops)
 =========  ==============================  ============  ===========================
-0 to 15    Partition p, chains 4p to 4p+3  ``clk``       1,837 for chain 4p, 1,838
-                                                         for the other three
+0 to 15    Partition p, chains 4p to 4p+3  ``clk``       1,942 for chains 4p and
+                                                         4p+2, 1,943 for 4p+1 and
+                                                         4p+3
 16, 17     Top                             ``clk``       1,983 each
 18         Top                             ``ring_clk``  371
 =========  ==============================  ============  ===========================
 
 ``SDFHx1`` has only an inverting output, so a chain of odd length inverts.
-Chains 0, 4, 8, 12, 16, 17 and 18 invert. ``scan_en`` high selects shift, in
+Chains 4p+1 and 4p+3 of every partition and chains 16, 17 and 18 invert. ``scan_en`` high selects shift, in
 which both clocks run at 100 MHz, and drives the test enable of every clock
 gate. The block has no other test-mode input. Each chain reaches its
 ``scan_out`` bit through an AND gate with ``scan_en``, so every ``scan_out``
 bit is 0 in functional mode. The scan shift test flushes every chain of both
 levels and checks each ``scan_out`` bit at 0 with ``scan_en`` low. It passes
-on all 19 chains of the block and the 4 chains of the partition (run R35).
+on all 19 chains of the block and the 4 chains of the partition (run R40).
 
 The partition's chains are reordered leaf by leaf after its clock tree. Each
-chain keeps its flops and its last flop, so ports and lengths stay as above
-(run R33).
+chain keeps its flops and its last flop, so ports and lengths stay as above.
 
 8. Hand-Off Views
 =================
@@ -450,8 +453,8 @@ missing or empty. The views come from the timing ECO of each level, the
 partition's from ``make engine-eco`` and the top's from ``make top-eco``.
 ``make signoff`` builds the hand-off first and then signs off both levels.
 
-The present views were gathered at commit cde67e1 from the timing ECO of each
-level, the partition's of run R33 and the top's of run R35. They come from the
+The present views were gathered by ``make signoff`` in run R40 from the timing
+ECO of each level, at commit 7233e9e. They come from the
 databases that passed sign-off, and the partition's abstract is the one that
 the top was built against. Sign-off uses one set of RC rules for the slow and
 the fast corner, so the three extraction files of each level are the same
@@ -460,7 +463,7 @@ file.
 9. Known Limits and Open Items
 ==============================
 
-Both levels are signed off, and the one open item is given in the following
+Both levels are signed off, and the open items are given in the following
 table.
 
 .. list-table::
@@ -471,19 +474,32 @@ table.
      - Measured
      - Limit
      - Run
-   * - Sustained latency at K = 3 and 4
-     - 26 and 36 cycles
+   * - Sustained latency, field 0 the same in every key, K = 4
+     - 17 cycles
      - 16 cycles
-     - latency test, R35
+     - latency test, R39
+   * - Sustained latency, every field but the last the same, K = 3 and 4
+     - 19 and 23 cycles
+     - 16 cycles
+     - latency test, R39
+   * - Sustained latency, equal keys on both sides, K = 4
+     - 19 cycles
+     - 16 cycles
+     - latency test, R39
+   * - Starting utilization of the partition
+     - 53.0 %
+     - 52 %
+     - R40
 
-The sustained latency was measured by the latency test at commits 7426ad4 and
-9ec2d59 and again with the checks of run R35. The idle latency is 11, 12, 14
-and 16 cycles at K = 1 to 4, and the sustained latency at K = 1 and 2 is 13
-and 16 cycles. Two schedule trials in simulation, taken together, reached 16
-and 23 cycles at K = 3 and 4, but 19 cycles at K = 3 on keys that tie in their
-upper field, and they were not taken into the design (run R36). The present
-pipeline is 18 cycles deep at K = 4, so K = 4 cannot reach 16 cycles without
-removing cycles from the network and lookup stages.
+On keys that differ in field 0 the latency test gives 9, 10, 11 and 12 cycles
+idle and 12, 12, 14 and 16 cycles sustained at K = 1 to 4, at one row a cycle
+(commit c353741). Keys that tie in their upper fields are read a step early
+and wait for the pass that decides their next event, and one equal pair
+delays every later group of a full-rate job. A change that picks the late
+group's result at the compaction reached 16 cycles at K = 4 with equal keys
+in simulation (run R41), for 811 more flops, and is not in the design. The
+latency change added 419 flops to the partition, whose outline is fixed at
+its size cap, so the partition starts at 53.0 % instead of 52 %.
 
 The top's registers are clocked earlier than the partitions' registers
 (section 3.2), and the core ports rely on the margins that the top's ECO
