@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block after its timing ECO, run R35](runs/pictures/tolima_mrg_routed_r35.png)
+![Routed block after its timing ECO, run R40](runs/pictures/tolima_mrg_routed_r40.png)
 
 ## Targets and results
 
@@ -22,54 +22,63 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | +2.9 ps at SS, routed after the timing ECO, sign-off's whole run (R19's partition: +11.3 ps) | R33, dc4388f |
-| Core clock, partition, hold              | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's whole run (R19's partition: +1.5 ps) | R33, dc4388f |
-| Core clock, top, setup                   | no negative slack   | +26.9 ps at SS, routed after the timing ECO, sign-off's whole run; flat +2.9 ps at SS | R35, 3226885 |
-| Core clock, top, hold                    | no negative slack   | +10.0 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.8 ps at FF (func), +9.2 ps (shift) | R35, 3226885 |
-| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2)                      | bench workload, 7426ad4 |
-| Latency, read to result, idle            | 16 cycles           | 11, 12, 14, 16 at K = 1 to 4              | latency test, 7426ad4 |
-| Latency, read to result, sustained       | 16 cycles           | 13, 16 at K = 1, 2; **26, 36 at K = 3, 4 (miss)**; schedule trials reached 19 and 23, not taken in | latency test, 7426ad4; R36 |
-| Starting utilization, partition          | 52 %                | 52.5 % of the core at the floorplan       | R11, 4301269, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 51.93 % of both strips (west 59.0 % with its memories, east 2.8 %), every cell in a strip, at global placement; R33: 52.47 % | R35, 4297704, scripts/check_utilization.tcl |
+| Core clock, partition, setup             | 909 ps, no negative slack | +11.6 ps at SS, routed after the timing ECO, sign-off's whole run | R40, 7233e9e |
+| Core clock, partition, hold              | no negative slack   | +6.8 ps at FF, routed after the timing ECO, sign-off's whole run | R40, 7233e9e |
+| Core clock, top, setup                   | no negative slack   | +21.6 ps at SS, routed after the timing ECO, sign-off's whole run; **flat -6.6 ps at SS on 2 ends (miss)** | R40, 7233e9e |
+| Core clock, top, hold                    | no negative slack   | +9.8 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.1 ps at FF (func), +7.1 ps (shift) | R40, 7233e9e |
+| Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2) on the bench workload; 1.000 at K = 2 to 4 and 0.999 at K = 1 on the latency test's streams | bench workload, latency test, c353741 |
+| Latency, read to result, idle            | 16 cycles           | 9, 10, 11, 12 at K = 1 to 4               | latency test, c353741 |
+| Latency, read to result, sustained       | 16 cycles           | 12, 12, 14, 16 at K = 1 to 4 on keys that differ in field 0; **misses at K = 4 with field 0 tied (17), at K = 3 and 4 when only the last field differs (19, 23), and at K = 4 with equal keys across the sides (19)** | latency test, c353741; R39, R41 |
+| Starting utilization, partition          | 52 %                | **53.0 % of the core at the floorplan (miss)**; 52.5 % before the latency change (R11) | R40, 7233e9e, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | 51.93 % of both strips at global placement (west 59.0 % with its memories, east 2.8 %); **one buffer of the global placement outside the strips (miss)** | R40, 7233e9e, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | 433.4 ps (356.5 to 433.4 ps over 33,442 clk sinks) | R35, 3226885, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | 76.9 ps; ring_clk 8.0 ps                  | R35, 3226885, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | 437.8 ps (356.8 to 437.8 ps over 35,118 clk sinks) | R40, 7233e9e, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | 81.1 ps; ring_clk 6.5 ps | R40, 7233e9e, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
-| Partition cells at synthesis             | about 26,000        | 35,095 (LANES = 2); 54,095 at LANES = 4   | R11, R01            |
-| Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,870 and 8 memories, after the timing ECO | R33, dc4388f |
-| Placed cells, top                        | about 16,000        | 28,801, 4 memories and 4 partitions, after the timing ECO | R35, 3226885 |
-| Placed cells, whole block                | about 120,000       | 184,281 (4 x 38,870 + 28,801) and 36 memories | R33, R35 |
-| Top cells at synthesis                   | about 16,000        | 21,946                                    | R12                 |
-| Mutants caught, partition / top          | 85 % and 70 %       | partition 93.3 % and 70 %, top 93.3 % and 85 % | R13, R35       |
-| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.8 %, top 97.8 % and 96.8 % | R13, R35   |
-| SLVT share of cells                      | 25 %                | 11.3 % partition, 6.8 % top               | R13, R16, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.29 mV); top 1.03 % VDD (6.51 mV) and 1.47 % VSS (9.24 mV), sign-off's whole run with the partitions' own power | R19, R35 |
-| Routing, DRC, LVS, GDS                   | clean               | partition clean after its ECO (R33); top routed with no fault after 7 passes, its ECO routed 124 nets with no fault, routing, drc and lvs pass | R33, R35 |
+| Partition cells at synthesis             | about 26,000        | 34,884 (LANES = 2); 54,095 at LANES = 4 before the latency change | R40, R01 |
+| Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,595 and 8 memories, after the timing ECO | R40, 7233e9e |
+| Placed cells, top                        | about 16,000        | 28,828, 4 memories and 4 partitions, after the timing ECO | R40, 7233e9e |
+| Placed cells, whole block                | about 120,000       | 183,208 (4 x 38,595 + 28,828) and 36 memories | R40, 7233e9e |
+| Top cells at synthesis                   | about 16,000        | 22,402 | R40, 7233e9e |
+| Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 %, top 90 % and 85 % | R40, 7233e9e |
+| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.6 % | R40, 7233e9e |
+| SLVT share of cells                      | 25 %                | 14.3 % partition, 6.5 % top | R40, 7233e9e, scripts/check_vt_share.tcl |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV); top 1.85 % VDD (11.7 mV) and 1.48 % VSS (9.3 mV), sign-off's whole run with the partitions' own power | R40, 7233e9e |
+| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 4 passes, its ECO with none; top routed with no fault in 8 passes, its ECO left 1,612 faults after three attempts (DRT-1231), which the route fix cleared; routing, drc and lvs pass at both levels | R40, 7233e9e |
 
 ## Status
 
-Release 1.0 (run R37, commit 3226885 for the flow and RTL). Both levels give
-SIGNOFF PASS under the release bars. The partition `mrg_engine` is signed off
-on the database of its timing ECO (runs R33 and R37: setup +2.9 ps at SS,
-hold +7.4 ps at FF). The top `tolima_mrg` is signed off on the database of
-its own timing ECO with the partition's views (runs R35 and R37: setup
-+26.9 ps at SS, hold +10.0 ps at FF), and the project's flat checks pass on
-both netlists with their extractions (clock insertion 433.4 ps, skew
-76.9 ps, setup +2.9 ps at SS, hold +7.8 ps at FF).
+Both levels pass sign-off on the databases of `make signoff` from a clean
+checkout of commit 7233e9e (run R40), which carries the latency change of
+run R39: SIGNOFF PASS on the partition `mrg_engine` (setup +11.6 ps at SS,
+hold +6.8 ps at FF) and on the top `tolima_mrg` (setup +21.6 ps, hold
++9.8 ps), and `signoff run --release` passes on the partition. In that run
+the top's verdict was FAIL on `record` alone, because the committed record
+still gave the port latency of the earlier RTL (15 cycles against 13); the
+record was renewed by `signoff run --record` on the same databases, which
+gave SIGNOFF PASS. The block is not signed off, since these checks of the
+project still miss (`signoff/pending`):
 
-The block is not closed on every target. Sustained latency at K = 3 and 4
-is 26 and 36 cycles against 16, and stands in `signoff/pending`. Two
-schedule trials in simulation reached 19 and 23 cycles and were not taken in
-(run R36). The release figures come from one build folder that `make` kept
-up to date, not from a `make signoff` on a clean checkout, which was not run.
+- sustained latency on keys that tie in their upper fields or across the
+  two sides at K = 3 and 4 (17 to 23 cycles against 16), after three
+  schedule attempts (runs R36, R39 and R41);
+- the partition's starting utilization, 53.0 % against 52 %, because the
+  latency change adds 419 flops on the locked outline;
+- flat setup at SS, -6.6 ps on two enables of the job clock gate fed from a
+  partition's status register;
+- one repair buffer of the top's global placement outside the strips.
 
-The RTL was frozen at commit 9ec2d59. The dispatcher has changed since, with
-reasons from the reports: its configuration words come from the step mux as
-before commit fc6cddd, whose step decode made the top overflow at global
-route, and register reads take one more cycle, with the pattern words
-selected apart from the other registers (commit 4297704, run R35).
+Release 1.0 (run R37, tag v1.0) stays the release of commit 905f7e1. Its
+`make signoff` from a clean checkout (run R38) met timing, routing and the
+project's checks, but the partition failed sign-off's RTL comparison on
+`k_minus_1`, whose cause was not found.
+
+The RTL was frozen at commit 9ec2d59. Since then the dispatcher changed
+(commit 4297704, run R35) and the partition took the latency change of run
+R39 after the review in the design review's section 4, with the reasons in
+those records.
 
 Run records, the table of runs and the earlier status notes with the
 known weaknesses are in `runs/README.rst`.
@@ -147,7 +156,8 @@ once on a planted fault and failed, as the table says.
 |--------------------------------|-------------------------------------------------|-----------------------------------------|
 | `model/check_model.py`         | Model against a plain merge, LANES = 4 and 2    | `--self-test`: one corrupted table entry (in CI) |
 | `tests/memory_model/run.sh`    | Write over write on the corrected memory model  | `--kit`: the kit's model, which ORs writes (in CI) |
-| `tests/latency/run.sh`         | Read-to-result latency, 16 cycles at most       | `--limit 8` (in CI)                     |
+| `tests/latency/run.sh`         | Read-to-result latency, 16 cycles at most, on five key patterns (default, `--tie-first`, `--tie-upper`, `--equal`, `--one-equal`) | `--limit 8` (in CI)                     |
+| `tests/latency/compare.sh`     | Every output beat of the engine against commit 905f7e1 on random jobs | a deliberately broken match (run R39) |
 | `scripts/check_withdrawn.sh`   | No fakeram_256x128 in any netlist, LEF list or database | the kit's own platform folder (in CI) |
 | `flow/common/check_placed.tcl` | Unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | a planted SDC line that matches nothing, and a moved memory |
 | `scripts/check_floorplan.tcl`  | Utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers, channels | a moved macro, an unmirrored memory, a plain flop, a pin and a wire on M7, a cell in a halo, a moved partition |
