@@ -22,7 +22,7 @@ in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V,
 registers are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG
 Merge Engine: Interface.
 
-Both levels are signed off. Run R40 rebuilt both from a clean checkout of
+Both levels pass sign-off. Run R40 rebuilt both from a clean checkout of
 commit 7233e9e, which carries the latency change of run R39, and each level
 passes sign-off on the database of its timing ECO, the top with the
 partition's views. The project's flat clock and timing checks pass on both
@@ -30,8 +30,9 @@ netlists with their extractions in the same run. Every layout, clock,
 timing and power figure below belongs to the run named beside it, and the
 pins and outline, which the pin order files and the locked outline fix, are
 the same in runs R35 and R40. The open items are the sustained latency on
-keys that tie in their upper fields or across the two sides, and the
-partition's starting utilization (section 9).
+keys that tie in their upper fields or across the two sides, the
+partition's starting utilization, a flat setup miss of 6.6 ps and one
+buffer of the top's global placement outside its strips (section 9).
 
 The memories have a typical timing view only, which the constraints derate by
 10 % at every corner, and their power comes from the same model. The top is
@@ -83,7 +84,7 @@ Map, section Placement.
 
 Every signal port is a pin 0.3 um deep at the die edge, 0.024 um wide on M4
 and M5 and 0.032 um wide on M6 and M7. The pins follow the top's pin order,
-which was taken from run R21, and the pin check of run R35 finds all 2,167
+which was taken from run R21, and the pin checks of runs R35 and R40 find all 2,167
 signal ports on their edges and layers within 0.002 um. Their edges and
 layers are given in the following table (run R35).
 
@@ -130,7 +131,7 @@ Ports                                  x (um)                Layers
 =====================================  ====================  ===========
 
 The partition's pins are held to the partition's pin order in the same way,
-and the pin check of run R35 finds all 580 of them in place.
+and the pin checks of runs R35 and R40 find all 580 of them in place.
 
 2.3 Partition Views
 -------------------
@@ -309,25 +310,25 @@ Sign-off times the top through the partition's views, so its figures are
 estimates. Flat timing reads both netlists with their parasitics.
 
 ==================================  ================
-Figure                              Run R35
+Figure                              Run R40
 ==================================  ================
-Setup at SS, sign-off               +26.9 ps
-Hold at FF, sign-off                +10.0 ps
-Setup at SS, flat                   +2.9 ps
-Hold at FF, flat, functional mode   +7.8 ps
-Hold at FF, flat, shift mode        +9.2 ps
+Setup at SS, sign-off               +21.6 ps
+Hold at FF, sign-off                +9.8 ps
+Setup at SS, flat                   -6.6 ps (open)
+Hold at FF, flat, functional mode   +7.1 ps
+Hold at FF, flat, shift mode        +7.1 ps
 ==================================  ================
 
 Flat timing takes the reference of the port budgets from the mean clock
-arrival over all 33,442 registers, while the top's sessions take it over the
+arrival over all registers of both levels, while the top's sessions take it over the
 top's 3,974 registers, which the trunk clocks earlier. On the first ECO of run
 R35 the flat mean was 395.8 ps at SS and 282.3 ps at FF, against 362.1 and
 221.1 ps in the top's session, and flat timing missed 16.5 ps of setup and
 2.6 ps of hold at the core ports. The top's ECO therefore keeps separate
 margins at the core ports, 50 ps of setup from the inputs, met by upsizing,
 and 70 ps of hold at the outputs, met by delay cells. On the final ECO its
-session read a mean of 370.3 ps at SS, 279.8 ps at TT and 228.0 ps at FF over
-the top's registers before its route (run R35).
+session read a mean of 367.6 ps at SS, 279.9 ps at TT and 229.9 ps at FF over
+the top's registers before its route (run R40).
 
 6. Power
 ========
@@ -463,7 +464,7 @@ file.
 9. Known Limits and Open Items
 ==============================
 
-Both levels are signed off, and the open items are given in the following
+Both levels pass sign-off, and the open items are given in the following
 table.
 
 .. list-table::
@@ -490,6 +491,14 @@ table.
      - 53.0 %
      - 52 %
      - R40
+   * - Flat setup at SS, two enables of the job clock gate
+     - -6.6 ps
+     - 0 ps
+     - R40
+   * - Top's cells inside the strips at global placement
+     - 1 buffer outside
+     - none outside
+     - R40
 
 On keys that differ in field 0 the latency test gives 9, 10, 11 and 12 cycles
 idle and 12, 12, 14 and 16 cycles sustained at K = 1 to 4, at one row a cycle
@@ -499,7 +508,12 @@ delays every later group of a full-rate job. A change that picks the late
 group's result at the compaction reached 16 cycles at K = 4 with equal keys
 in simulation (run R41), for 811 more flops, and is not in the design. The
 latency change added 419 flops to the partition, whose outline is fixed at
-its size cap, so the partition starts at 53.0 % instead of 52 %.
+its size cap, so the partition starts at 53.0 % instead of 52 %. The flat
+setup miss lies on the path from ``u_engine_3/status[0]`` through the
+dispatcher to the job clock gate, which the trunk clocks early, and the top's
+sign-off, which reads the partition through its views, gives +21.6 ps there.
+The buffer outside the strips is moved into the east strip by legalization,
+so the final layout is not affected.
 
 The top's registers are clocked earlier than the partitions' registers
 (section 3.2), and the core ports rely on the margins that the top's ECO
