@@ -64,9 +64,8 @@ Sign-off gave these verdicts.
 The top failed only the comparison with the committed record, whose port
 latency came from the RTL before the change. ``signoff run --record`` on the
 same databases gave SIGNOFF PASS on both levels and renewed
-``runs/signoff.csv``, and ``signoff run --release`` gave SIGNOFF PASS on the
-partition. The top's release run is in
-``runs/reports/R40_signoff.txt``.
+``runs/signoff.csv``, and ``signoff run --release`` then gave SIGNOFF PASS on both
+levels (``runs/reports/R40_signoff.txt``).
 
 The figures before and after the change are given in the following table
 (R38 is the same flow on the RTL of 905f7e1).
@@ -89,8 +88,9 @@ Sustained latency, K = 1 to 4         13, 16, 26, 36      12, 12, 14, 16
 =============
 
 The own checks of ``make signoff`` (commit 7233e9e) gave 12 passed, 3 failed
-and 2 listed misses. They were run again on the same databases at the
-commit that lists the new misses, with the latency test's five key modes.
+and 2 listed misses. Run again on the same databases at commit cc1a0b3, which
+lists the new misses and runs the latency test's five key modes, they gave
+12 passed, 0 failed and 7 listed misses.
 The excerpts are in ``runs/reports/R40_own_checks.txt``. Three misses are new.
 
 - The partition starts at 53.0 % of its core (5,398.5 um2 of cells and

@@ -54,7 +54,8 @@ Both levels pass sign-off on the databases of `make signoff` from a clean
 checkout of commit 7233e9e (run R40), which carries the latency change of
 run R39: SIGNOFF PASS on the partition `mrg_engine` (setup +11.6 ps at SS,
 hold +6.8 ps at FF) and on the top `tolima_mrg` (setup +21.6 ps, hold
-+9.8 ps), and `signoff run --release` passes on the partition. In that run
++9.8 ps), and `signoff run --release` passes on both levels. This is
+release 1.1 (tag v1.1). In `make signoff` itself
 the top's verdict was FAIL on `record` alone, because the committed record
 still gave the port latency of the earlier RTL (15 cycles against 13); the
 record was renewed by `signoff run --record` on the same databases, which
@@ -70,7 +71,7 @@ project still miss (`signoff/pending`):
   partition's status register;
 - one repair buffer of the top's global placement outside the strips.
 
-Release 1.0 (run R37, tag v1.0) stays the release of commit 905f7e1. Its
+Release 1.0 (run R37, tag v1.0) was cut from commit 905f7e1. Its
 `make signoff` from a clean checkout (run R38) met timing, routing and the
 project's checks, but the partition failed sign-off's RTL comparison on
 `k_minus_1`, whose cause was not found.
