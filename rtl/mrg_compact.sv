@@ -336,8 +336,17 @@ module mrg_compact #(
     .gated_clk   (skid_clock)
   );
 
-  always_ff @(posedge head_clock) begin
-    out_data <= skid_valid ? skid_data : packed_data;
+  // Slots at and above LANES never carry a result and are constant 0, so they
+  // read 0 from the end of reset.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_head_slot
+    if (slot < LANES) begin : g_live
+      always_ff @(posedge head_clock) begin
+        out_data[64*slot +: 64] <= skid_valid ? skid_data[64*slot +: 64] : packed_data[64*slot +: 64];
+      end
+    end
+    else begin : g_unused
+      assign out_data[64*slot +: 64] = 64'd0;
+    end
   end
 
   always_ff @(posedge skid_clock) begin

@@ -98,13 +98,21 @@ module mrg_config_cdc (
   // Core to ring
   // ==========================================================================
 
+  // The held word has no reset: it changes only with a response, whose toggle
+  // change the ring captures it on. A core reset that the ring side cannot see
+  // yet therefore leaves it steady; the toggle is cleared, and the ring's copy
+  // of the core reset, taken from the pin, masks that change.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      response_toggle    <= 1'b0;
-      response_data_held <= 32'd0;
+      response_toggle <= 1'b0;
     end
     else if (core_response_valid) begin
-      response_toggle    <= ~response_toggle;
+      response_toggle <= ~response_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset_n & core_response_valid) begin
       response_data_held <= core_response_data;
     end
   end

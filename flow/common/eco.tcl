@@ -613,16 +613,23 @@ proc eco_larger_masters { master } {
   return [lmap entry [lsort -integer -index 1 -unique $ranked] { lindex $entry 0 }]
 }
 
-proc eco_port_setup { margin hold_margin } {
+# With no pins given the paths from the inputs are taken, else the paths
+# through the pins.
+proc eco_port_setup { margin hold_margin {through {}} } {
+  if { [llength $through] == 0 } {
+    set path_args [list -from [all_inputs]]
+  } else {
+    set path_args [list -through $through]
+  }
   set upsized 0
   set ends {}
-  foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $margin \
+  foreach path [find_timing_paths -path_delay max {*}$path_args -slack_max $margin \
                   -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
     lappend ends [get_full_name [get_property $path endpoint]]
   }
   foreach end [lsort -unique $ends] {
     for { set round 0 } { $round < 4 } { incr round } {
-      set path [lindex [find_timing_paths -path_delay max -from [all_inputs] -to [eco_end $end] \
+      set path [lindex [find_timing_paths -path_delay max {*}$path_args -to [eco_end $end] \
                           -group_path_count 1 -endpoint_path_count 1] 0]
       if { $path == "" || [get_property $path slack] >= $margin } {
         break
@@ -747,6 +754,33 @@ if { $port_setup_margin != "" || $port_hold_margin != "" } {
   utl::info FLW 1035 "eco: ports, $upsized cells upsized on input paths short of ${port_setup_margin} ps,\
     $added delay cells ahead of outputs short of ${port_hold_margin} ps of hold, $refused refused for setup"
   eco_step 1036 "port margins" $before $slack
+}
+
+# ECO_BLOCK_SETUP_MARGIN (ps) holds the paths from the hard blocks' outputs
+# to a setup margin in the same way. This session times a partition through
+# its view, whose output arrival flat timing places later: on run R40 flat
+# timing read -6.6 ps at SS at the enables of the job clock gate's copies,
+# from u_engine_3/status[0], where this session read +21.6 ps.
+set block_setup_margin [env_var_or_empty ECO_BLOCK_SETUP_MARGIN]
+if { $block_setup_margin != "" } {
+  set before [eco_masters]
+  set slack  [eco_slack]
+  set block_outputs {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      lappend block_outputs $pin
+    }
+  }
+  if { [llength $block_outputs] == 0 } {
+    utl::error FLW 1038 "eco: ECO_BLOCK_SETUP_MARGIN is set but no hard block has an output pin"
+  }
+  set upsized [eco_port_setup $block_setup_margin $hold_margin $block_outputs]
+  utl::info FLW 1039 "eco: block outputs, $upsized cells upsized on paths from [llength $block_outputs]\
+    block output pins short of ${block_setup_margin} ps"
+  eco_step 1040 "block output margins" $before $slack
 }
 
 

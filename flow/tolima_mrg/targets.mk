@@ -121,9 +121,11 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 # to R26 had to route every net again. The core ports keep 50 ps of setup
 # and 70 ps of hold in this session, because flat timing's port budgets take
 # a reference 34 ps later at SS and 61 ps later at FF than this session's
-# (run R35), plus the 10 ps margin.
+# (run R35), plus the 10 ps margin. Paths from the partitions' outputs keep
+# 40 ps of setup: flat timing read 28.2 ps less than this session on the
+# worst of them (run R40), plus the 10 ps margin.
 TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=7 \
-  ECO_PORT_SETUP_MARGIN=50 ECO_PORT_HOLD_MARGIN=70 \
+  ECO_PORT_SETUP_MARGIN=50 ECO_PORT_HOLD_MARGIN=70 ECO_BLOCK_SETUP_MARGIN=40 \
   ECO_REROUTE_ALL=0 ECO_DRC_REPORT_STEP=5 \
   ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
