@@ -219,7 +219,10 @@ of the core clock.
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each
 passes a two-stage synchronizer in every clock domain that it clears and acts
 there as a synchronous reset, since the kit's scan flops have no asynchronous
-reset. The effect of each reset asserted alone is given in the following
+reset. The chip's reset controller must hold each reset low for the minimum
+width that the interface's port table gives (Tolima-MRG Merge Engine:
+Interface, section Top-Level Ports), because a shorter pulse can be missed by
+the synchronizer of the other domain. The effect of each reset asserted alone is given in the following
 table (Tolima-MRG Merge Engine: Specification, section 7.2, and Tolima-MRG
 Merge Engine: Interface, section Meeting Requests).
 

@@ -19,9 +19,13 @@ edge of ``clk``.
 Port                   Dir    Width    Clock      Function
 =====================  =====  =======  =========  ==============================
 ``clk``                in     1                   Core clock, 1.1 GHz
-``rst_n``              in     1        async      Core reset, active low
+``rst_n``              in     1        async      Core reset, active low, low
+                                                  for at least 30 ns (three
+                                                  ``ring_clk`` periods)
 ``ring_clk``           in     1                   Ring clock, 100 MHz
-``ring_rst_n``         in     1        async      Ring reset, active low
+``ring_rst_n``         in     1        async      Ring reset, active low, low
+                                                  for at least 20 ns (two
+                                                  ``ring_clk`` periods)
 ``a_in_valid``         in     1        clk        Side A beat valid
 ``a_in_ready``         out    4        clk        Side A takes engine p's slots,
                                                   bit p for engine p
@@ -118,8 +122,8 @@ Byte   Content
 
 A node that receives a write or read request with hop count 0 consumes it.
 Otherwise it forwards the frame with the hop count decreased by one. A response
-is always forwarded unchanged. Forwarded bytes leave one ``ring_clk`` cycle
-after they arrive. A frame with any other operation is forwarded unchanged.
+is always forwarded unchanged. Forwarded bytes leave three ``ring_clk``
+cycles after they arrive. A frame with any other operation is forwarded unchanged.
 
 A read request is answered by a response frame with hop count 0, the address
 of the request and the register's data. The response is sent once the data
@@ -133,7 +137,9 @@ cycles after each read request that it sends to this node.
 Addresses below 0x80 are core registers, kept in the ``clk`` domain and
 reached through the configuration crossing. Addresses from 0x80 are ring
 registers, kept in the ``ring_clk`` domain. Reading an unused address returns
-0. Writing it has no effect. The registers are listed in the following table.
+0. Writing it has no effect. Bits that a register does not list read 0,
+``JOB1`` reads 0, and a write to a read-only register other than 0x4C has no
+effect. The registers are listed in the following table.
 
 ===========  ======  ==========================================================
 Address      Access  Register
@@ -146,7 +152,8 @@ Address      Access  Register
 0x48         RW      ``JOB0``
 0x49         W       ``JOB1``, enqueues the job
 0x4C         R       Status (section 4.3)
-0x4D         R       Completed job count, bits 15:0, wrapping
+0x4D         R       Completed job count, bits 15:0, wrapping. A split job
+                     counts once, when its last engine ends
 0x50+2p+x    R       Region of engine p on side x (0 for A, 1 for B): bits 7:0
                      ``first``, bits 15:8 ``last``, bit 16 ``to_end``
 0x58+4j+f    R       Splitter key s(j+1), field f
@@ -165,7 +172,8 @@ Bits     Field
 =======  ==================================================================
 2:0      Jobs in the queue, 0 to 4
 3        ``queue_overflow``, sticky, cleared by a write to 0x4C
-7:4      Engine busy, bit p for engine p
+7:4      Engine busy, bit p for engine p. A split job sets all four from
+         its start
 8        ``split_done``: the regions and splitter keys of the latest split
          job are valid. Cleared when the next split job starts
 9        Split job in its sample or search phase
@@ -197,6 +205,8 @@ Next job's slots presented before that job starts      Not taken. Ready stays lo
 ``out_ready`` low while every engine has results       Every engine holds its
                                                        beat. West ready bits fall
                                                        as the buffers fill
+Sample beats of a later split job before the current  Cleared with the current
+split job's search ends                                job's counters
 Ring frame for a core register during a core reset     Dropped, ``frame_dropped``
                                                        set. A read request gets a
                                                        response with data 0
@@ -256,6 +266,11 @@ Port                   Dir    Width  Function
 ``scan_out``           out    4      Scan chain outputs
 =====================  =====  =====  ===========================================
 
+Every beat with ``a_wr_valid`` high carries an element valid bit or
+``a_wr_last``, and the same holds for side B. Bit 1 of ``status`` pulses for
+one cycle once the job's last beat has been taken, and bit 0 falls in that
+cycle.
+
 7. Engine Registers
 ===================
 
@@ -276,4 +291,4 @@ Address   Register
 ========  ==============================================================
 
 A write to 0x00 to 0x17 while the engine is busy is ignored. A start while
-busy is ignored.
+busy is ignored. Write beats may follow the start write from the next cycle.

@@ -87,7 +87,8 @@ results of one merged group leave as K consecutive beats with the
 same valid mask, beat f carrying key field f of each result and the result
 value in every beat. ``out_last[p]`` is set on the last beat of engine p's job.
 When the last group of a job gives no result, the engine sends one beat with no
-valid element and ``out_last[p]`` set.
+valid element and ``out_last[p]`` set. A step without a record, such as a
+flush of an empty carry, is no group.
 
 3. Merge Function
 =================
@@ -256,7 +257,10 @@ A split job runs in three phases.
    flagged by ``a_in_sample`` or ``b_in_sample``. Sample i of a side is the key
    of element i x stride of that side's array. Samples are written to the
    sample tables at one key per beat. The sample counters start at 0 after
-   reset and after each split search, and saturate at 256.
+   reset and after each split search, and saturate at 256. A split job's
+   samples are sent once the previous split job's ``split_done`` is set. The
+   search reads the first nA and nB samples stored, and samples that arrive
+   before it ends are cleared with the counters.
 2. When both counts are reached, the splitter computes three splitter keys
    s1, s2 and s3 (section 4.3) and the region of each engine and side
    (section 4.4). It then sets ``split_done`` and starts the four engines with
@@ -488,12 +492,18 @@ every later group of a full-rate job waits as long (3 cycles at K = 4). Keys
 that tie in their upper fields or across the two sides therefore stay above
 the limit at K = 3 and 4, and are listed as open.
 
+At ``LANES`` = 4 sustained latency is 13, 14, 17 and 21 cycles at K = 1 to 4,
+and at K = 4 keys that tie in all but the last field or are equal across the
+sides run at 0.80 rows a cycle, so the limit and the full rate are met at
+``LANES`` = 2 only.
+
 5.5 Flow control
 ----------------
 
 The write stage returns one credit pulse on ``x_wr_credit`` for every key row
 that the window has read for the last time. The top keeps one credit counter
-per engine and side, starting at 256 rows, next to the west port. A key row and
+per engine and side, starting at 256 rows, next to the west port. The single
+beat of an empty side counts as one key row and returns one credit. A key row and
 a value row are written in cycles when the window does not read that buffer.
 A row that closes while the port is busy waits in a register of two rows per
 side, because the window reads the K rows of a vector in consecutive cycles
@@ -506,9 +516,9 @@ which it leaves the port free.
 
 The compaction keeps the key rows of emitted groups in a FIFO of 14 rows
 until their beats leave. The window reserves one row of it for each pass it
-takes and takes a pass only while a row is free. Twelve rows keep the full
-rate on keys that differ in field 0, and the other two keep it when the next
-event waits for the last field.
+takes and takes a pass only while a row is free. At ``LANES`` = 2 twelve rows
+keep the full rate on keys that differ in field 0, and the other two keep it
+when the next event waits for the last field.
 
 The output stage has a two-entry skid register. When it holds two beats, the
 registered stall stops every pipeline stage from the window's step onwards. A
