@@ -340,6 +340,9 @@ memory-map: $(ENGINE_ECO)/6_final.gds $(TOP_ECO)/6_final.odb
 ci:
 	scripts/ci.sh
 
+# A flow setting as its file exports it
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(2))
+
 engine-check-floorplan: $(ENGINE_RESULTS)/3_3_place_gp.odb scripts/check_floorplan.tcl
-	LEVEL=mrg_engine DATABASE=$< FLOORPLAN_DATABASE=$(ENGINE_RESULTS)/2_floorplan.odb \
+	LEVEL=mrg_engine DATABASE=$< MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER,flow/mrg_engine/floorplan.mk) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -107,15 +107,15 @@ proc source_of {net} {
 # Settings
 # ----------------------------------------------------------------------------
 
-# LEVEL and DATABASE come from the environment. FLOORPLAN_DATABASE defaults to
-# 2_floorplan.odb beside DATABASE, and MACRO_PLACE_HALO stands in for a halo
-# that the database does not hold.
+# LEVEL, DATABASE and the flow's MAX_ROUTING_LAYER come from the environment.
+# MACRO_PLACE_HALO stands in for a halo that the database does not hold.
+# Starting utilization has a key of its own (check_utilization.tcl), so that
+# a miss there leaves these items enforced.
 
 set targets {
-    mrg_engine {top_layer M6 utilization 52.0}
-    tolima_mrg {top_layer M7 utilization 52.0}
+    mrg_engine {top_layer M6}
+    tolima_mrg {top_layer M7}
 }
-set tolerance     1.0
 set channel_limit 12.0
 set pair_channel  {6.0 8.0}
 
@@ -129,11 +129,6 @@ if {![info exists env(DATABASE)] || ![file readable $env(DATABASE)]} {
     finish
 }
 set database $env(DATABASE)
-if {[info exists env(FLOORPLAN_DATABASE)]} {
-    set floorplan_database $env(FLOORPLAN_DATABASE)
-} else {
-    set floorplan_database [file join [file dirname $database] 2_floorplan.odb]
-}
 
 if {[catch {read_db $database} message]} {
     report settings 0 "cannot read $database: $message"
@@ -161,51 +156,6 @@ foreach inst [$block getInsts] {
 }
 set memories   [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]}}]
 set partitions [lmap inst $macros {expr {[[$inst getMaster] getName] eq "mrg_engine" ? $inst : [continue]}}]
-
-# ----------------------------------------------------------------------------
-# Starting utilization
-# ----------------------------------------------------------------------------
-
-check utilization {
-    if {![file readable $floorplan_database]} { error "no floorplan database $floorplan_database" }
-    set floorplan [odb::dbDatabase_create]
-    odb::read_db $floorplan $floorplan_database
-    set start [[$floorplan getChip] getBlock]
-    set core [box [$start getCoreArea]]
-    lassign $core cx0 cy0 cx1 cy1
-    set cell_area  0.0
-    set macro_area 0.0
-    set band {}
-    foreach inst [$start getInsts] {
-        set master [$inst getMaster]
-        if {[physical_only $master]} continue
-        if {[$master getName] eq "mrg_engine"} {
-            lassign [box [$inst getBBox]] x0 y0 x1 y1
-            set band [expr {$band eq "" ? [list $x0 $x1] : [list [expr {min($x0, [lindex $band 0])}] [expr {max($x1, [lindex $band 1])}]]}]
-            continue
-        }
-        set area [expr {double([$master getWidth]) * [$master getHeight]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } else {
-            set cell_area [expr {$cell_area + $area}]
-        }
-    }
-    set area [expr {double($cx1 - $cx0) * ($cy1 - $cy0)}]
-
-    # The top counts its own cells and sample memories over the two strips.
-    if {$level eq "tolima_mrg"} {
-        if {$band eq ""} { error "no mrg_engine instance in the floorplan" }
-        set area [expr {$area - double([lindex $band 1] - [lindex $band 0]) * ($cy1 - $cy0)}]
-    }
-    set percent [expr {100.0 * ($cell_area + $macro_area) / $area}]
-    set goal [dict get $targets $level utilization]
-    set square [expr {double($dbu) * $dbu}]
-    report utilization [expr {abs($percent - $goal) <= $tolerance}] \
-        [format "%.1f %% at floorplan (cells %.0f um2, macros %.0f um2, area %.0f um2), target %.0f %% within %.0f point" \
-            $percent [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$area / $square}] $goal $tolerance]
-    odb::dbDatabase_destroy $floorplan
-}
 
 # ----------------------------------------------------------------------------
 # Macro keep-outs
@@ -379,10 +329,9 @@ check routing_layers {
     set limit [[$tech findLayer $top_layer] getRoutingLevel]
     set above {}
 
-    if {[info exists env(MAX_ROUTING_LAYER)]} {
-        set setting [$tech findLayer $env(MAX_ROUTING_LAYER)]
-        if {$setting eq "NULL" || [$setting getRoutingLevel] > $limit} { lappend above "MAX_ROUTING_LAYER $env(MAX_ROUTING_LAYER)" }
-    }
+    if {![info exists env(MAX_ROUTING_LAYER)] || $env(MAX_ROUTING_LAYER) eq ""} { error "MAX_ROUTING_LAYER is not set" }
+    set setting [$tech findLayer $env(MAX_ROUTING_LAYER)]
+    if {$setting eq "NULL" || [$setting getRoutingLevel] > $limit} { lappend above "MAX_ROUTING_LAYER $env(MAX_ROUTING_LAYER)" }
 
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -113,6 +113,7 @@ step platform         make platform
 step withdrawn_kit    fails scripts/check_withdrawn.sh "$FLOW_HOME/platforms/asap7"
 step engine_gpl       make engine-gpl
 step engine_floorplan make engine-check-floorplan
+step engine_floorplan_faults tests/floorplan/run.sh --build build/ci/floorplan_faults
 step engine_utilization env LEVEL=mrg_engine DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb \
   openroad -no_init -no_splash -threads 1 -exit scripts/check_utilization.tcl
 step engine_utilization_bad fails env LEVEL=mrg_engine TARGET=40 \

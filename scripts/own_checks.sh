@@ -70,6 +70,12 @@ step vt_share_top       env DATABASE=$top/6_final.odb LIMIT=25 $openroad_script 
 # The ECO keeps the flow's floorplan, so starting utilization reads the base variant.
 step utilization_engine env LEVEL=mrg_engine DATABASE=build/mrg_engine/results/asap7/mrg_engine/base/2_floorplan.odb $openroad_script scripts/check_utilization.tcl
 step utilization_top    env LEVEL=tolima_mrg DATABASE=$top_place/3_3_place_gp.odb $openroad_script scripts/check_utilization.tcl
+step floorplan_engine   env LEVEL=mrg_engine DATABASE=$engine/6_final.odb \
+  MAX_ROUTING_LAYER=$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/mrg_engine/floorplan.mk) \
+  $openroad_script scripts/check_floorplan.tcl
+step floorplan_top      env LEVEL=tolima_mrg DATABASE=$top/6_final.odb \
+  MAX_ROUTING_LAYER=$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/tolima_mrg/config.mk) \
+  $openroad_script scripts/check_floorplan.tcl
 step channels           env DATABASE="$engine/6_final.odb $top/6_final.odb" $openroad_script scripts/check_channels.tcl
 step pins_engine        env DATABASE=$engine/6_final.odb $openroad_script scripts/check_pins.tcl
 step pins_top           env DATABASE=$top/6_final.odb $openroad_script scripts/check_pins.tcl
