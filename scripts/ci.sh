@@ -55,6 +55,13 @@ fails() {
   ! "$@"
 }
 
+# expects a failed check, status 1, from a test that gives status 2 when it
+# cannot run, so that a bad-input run that could not start is not counted
+fails_check() {
+  "$@"
+  [ $? -eq 1 ]
+}
+
 signoff_verdict() {
   local log=$1
   shift
@@ -104,6 +111,17 @@ step latency_bad       fails tests/latency/run.sh --build build/ci/latency_bad -
 
 step lanes4           tests/lanes4/run.sh --build build/ci/lanes4
 step lanes4_bad       fails tests/lanes4/run.sh --build build/ci/lanes4_bad --lanes 2
+
+# ----------------------------------------------------------------------------
+# Resets at RTL
+# ----------------------------------------------------------------------------
+
+step unused_elements          tests/unused_elements/run.sh --build build/ci/unused_elements
+step unused_elements_revert   fails_check tests/unused_elements/run.sh --build build/ci/unused_elements_revert --revert
+step unused_elements_no_reset fails_check tests/unused_elements/run.sh --build build/ci/unused_elements_no_reset --no-reset
+step config_cdc               tests/config_cdc/run.sh --build build/ci/config_cdc
+step config_cdc_revert        fails_check tests/config_cdc/run.sh --build build/ci/config_cdc_revert --revert
+step config_cdc_short         fails_check tests/config_cdc/run.sh --build build/ci/config_cdc_short --offsets 8
 
 # ----------------------------------------------------------------------------
 # Flow through global placement of the partition, and the top's synthesis
