@@ -161,7 +161,7 @@ once on a planted fault and failed, as the table says.
 | `tests/latency/compare.sh`     | Every output beat of the engine against commit 905f7e1 on random jobs | a deliberately broken match (run R39) |
 | `scripts/check_withdrawn.sh`   | No fakeram_256x128 in any netlist, LEF list or database | the kit's own platform folder (in CI) |
 | `flow/common/check_placed.tcl` | Unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | a planted SDC line that matches nothing, and a moved memory |
-| `scripts/check_floorplan.tcl`  | Utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers, channels | a moved macro, an unmirrored memory, a plain flop, a pin and a wire on M7, a cell in a halo, a moved partition |
+| `scripts/check_floorplan.tcl`  | Keep-outs, pin sides, macro orientation, scan flops and chains, routing layers and the flow's `MAX_ROUTING_LAYER`, channels; on the placed partition in CI and on both final databases in the own checks | `tests/floorplan/run.sh` (in CI): a moved memory, a mirrored memory, a cut chain and a pin on M8 in copies of the placed partition; earlier a plain flop, a cell in a halo and a moved partition |
 | `scripts/check_vt_share.tcl`   | SLVT share at most 25 %                          | `LIMIT=10` on the placed partition      |
 | `scripts/check_utilization.tcl` | Starting utilization 52 %, partition core and the top's two strips | `TARGET=40` on the partition's floorplan (in CI) |
 | `scripts/check_channels.tcl`   | Plain channels at most 12 um                     | `LIMIT=8` on the placed top             |
@@ -171,6 +171,8 @@ once on a planted fault and failed, as the table says.
 | `tests/lanes4/run.sh`          | The engine at LANES = 4 against the model's cases | `--lanes 2` (in CI)                    |
 | `scripts/check_notches.py`     | Every shape of the partition's GDS on M1 to M6 under its abstract's obstruction or a pin | a notched abstract of run R19's partition that left 3 M4 shapes beside its pins uncovered |
 | `tests/reset_x/run.sh`         | No control output unknown after reset, four-state gates in Icarus | `--no-reset`                 |
+| `tests/unused_elements/run.sh` | Elements 4p+2 and 4p+3 of `out_data` and `out_elem_valid` read 0 from the end of reset, four-state RTL in Icarus | `--revert`: the head register of commit 6179373; `--no-reset` (in CI) |
+| `tests/config_cdc/run.sh`      | The crossing's held response word changes only when a response is loaded, through core resets after non-zero reads | `--revert`: the held word's reset of commit 6179373; `--offsets 8`, which misses the window (in CI) |
 | `scripts/handoff_manifest.py`  | Every hand-off view of a level present and not empty | a partition folder without its typical Liberty and with an empty shift SDC |
 | `scripts/memory_map.py`        | The 36 macros that the memory map lists, and no others, in the final databases | the partition's database less one memory, and stand-in tops without `u_engine_2` or without a sample memory |
 | `scripts/check_pins.tcl`       | Every port's edge, layer, offset and size against its level's pin order file | a copy of run v2's placed partition with `a_wr_data[5]` moved 0.192 um, and the partition's present ECO database, whose 580 pins are 0.069 or 0.084 um long |
