@@ -81,9 +81,10 @@ proc pin_side {inst} {
     return [expr {$sum / $count > $center ? "east" : "west"}]
 }
 
-# Driver of a net, looking back through buffers and inverters.
+# Driver of a net, looking back through buffers and inverters. The routed
+# partition's scan enable reaches some flops through 31 buffers.
 proc source_of {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
         }
