@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block after its timing ECO, run R40](runs/pictures/tolima_mrg_routed_r40.png)
+![Routed block after its timing ECO, run R42](runs/pictures/tolima_mrg_routed_r42.png)
 
 ## Targets and results
 
@@ -22,54 +22,61 @@ global-route parasitics and are estimates.
 
 | Target                                   | Limit               | Measured                                  | Run, commit         |
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
-| Core clock, partition, setup             | 909 ps, no negative slack | +11.6 ps at SS, routed after the timing ECO, sign-off's whole run | R40, 7233e9e |
-| Core clock, partition, hold              | no negative slack   | +6.8 ps at FF, routed after the timing ECO, sign-off's whole run | R40, 7233e9e |
-| Core clock, top, setup                   | no negative slack   | +21.6 ps at SS, routed after the timing ECO, sign-off's whole run; **flat -6.6 ps at SS on 2 ends (miss)** | R40, 7233e9e |
-| Core clock, top, hold                    | no negative slack   | +9.8 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.1 ps at FF (func), +7.1 ps (shift) | R40, 7233e9e |
+| Core clock, partition, setup             | 909 ps, no negative slack | +20.0 ps at SS, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
+| Core clock, partition, hold              | no negative slack   | +7.8 ps at FF, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
+| Core clock, top, setup                   | no negative slack   | +48.4 ps at SS, routed after the timing ECO, sign-off's timing reports; flat +7.4 ps at SS | R42, f8b5eb0 |
+| Core clock, top, hold                    | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's timing reports; flat +7.4 ps at FF (func), +9.2 ps (shift) | R42, f8b5eb0 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2) on the bench workload; 1.000 at K = 2 to 4 and 0.999 at K = 1 on the latency test's streams | bench workload, latency test, c353741 |
 | Latency, read to result, idle            | 16 cycles           | 9, 10, 11, 12 at K = 1 to 4               | latency test, c353741 |
 | Latency, read to result, sustained       | 16 cycles           | 12, 12, 14, 16 at K = 1 to 4 on keys that differ in field 0; **misses at K = 4 with field 0 tied (17), at K = 3 and 4 when only the last field differs (19, 23), and at K = 4 with equal keys across the sides (19)** | latency test, c353741; R39, R41 |
-| Starting utilization, partition          | 52 %                | **53.0 % of the core at the floorplan (miss)**; 52.5 % before the latency change (R11) | R40, 7233e9e, scripts/check_utilization.tcl |
-| Starting utilization, top strips         | 52 %                | 51.93 % of both strips at global placement (west 59.0 % with its memories, east 2.8 %); **one buffer of the global placement outside the strips (miss)** | R40, 7233e9e, scripts/check_utilization.tcl |
+| Starting utilization, partition          | 52 %                | **53.05 % of the core at the floorplan (miss)**; 52.5 % before the latency change (R11) | R42, f8b5eb0, scripts/check_utilization.tcl |
+| Starting utilization, top strips         | 52 %                | 51.91 % of both strips at global placement (west 58.9 % with its memories, east 2.8 %); **one buffer of the global placement outside the strips (miss)** | R42, f8b5eb0, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | 437.8 ps (356.8 to 437.8 ps over 35,118 clk sinks) | R40, 7233e9e, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | 81.1 ps; ring_clk 6.5 ps | R40, 7233e9e, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | 443.0 ps (340.4 to 443.0 ps over 35,118 clk sinks) | R42, f8b5eb0, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | **102.5 ps (miss)**; ring_clk 9.6 ps | R42, f8b5eb0, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
-| Partition cells at synthesis             | about 26,000        | 34,884 (LANES = 2); 54,095 at LANES = 4 before the latency change | R40, R01 |
-| Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,595 and 8 memories, after the timing ECO | R40, 7233e9e |
-| Placed cells, top                        | about 16,000        | 28,828, 4 memories and 4 partitions, after the timing ECO | R40, 7233e9e |
-| Placed cells, whole block                | about 120,000       | 183,208 (4 x 38,595 + 28,828) and 36 memories | R40, 7233e9e |
-| Top cells at synthesis                   | about 16,000        | 22,402 | R40, 7233e9e |
-| Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 %, top 90 % and 85 % | R40, 7233e9e |
-| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.6 % | R40, 7233e9e |
-| SLVT share of cells                      | 25 %                | 14.3 % partition, 6.5 % top | R40, 7233e9e, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV); top 1.85 % VDD (11.7 mV) and 1.48 % VSS (9.3 mV), sign-off's whole run with the partitions' own power | R40, 7233e9e |
-| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 4 passes, its ECO with none; top routed with no fault in 8 passes, its ECO left 1,612 faults after three attempts (DRT-1231), which the route fix cleared; routing, drc and lvs pass at both levels | R40, 7233e9e |
+| Partition cells at synthesis             | about 26,000        | 34,907 (LANES = 2); 54,095 at LANES = 4 before the latency change | R42, R01 |
+| Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,683 and 8 memories, after the timing ECO | R42, f8b5eb0 |
+| Placed cells, top                        | about 16,000        | 28,828, 4 memories and 4 partitions, after the timing ECO (R40; R42's count not read) | R40, 7233e9e |
+| Placed cells, whole block                | about 120,000       | 183,208 (4 x 38,595 + 28,828) and 36 memories (R40) | R40, 7233e9e |
+| Top cells at synthesis                   | about 16,000        | 22,520 | R42, f8b5eb0 |
+| Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 % (R42); top 90 % and 85 % (R40, RTL of 7233e9e) | R42, f8b5eb0; R40, 7233e9e |
+| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.6 % (R40; R42's top coverage passed, figures not read) | R42, f8b5eb0; R40 |
+| SLVT share of cells                      | 25 %                | 14.3 % partition, 6.8 % top | R42, f8b5eb0, scripts/check_vt_share.tcl |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV); top 1.03 % VDD (6.5 mV) and 1.47 % VSS (9.3 mV), sign-off's whole run with the partitions' own power | R42, f8b5eb0 |
+| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 7 passes, its ECO with none, routing, drc and lvs pass; top routed with 3 faults, **its ECO and route fix left 1 short on M6 at u_engine_3 (miss)**, top lvs passes | R42, f8b5eb0 |
 
 ## Status
 
-Both levels pass sign-off on the databases of `make signoff` from a clean
-checkout of commit 7233e9e (run R40), which carries the latency change of
-run R39: SIGNOFF PASS on the partition `mrg_engine` (setup +11.6 ps at SS,
-hold +6.8 ps at FF) and on the top `tolima_mrg` (setup +21.6 ps, hold
-+9.8 ps), and `signoff run --release` passes on both levels. This is
-release 1.1 (tag v1.1). In `make signoff` itself
-the top's verdict was FAIL on `record` alone, because the committed record
-still gave the port latency of the earlier RTL (15 cycles against 13); the
-record was renewed by `signoff run --record` on the same databases, which
-gave SIGNOFF PASS. The block is not signed off, since these checks of the
-project still miss (`signoff/pending`):
+The RTL of commit f8b5eb0 mends two faults at reset: elements 4p+2 and 4p+3
+of `out_data` read 0 from the end of reset in RTL, and the configuration
+crossing's held response word no longer changes under a core reset. Its
+`make signoff` from a clean checkout (run R42) gives these results.
+
+- The partition `mrg_engine` passes sign-off (SIGNOFF PASS, setup +20.0 ps
+  at SS, hold +7.8 ps at FF).
+- The top `tolima_mrg` meets timing in sign-off (setup +48.4 ps at SS, hold
+  +7.4 ps at FF) and flat timing now passes at SS (+7.4 ps), but its route
+  keeps one M6 short at a constant result pin of `u_engine_3`, so sign-off's
+  `routing` check fails. The top's sign-off run was not complete when this
+  status was written; its record gives the checks that had finished.
+
+The block is not signed off at this RTL. Release 1.1 (tag v1.1, run R40)
+remains the last release that passes sign-off on both levels, on the RTL
+before these fixes. These checks of the project still miss
+(`signoff/pending`):
 
 - sustained latency on keys that tie in their upper fields or across the
   two sides at K = 3 and 4 (17 to 23 cycles against 16), after three
   schedule attempts (runs R36, R39 and R41);
-- the partition's starting utilization, 53.0 % against 52 %, because the
+- the partition's starting utilization, 53.05 % against 52 %, because the
   latency change adds 419 flops on the locked outline;
-- flat setup at SS, -6.6 ps on two enables of the job clock gate fed from a
-  partition's status register;
-- one repair buffer of the top's global placement outside the strips.
+- flat clock skew, 102.5 ps against 100 ps, between the dispatcher's slot
+  registers and the splitter's row registers in the top;
+- one repair buffer of the top's global placement outside the strips;
+- the top's M6 short above.
 
 Release 1.0 (run R37, tag v1.0) was cut from commit 905f7e1. Its
 `make signoff` from a clean checkout (run R38) met timing, routing and the
