@@ -15,12 +15,20 @@ merged results on its east edge and is configured over a byte-wide ring on its
 south edge. It holds four hardened partitions ``mrg_engine`` (``u_engine_0``
 to ``u_engine_3``) and 36 ``fakeram_256x64`` memories, of which 32 sit in the
 partitions and 4 in the top. Each partition places 38,595 cells and 8 memories,
-and the top places TOPCELLS cells, 4 memories and the four partitions, which
-gives ALLCELLS placed cells for the block (run R40). The block is built
+and the top places 28,828 cells, 4 memories and the four partitions, which
+gives 183,208 placed cells for the block (run R40). The block is built
 in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V,
 100 C) unless another corner is named. The block's function, ports and
 registers are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG
 Merge Engine: Interface.
+
+These notes describe release 1.1. Its RTL leaves elements 4p+2 and 4p+3 of
+``out_data`` at their power-up value until engine p's first beat in RTL
+simulation (the netlist ties them to 0), and a core reset can change the
+configuration crossing's held response word while the ring side captures
+it. Both are mended at commit f8b5eb0, whose rebuild (run R42) passes
+sign-off on the partition, while its top still keeps one routing short and
+misses flat clock skew by 2.5 ps, so it is not released.
 
 Both levels pass sign-off. Run R40 rebuilt both from a clean checkout of
 commit 7233e9e, which carries the latency change of run R39, and each level

@@ -123,3 +123,55 @@ fault is an M6 shape that reaches 0.113 um into the partition's M6
 obstruction at the east edge, beside that pin. The bit is one of the
 constant-0 result bits of element 3. Run R40's top routed with no fault.
 Why this route keeps the shape there was not looked into.
+
+The top's sign-off timing reports give setup +48.4 ps at SS and hold +7.4 ps
+at FF in the functional mode (run R40: +21.6 and +9.8 ps). Static drop is
+1.03 % on VDD (6.5 mV) and 1.47 % on VSS (9.3 mV). The checks that had
+finished by 01:10 UTC are in ``runs/reports/R42_top_signoff.txt``: 24 passed,
+and ``routing`` failed on the short above.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 119 s
+         note: listed with a reason, and not verified: static/u_engine_*.out_data[128]
+   FAIL  routing      5 of 6 items passed, 592 s
+         fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_engine_3 and out_data[978] at 290.734 348.816 um
+
+The static crossing entry, which now names out_data bits 128 to 255 and
+out_elem_valid bits 2 and 3 of each engine, takes 520 crossings, which are
+4 x 130 constant bits. No other result bit is taken by it. The top's run
+had not reached ``drc``, ``mutants``, ``record`` and the verdict when the
+session ended, so those are not known for this run.
+
+5. Own Checks
+=============
+
+The own checks ran at commit 32dd099 on the run's databases and gave
+13 passed, 2 failed and 6 listed misses (``runs/reports/R42_own_checks.txt``).
+
+- ``flat_timing_slow`` passed (setup +7.4 ps at SS, hold +28.9 ps) while it
+  still stood in the pending list, which counts as a failure. The margin at
+  the partitions' outputs moved the top's worst such path from +33.5 to
+  +50.7 ps, and the flat miss of run R40 (-6.6 ps) is gone. The row is
+  removed.
+- ``clock_tree`` failed on flat skew: 102.5 ps over 35,118 sinks (340.4 to
+  443.0 ps), against 100 ps. The earliest sinks are the dispatcher's job
+  slot registers and the latest the splitter's row registers, both in the
+  top. Run R40's skew was 81.1 ps. The item is now listed.
+- ``floorplan_engine`` and ``floorplan_top`` passed (7 and 8 items).
+- ``flat_timing_fast`` passed (hold +7.4 ps in func, +9.2 ps in shift), and
+  so did the scan shift, the four-state reset test and the latency test.
+- The listed misses are the four latency modes, the partition's starting
+  utilization (53.05 %) and one buffer of the top's global placement outside
+  the strips (``place3658``, strips at 51.91 %).
+
+6. Outcome
+==========
+
+The partition at the new RTL is signed off. The top meets timing, flat
+setup and flat hold, but keeps one short, and its flat clock skew is 2.5 ps
+over. Both remain for a scripted ECO on the top's routed database: a reroute
+of ``out_data[978]`` that keeps M6 away from the partition's edge, and a
+delay at the clock of the dispatcher's slot registers. The top's sign-off
+must then be run again to its verdict, with ``--record`` for the changed
+figures, before a release.
