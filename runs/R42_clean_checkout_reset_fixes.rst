@@ -124,11 +124,10 @@ obstruction at the east edge, beside that pin. The bit is one of the
 constant-0 result bits of element 3. Run R40's top routed with no fault.
 Why this route keeps the shape there was not looked into.
 
-The top's sign-off timing reports give setup +48.4 ps at SS and hold +7.4 ps
-at FF in the functional mode (run R40: +21.6 and +9.8 ps). Static drop is
-1.03 % on VDD (6.5 mV) and 1.47 % on VSS (9.3 mV). The checks that had
-finished by 01:10 UTC are in ``runs/reports/R42_top_signoff.txt``: 24 passed,
-and ``routing`` failed on the short above.
+The top's sign-off gives setup +48.4 ps at SS and hold +7.4 ps at FF (run
+R40: +21.6 and +9.8 ps), 28,849 placed cells, 316.3 mW and a static drop of
+1.03 % on VDD (6.5 mV) and 1.47 % on VSS (9.3 mV). Its verdict is FAIL on
+two checks (``runs/reports/R42_top_signoff.txt``).
 
 .. code-block:: text
 
@@ -136,12 +135,17 @@ and ``routing`` failed on the short above.
          note: listed with a reason, and not verified: static/u_engine_*.out_data[128]
    FAIL  routing      5 of 6 items passed, 592 s
          fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_engine_3 and out_data[978] at 290.734 348.816 um
+   PASS  drc          3 of 3 items passed, 2899 s
+   FAIL  record       17 of 18 items passed, 0 s
+         fail setup_slack_ns: 0.048377, recorded as 0.02157 (within 0.0182)
+   SIGNOFF FAIL tolima_mrg (not signed off): 28 passed; failed: routing, record; not applicable: frozen, antenna, rebuilt, faults
 
-The static crossing entry, which now names out_data bits 128 to 255 and
-out_elem_valid bits 2 and 3 of each engine, takes 520 crossings, which are
-4 x 130 constant bits. No other result bit is taken by it. The top's run
-had not reached ``drc``, ``mutants``, ``record`` and the verdict when the
-session ended, so those are not known for this run.
+``record`` fails because the setup slack rose by more than the record's
+tolerance. The record is renewed with ``--record`` once the short is gone,
+and both rows stand in the pending list meanwhile. The static crossing
+entry, which now names out_data bits 128 to 255 and out_elem_valid bits 2
+and 3 of each engine, takes 520 crossings, which are 4 x 130 constant bits.
+No other result bit is taken by it.
 
 5. Own Checks
 =============

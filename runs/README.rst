@@ -67,7 +67,7 @@ R40    mrg_engine  7233e9e  clean, GDS   +11.6     0.0          +6.8    0       
 R40    tolima_mrg  7233e9e  clean, GDS   +21.6     0.0          +9.8    0         0      3,883
 R41    mrg_engine  4976476  latency      \-        \-           \-      \-        \-     \-
 R42    mrg_engine  f8b5eb0  clean, GDS   +20.0     0.0          +7.8    0         0      5,837
-R42    tolima_mrg  f8b5eb0  clean, GDS   +48.4     0.0          +7.4    0         1      \-
+R42    tolima_mrg  f8b5eb0  clean, GDS   +48.4     0.0          +7.4    0         1      3,883
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -102,7 +102,7 @@ FF, area of the top's own cells): the first row is the ECO of the route that
 ended with 3 faults, whose 24 DRC markers are the deck's W.3 rule on the
 trunk, and the second the top rebuilt from its tree stage with the wider
 trunk. R38 is ``make signoff`` from a clean checkout of 905f7e1 (sign-off's whole run, hold at FF), whose partition failed only the RTL comparison, and R40 the same from a clean checkout of 7233e9e with the latency change of R39, both levels passing sign-off. R36 is a latency trial in simulation on a branch of 07db6fb, R39 a
-R42 is ``make signoff`` from a clean checkout of f8b5eb0 with the reset fixes, whose partition passes sign-off and whose top keeps one short (sign-off's timing reports, hold at FF).
+R42 is ``make signoff`` from a clean checkout of f8b5eb0 with the reset fixes, whose partition passes sign-off and whose top keeps one short (sign-off's whole run, hold at FF).
 third attempt in simulation on a branch of 905f7e1, and R41 a change to its
 late group in simulation on a branch of 61860e0. R37's are the
 release runs of sign-off on the databases of R33 and R35 (hold at FF).

@@ -24,8 +24,8 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +20.0 ps at SS, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
 | Core clock, partition, hold              | no negative slack   | +7.8 ps at FF, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
-| Core clock, top, setup                   | no negative slack   | +48.4 ps at SS, routed after the timing ECO, sign-off's timing reports; flat +7.4 ps at SS | R42, f8b5eb0 |
-| Core clock, top, hold                    | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's timing reports; flat +7.4 ps at FF (func), +9.2 ps (shift) | R42, f8b5eb0 |
+| Core clock, top, setup                   | no negative slack   | +48.4 ps at SS, routed after the timing ECO, sign-off's whole run; flat +7.4 ps at SS | R42, f8b5eb0 |
+| Core clock, top, hold                    | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.4 ps at FF (func), +9.2 ps (shift) | R42, f8b5eb0 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2) on the bench workload; 1.000 at K = 2 to 4 and 0.999 at K = 1 on the latency test's streams | bench workload, latency test, c353741 |
 | Latency, read to result, idle            | 16 cycles           | 9, 10, 11, 12 at K = 1 to 4               | latency test, c353741 |
 | Latency, read to result, sustained       | 16 cycles           | 12, 12, 14, 16 at K = 1 to 4 on keys that differ in field 0; **misses at K = 4 with field 0 tied (17), at K = 3 and 4 when only the last field differs (19, 23), and at K = 4 with equal keys across the sides (19)** | latency test, c353741; R39, R41 |
@@ -39,14 +39,14 @@ global-route parasitics and are estimates.
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 34,907 (LANES = 2); 54,095 at LANES = 4 before the latency change | R42, R01 |
 | Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,683 and 8 memories, after the timing ECO | R42, f8b5eb0 |
-| Placed cells, top                        | about 16,000        | 28,828, 4 memories and 4 partitions, after the timing ECO (R40; R42's count not read) | R40, 7233e9e |
-| Placed cells, whole block                | about 120,000       | 183,208 (4 x 38,595 + 28,828) and 36 memories (R40) | R40, 7233e9e |
+| Placed cells, top                        | about 16,000        | 28,849, 4 memories and 4 partitions, after the timing ECO | R42, f8b5eb0 |
+| Placed cells, whole block                | about 120,000       | 183,581 (4 x 38,683 + 28,849) and 36 memories | R42, f8b5eb0 |
 | Top cells at synthesis                   | about 16,000        | 22,520 | R42, f8b5eb0 |
-| Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 % (R42); top 90 % and 85 % (R40, RTL of 7233e9e) | R42, f8b5eb0; R40, 7233e9e |
-| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.6 % (R40; R42's top coverage passed, figures not read) | R42, f8b5eb0; R40 |
+| Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 %, top 90 % and 85 % | R42, f8b5eb0 |
+| Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.7 % | R42, f8b5eb0 |
 | SLVT share of cells                      | 25 %                | 14.3 % partition, 6.8 % top | R42, f8b5eb0, scripts/check_vt_share.tcl |
 | Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV); top 1.03 % VDD (6.5 mV) and 1.47 % VSS (9.3 mV), sign-off's whole run with the partitions' own power | R42, f8b5eb0 |
-| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 7 passes, its ECO with none, routing, drc and lvs pass; top routed with 3 faults, **its ECO and route fix left 1 short on M6 at u_engine_3 (miss)**, top lvs passes | R42, f8b5eb0 |
+| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 7 passes, its ECO with none, routing, drc and lvs pass; top routed with 3 faults, **its ECO and route fix left 1 short on M6 at u_engine_3 (miss)**, top drc and lvs pass | R42, f8b5eb0 |
 
 ## Status
 
@@ -59,9 +59,10 @@ crossing's held response word no longer changes under a core reset. Its
   at SS, hold +7.8 ps at FF).
 - The top `tolima_mrg` meets timing in sign-off (setup +48.4 ps at SS, hold
   +7.4 ps at FF) and flat timing now passes at SS (+7.4 ps), but its route
-  keeps one M6 short at a constant result pin of `u_engine_3`, so sign-off's
-  `routing` check fails. The top's sign-off run was not complete when this
-  status was written; its record gives the checks that had finished.
+  keeps one M6 short at a constant result pin of `u_engine_3`. Sign-off
+  gives SIGNOFF FAIL on `routing` and on `record`, whose committed setup
+  slack (+21.6 ps, run R40) is renewed only with the next `--record`; the
+  other 28 checks pass, drc and lvs among them.
 
 The block is not signed off at this RTL. Release 1.1 (tag v1.1, run R40)
 remains the last release that passes sign-off on both levels, on the RTL
@@ -76,7 +77,7 @@ before these fixes. These checks of the project still miss
 - flat clock skew, 102.5 ps against 100 ps, between the dispatcher's slot
   registers and the splitter's row registers in the top;
 - one repair buffer of the top's global placement outside the strips;
-- the top's M6 short above.
+- the top's M6 short above, and its record, which waits for it.
 
 Release 1.0 (run R37, tag v1.0) was cut from commit 905f7e1. Its
 `make signoff` from a clean checkout (run R38) met timing, routing and the
