@@ -86,8 +86,9 @@ project's checks, but the partition failed sign-off's RTL comparison on
 
 The RTL was frozen at commit 9ec2d59. Since then the dispatcher changed
 (commit 4297704, run R35) and the partition took the latency change of run
-R39 after the review in the design review's section 4, with the reasons in
-those records.
+R39 after the review in the design review's section 4, and both levels took
+the reset fixes of commit f8b5eb0 (run R42), with the reasons in those
+records.
 
 Run records, the table of runs and the earlier status notes with the
 known weaknesses are in `runs/README.rst`.
