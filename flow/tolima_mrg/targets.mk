@@ -166,7 +166,27 @@ $(TOP_ECO)/5_route_fixed.txt: $(TOP_ECO)/5_route.odb $(TOP_WORK)/stamps/fix
 	  echo "the round's route left no fault" > $@; \
 	fi
 
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route_fixed.txt
+# Last changes by hand on the routed top (flow/tolima_mrg/patch.tcl), each
+# checked against the layout that it was written for. The route fix's
+# database stays as 5_route_fix.odb, which the patch reads. The patch writes
+# 5_route.odb, the name that the finish step reads and the route fix's rule
+# also names, so the marks of the route fix are renewed after it: make would
+# otherwise take the patched database for a new input of the route fix.
+$(TOP_ECO)/5_route_fix.odb: $(TOP_ECO)/5_route_fixed.txt
+	cp $(TOP_ECO)/5_route.odb $@
+	cp $(TOP_ECO)/5_route.sdc $(TOP_ECO)/5_route_fix.sdc
+
+$(TOP_WORK)/stamps/patch: content-stamps
+	scripts/content_stamp.sh $@ flow/tolima_mrg/patch.tcl
+
+$(TOP_ECO)/5_route_patched.txt: $(TOP_ECO)/5_route_fix.odb $(TOP_WORK)/stamps/patch
+	rm -f $@
+	PATCH_INPUT=$(TOP_ECO)/5_route_fix.odb ECO_DRC_REPORT_STEP=5 NUM_CORES=7 \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tolima_mrg/patch.tcl RUN_LOG_NAME_STEM=5_patch
+	touch $(TOP_ECO)/5_route_fixed.txt $(TOP_ECO)/5_route_fix.odb
+	echo "patched by flow/tolima_mrg/patch.tcl" > $@
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/5_route_patched.txt
 	$(TOP_ECO_ORFS) do-finish
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
