@@ -257,7 +257,7 @@ include flow/tolima_mrg/targets.mk
 HANDOFF := $(BUILD)/handoff
 
 # Run names that the manifest gives each level's views
-HANDOFF_RUN ?= mrg_engine=eco tolima_mrg=$(TOP_ECO_VARIANT)
+HANDOFF_RUN ?= mrg_engine=eco tolima_mrg=$(TOP_FINAL_VARIANT)
 
 .PHONY: handoff signoff own-checks
 
@@ -265,16 +265,16 @@ HANDOFF_RUN ?= mrg_engine=eco tolima_mrg=$(TOP_ECO_VARIANT)
 # An --only run is no sign-off and may end with a failure, so the files
 # themselves are checked.
 HANDOFF_ENGINE_SPEF := $(BUILD)/signoff/mrg_engine_eco_parasitics
-HANDOFF_TOP_SPEF    := $(BUILD)/signoff/tolima_mrg_$(TOP_ECO_VARIANT)_parasitics
+HANDOFF_TOP_SPEF    := $(BUILD)/signoff/tolima_mrg_$(TOP_FINAL_VARIANT)_parasitics
 
 $(HANDOFF_ENGINE_SPEF)/parasitics/SS.spef: $(ENGINE_ECO)/6_final.gds
 	-signoff run signoff/mrg_engine.toml -D variant=eco --only parasitics --out $(HANDOFF_ENGINE_SPEF)
 	test -s $(HANDOFF_ENGINE_SPEF)/parasitics/SS.spef -a -s $(HANDOFF_ENGINE_SPEF)/parasitics/FF.spef \
 	  -a -s $(HANDOFF_ENGINE_SPEF)/parasitics/TT.spef
 
-$(HANDOFF_TOP_SPEF)/parasitics/SS.spef: $(TOP_ECO)/6_final.gds \
+$(HANDOFF_TOP_SPEF)/parasitics/SS.spef: $(TOP_FINAL)/6_final.gds \
                                        $(foreach corner,slow typical fast,$(ENGINE_ECO)/mrg_engine_$(corner).lib)
-	-signoff run signoff/tolima_mrg.toml -D variant=$(TOP_ECO_VARIANT) -D engine=eco --only parasitics \
+	-signoff run signoff/tolima_mrg.toml -D variant=$(TOP_FINAL_VARIANT) -D engine=eco --only parasitics \
 	  --out $(HANDOFF_TOP_SPEF)
 	test -s $(HANDOFF_TOP_SPEF)/parasitics/SS.spef -a -s $(HANDOFF_TOP_SPEF)/parasitics/FF.spef \
 	  -a -s $(HANDOFF_TOP_SPEF)/parasitics/TT.spef
@@ -301,10 +301,10 @@ handoff: engine-abstract engine-views top-eco-views \
 	cp flow/mrg_engine/pin_order.csv $(HANDOFF)/mrg_engine/mrg_engine_pin_order.csv
 
 	# Top
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
-	cp $(TOP_ECO)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
-	cp $(TOP_ECO)/tolima_mrg.lef $(HANDOFF)/tolima_mrg/
-	cp $(foreach corner,slow typical fast,$(TOP_ECO)/tolima_mrg_$(corner).lib) $(HANDOFF)/tolima_mrg/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/tolima_mrg/tolima_mrg.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/tolima_mrg/tolima_mrg.v
+	cp $(TOP_FINAL)/tolima_mrg.lef $(HANDOFF)/tolima_mrg/
+	cp $(foreach corner,slow typical fast,$(TOP_FINAL)/tolima_mrg_$(corner).lib) $(HANDOFF)/tolima_mrg/
 	for corner in SS TT FF; do \
 	  cp $(HANDOFF_TOP_SPEF)/parasitics/$$corner.spef $(HANDOFF)/tolima_mrg/tolima_mrg_$$corner.spef; \
 	done
@@ -318,8 +318,8 @@ handoff: engine-abstract engine-views top-eco-views \
 signoff: handoff
 	status=0; \
 	signoff run signoff/mrg_engine.toml -D variant=eco --out build/signoff/mrg_engine || status=1; \
-	signoff run signoff/tolima_mrg.toml -D variant=$(TOP_ECO_VARIANT) -D engine=eco --out build/signoff/tolima_mrg || status=1; \
-	ENGINE_VARIANT=eco TOP_VARIANT=$(TOP_ECO_VARIANT) TOP_PLACE_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || status=1; \
+	signoff run signoff/tolima_mrg.toml -D variant=$(TOP_FINAL_VARIANT) -D engine=eco --out build/signoff/tolima_mrg || status=1; \
+	ENGINE_VARIANT=eco TOP_VARIANT=$(TOP_FINAL_VARIANT) TOP_PLACE_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
@@ -327,9 +327,9 @@ own-checks:
 
 # Placement tables of the memory map, from the final databases of both levels
 .PHONY: memory-map
-memory-map: $(ENGINE_ECO)/6_final.gds $(TOP_ECO)/6_final.odb
+memory-map: $(ENGINE_ECO)/6_final.gds $(TOP_FINAL)/6_final.odb
 	openroad -no_init -no_splash -exit -python scripts/memory_map.py \
-	  --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb doc/memory_map.rst
+	  --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_FINAL)/6_final.odb doc/memory_map.rst
 
 # ----------------------------------------------------------------------------
 # Checks

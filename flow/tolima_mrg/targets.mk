@@ -124,11 +124,13 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 # (run R35), plus the 10 ps margin. Paths from the partitions' outputs keep
 # 40 ps of setup: flat timing read 28.2 ps less than this session on the
 # worst of them (run R40), plus the 10 ps margin.
-TOP_ECO_SETTINGS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=7 \
+TOP_ECO_MARGINS = HOLD_SLACK_MARGIN=10 ECO_BLOCK_HOLD_MARGIN=15 SETUP_SLACK_MARGIN=10 NUM_CORES=7 \
   ECO_PORT_SETUP_MARGIN=50 ECO_PORT_HOLD_MARGIN=70 ECO_BLOCK_SETUP_MARGIN=40 \
   ECO_REROUTE_ALL=0 ECO_DRC_REPORT_STEP=5 \
-  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt \
+  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L 'ECO_PORT_BUFFER_PORTS=scan_out*' \
   'ECO_CLOCK_BUFFERS=BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
+TOP_ECO_SETTINGS = $(TOP_ECO_MARGINS) ECO_FAULT_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
+TOP_ECO_TYPICAL  = 'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib'
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
@@ -141,8 +143,7 @@ $(TOP_WORK)/stamps/eco: content-stamps
 $(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/stamps/eco
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/1_2_yosys.v
-	ECO_INPUT=$< $(TOP_ECO_ORFS) $(TOP_ECO_SETTINGS) \
-	  'ECO_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIB) $$(ENGINE_ABSTRACT)/mrg_engine_typical.lib' \
+	ECO_INPUT=$< $(TOP_ECO_ORFS) $(TOP_ECO_SETTINGS) $(TOP_ECO_TYPICAL) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 # Faults that the round's route kept are mended on its routed database
@@ -194,6 +195,35 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENG
 	rm -f $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_1_merged.gds
 	$(TOP_ECO_ORFS) do-gds
 
+# A second timing round on the patched top, finished as a variant of its own
+# (eco2), which is the top that sign-off and hand-off take. The patch's route
+# moved the clock arrivals of some of the dispatcher's word registers, and
+# two of their shift paths then missed hold by 2.2 ps at FF (run R43). The
+# round keeps the first round's margins. It routes again what it edits and
+# the nets with a non-default rule, and reads no earlier fault report, since
+# the patched route has none.
+TOP_FINAL_VARIANT ?= eco2
+TOP_FINAL := $(TOP_WORK)/results/asap7/tolima_mrg/$(TOP_FINAL_VARIANT)
+TOP_FINAL_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
+                 ENGINE_ABSTRACT=$(patsubst %/,%,$(dir $(TOP_ENGINE_GDS)))
+
+.PHONY: top-eco2
+top-eco2: $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/5_route.odb: $(TOP_ECO)/6_final.odb $(TOP_WORK)/stamps/eco
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_FINAL)/1_2_yosys.v
+	ECO_INPUT=$< $(TOP_FINAL_ORFS) $(TOP_ECO_MARGINS) $(TOP_ECO_TYPICAL) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/5_route.odb
+	$(TOP_FINAL_ORFS) do-finish
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(TOP_ENGINE_GDS) $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	cmp $(TOP_ABSTRACT)/mrg_engine.lef $(dir $(TOP_ENGINE_GDS))mrg_engine.lef
+	rm -f $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_1_merged.gds
+	$(TOP_FINAL_ORFS) do-gds
+
 $(TOP_REPORTS)/3_5_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	REPORT_ODB=$< TIMING_REPORT=$@ $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_5_timing
@@ -227,21 +257,21 @@ $(TOP_RESULTS)/tolima_mrg_typical.lib: $(TOP_RESULTS)/6_final.odb flow/common/ab
 	VIEW_CORNER=typical $(TOP_VIEW) \
 	  $(TOP_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
 
-# Views of the ECO's block, one corner a session
-TOP_ECO_VIEW = VIEW_ODB=$(TOP_ECO)/6_final.odb VIEW_SPEF=$(TOP_ECO)/6_final.spef \
-               VIEW_SDC=$(CURDIR)/constraints/tolima_mrg_func.sdc VIEW_DIR=$(TOP_ECO) VIEW_NAME=tolima_mrg
+# Views of the final block (the second round's), one corner a session
+TOP_ECO_VIEW = VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
+               VIEW_SDC=$(CURDIR)/constraints/tolima_mrg_func.sdc VIEW_DIR=$(TOP_FINAL) VIEW_NAME=tolima_mrg
 
 .PHONY: top-eco-views
-top-eco-views: $(TOP_ECO)/tolima_mrg_slow.lib $(TOP_ECO)/tolima_mrg_fast.lib $(TOP_ECO)/tolima_mrg_typical.lib
+top-eco-views: $(TOP_FINAL)/tolima_mrg_slow.lib $(TOP_FINAL)/tolima_mrg_fast.lib $(TOP_FINAL)/tolima_mrg_typical.lib
 
-$(TOP_ECO)/tolima_mrg_slow.lib $(TOP_ECO)/tolima_mrg.lef: $(TOP_ECO)/6_final.gds flow/common/abstract.tcl
+$(TOP_FINAL)/tolima_mrg_slow.lib $(TOP_FINAL)/tolima_mrg.lef: $(TOP_FINAL)/6_final.gds flow/common/abstract.tcl
 	VIEW_CORNER=slow $(TOP_ECO_VIEW) \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow
 
-$(TOP_ECO)/tolima_mrg_fast.lib: $(TOP_ECO)/6_final.gds flow/common/abstract.tcl
+$(TOP_FINAL)/tolima_mrg_fast.lib: $(TOP_FINAL)/6_final.gds flow/common/abstract.tcl
 	VIEW_CORNER=fast $(TOP_ECO_VIEW) \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast
 
-$(TOP_ECO)/tolima_mrg_typical.lib: $(TOP_ECO)/6_final.gds flow/common/abstract.tcl
+$(TOP_FINAL)/tolima_mrg_typical.lib: $(TOP_FINAL)/6_final.gds flow/common/abstract.tcl
 	VIEW_CORNER=typical $(TOP_ECO_VIEW) \
-	  $(TOP_ECO_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
+	  $(TOP_FINAL_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical
