@@ -183,6 +183,23 @@ proc eco_snapshot { } {
   }
 }
 
+# The next name PREFIX_N, with its net NAME_out or NAME_in, that the design
+# does not hold yet. A later round on a database that an earlier round
+# edited would otherwise take the earlier round's names, and dbInst_create
+# returns NULL for a name in use.
+proc eco_free_name { prefix counter } {
+  upvar #0 $counter count
+  set block [ord::get_db_block]
+  while { 1 } {
+    set name "${prefix}_$count"
+    incr count
+    if { [$block findInst $name] == "NULL" && [$block findNet "${name}_out"] == "NULL"
+         && [$block findNet "${name}_in"] == "NULL" } {
+      return $name
+    }
+  }
+}
+
 proc eco_unroute { net } {
   set wire [$net getWire]
   if { $wire == "NULL" } {
@@ -506,8 +523,7 @@ proc eco_delay_cell { pin_name master } {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net   [$iterm getNet]
-  set name  "eco_hold_$::eco_hold_count"
-  incr ::eco_hold_count
+  set name  [eco_free_name eco_hold ::eco_hold_count]
   set cell [odb::dbInst_create $block $master $name]
   lassign [[$iterm getInst] getLocation] x y
   # A block's origin is its corner, so a cell for a block pin stands at the pin.
@@ -676,8 +692,7 @@ proc eco_port_delay_cell { port master } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net   [$bterm getNet]
-  set name  "eco_port_hold_$::eco_port_count"
-  incr ::eco_port_count
+  set name  [eco_free_name eco_port_hold ::eco_port_count]
   set cell  [odb::dbInst_create $block $master $name]
   set box   [$bterm getBBox]
   $cell setLocation [$box xMin] [$box yMin]
