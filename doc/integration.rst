@@ -461,9 +461,11 @@ Pin order                   ``LEVEL_pin_order.csv``
 
 The target ends by writing ``build/handoff/MANIFEST.txt``, which gives each
 file's size, SHA-256 digest, run and commit, and it fails when a view is
-missing or empty. The views come from the timing ECO of each level, the
-partition's from ``make engine-eco`` and the top's from ``make top-eco``.
-``make signoff`` builds the hand-off first and then signs off both levels.
+missing or empty. The views come from the last timing ECO of each level:
+the partition's from ``make engine-eco``, and the top's from its second
+timing round (``make top-eco2``), which follows the first round, the route
+fix and the patch stage. ``make signoff`` builds the hand-off first and then
+signs off both levels.
 
 The present views were gathered by ``make signoff`` in run R40 from the timing
 ECO of each level, at commit 7233e9e. They come from the

@@ -68,6 +68,8 @@ R40    tolima_mrg  7233e9e  clean, GDS   +21.6     0.0          +9.8    0       
 R41    mrg_engine  4976476  latency      \-        \-           \-      \-        \-     \-
 R42    mrg_engine  f8b5eb0  clean, GDS   +20.0     0.0          +7.8    0         0      5,837
 R42    tolima_mrg  f8b5eb0  clean, GDS   +48.4     0.0          +7.4    0         1      3,883
+R43    tolima_mrg  c145150  patch, GDS   +51.2     0.0          -2.2    0         0      3,883
+R43    tolima_mrg  ed867e4  ECO 2, GDS   +53.4     0.0          +10.7   0         0      3,885
 =====  ==========  =======  ===========  ========  ===========  ======  ========  =====  =========
 
 R01 ran on an uncommitted working tree close to d7d98f3 (its record says
@@ -102,9 +104,13 @@ FF, area of the top's own cells): the first row is the ECO of the route that
 ended with 3 faults, whose 24 DRC markers are the deck's W.3 rule on the
 trunk, and the second the top rebuilt from its tree stage with the wider
 trunk. R38 is ``make signoff`` from a clean checkout of 905f7e1 (sign-off's whole run, hold at FF), whose partition failed only the RTL comparison, and R40 the same from a clean checkout of 7233e9e with the latency change of R39, both levels passing sign-off. R36 is a latency trial in simulation on a branch of 07db6fb, R39 a
-R42 is ``make signoff`` from a clean checkout of f8b5eb0 with the reset fixes, whose partition passes sign-off and whose top keeps one short (sign-off's whole run, hold at FF).
 third attempt in simulation on a branch of 905f7e1, and R41 a change to its
-late group in simulation on a branch of 61860e0. R37's are the
+late group in simulation on a branch of 61860e0.
+R42 is ``make signoff`` from a clean checkout of f8b5eb0 with the reset
+fixes, whose partition passes sign-off and whose top keeps one short
+(sign-off's whole run, hold at FF). R43's rows are sign-off's whole runs on
+R42's routed top after its patch stage (first row) and after its second
+timing round (second row), hold at FF. R37's are the
 release runs of sign-off on the databases of R33 and R35 (hold at FF).
 R25, R26 and R27 are that round again (R25 and R26 on commit 34ea3dc less
 its rerouting of nets with a non-default rule): their timing is the
@@ -231,6 +237,7 @@ were laid out from. A later RTL change needs a reason from a report, a review
 finding or a failing test.
 
 Closed:
+
 - Specification, interface, memory map and both review tables in ``doc/``.
 - Bit-exact model, checked against a plain merge at LANES = 4 and 2.
 - RTL of every unit at full size, LANES = 2.
@@ -266,6 +273,7 @@ Closed:
   every cycle.
 
 Open:
+
 - The ECO round on run R21's routed top (runs R24 to R27, stopped in their
   routes): setup at SS, clock slew behind the job clock gate and the slew
   misses of R21 wait for it. ``make top-eco`` now routes every net again
@@ -299,6 +307,7 @@ Open:
 - Sustained latency at K = 3 and 4 (26 and 36 cycles).
 
 Known weaknesses:
+
 - At LANES = 2 a stretch of merged records taken from one side only runs at
   half rate, because each of its rows needs a key read and a value read on the
   side's single port while a full-rate source writes every other cycle. The

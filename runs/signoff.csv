@@ -17,16 +17,16 @@ mrg_engine,wire_length_um,295613
 tolima_mrg,bench_cycles,20974
 tolima_mrg,bench_elements_per_lane_cycle,1
 tolima_mrg,bench_port_latency_cycles,13
-tolima_mrg,cell_area_um2,3882.73
-tolima_mrg,core_area_um2,103976
-tolima_mrg,die_area_um2,104677
+tolima_mrg,cell_area_um2,3885.06
+tolima_mrg,core_area_um2,103995
+tolima_mrg,die_area_um2,104696
 tolima_mrg,excepted_endpoints,324
 tolima_mrg,exceptions,17
-tolima_mrg,hold_slack_ns,0.009795
+tolima_mrg,hold_slack_ns,0.010705
 tolima_mrg,max_delays_ns,7.587
 tolima_mrg,period_ns,0.909
-tolima_mrg,power_mw,317.015
-tolima_mrg,setup_slack_ns,0.02157
-tolima_mrg,synth_cells,22402
-tolima_mrg,timed_endpoints,22059
-tolima_mrg,wire_length_um,253923
+tolima_mrg,power_mw,316.325
+tolima_mrg,setup_slack_ns,0.053438
+tolima_mrg,synth_cells,22520
+tolima_mrg,timed_endpoints,22091
+tolima_mrg,wire_length_um,253504

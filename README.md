@@ -10,7 +10,7 @@ holds four identical merge engines, each hardened as the partition
 ranges, feeds the engines on the west edge and collects their results on the
 east edge. It is built in ASAP7 at 1.1 GHz with 36 `fakeram_256x64` memories.
 
-![Routed block after its timing ECO, run R42](runs/pictures/tolima_mrg_routed_r42.png)
+![Routed block after its second timing round, run R43](runs/pictures/tolima_mrg_routed_r43.png)
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ global-route parasitics and are estimates.
 |------------------------------------------|---------------------|-------------------------------------------|---------------------|
 | Core clock, partition, setup             | 909 ps, no negative slack | +20.0 ps at SS, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
 | Core clock, partition, hold              | no negative slack   | +7.8 ps at FF, routed after the timing ECO, sign-off's whole run | R42, f8b5eb0 |
-| Core clock, top, setup                   | no negative slack   | +48.4 ps at SS, routed after the timing ECO, sign-off's whole run; flat +7.4 ps at SS | R42, f8b5eb0 |
-| Core clock, top, hold                    | no negative slack   | +7.4 ps at FF, routed after the timing ECO, sign-off's whole run; flat +7.4 ps at FF (func), +9.2 ps (shift) | R42, f8b5eb0 |
+| Core clock, top, setup                   | no negative slack   | +53.4 ps at SS, routed after the patch stage and the second timing round, sign-off's whole run; flat +7.9 ps at SS | R43, ed867e4 |
+| Core clock, top, hold                    | no negative slack   | +10.7 ps at FF, routed after the second timing round, sign-off's whole run; flat +8.2 ps at FF (func) | R43, ed867e4 |
 | Sustained throughput                     | 1.0 element/lane/cycle | 1.000 (LANES = 2) on the bench workload; 1.000 at K = 2 to 4 and 0.999 at K = 1 on the latency test's streams | bench workload, latency test, c353741 |
 | Latency, read to result, idle            | 16 cycles           | 9, 10, 11, 12 at K = 1 to 4               | latency test, c353741 |
 | Latency, read to result, sustained       | 16 cycles           | 12, 12, 14, 16 at K = 1 to 4 on keys that differ in field 0; **misses at K = 4 with field 0 tied (17), at K = 3 and 4 when only the last field differs (19, 23), and at K = 4 with equal keys across the sides (19)** | latency test, c353741; R39, R41 |
@@ -34,50 +34,51 @@ global-route parasitics and are estimates.
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
 | Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
-| Clock insertion delay, flat              | 595 ps              | 443.0 ps (340.4 to 443.0 ps over 35,118 clk sinks) | R42, f8b5eb0, scripts/check_clock_tree.tcl |
-| Clock skew, flat                         | 100 ps              | **102.5 ps (miss)**; ring_clk 9.6 ps | R42, f8b5eb0, scripts/check_clock_tree.tcl |
+| Clock insertion delay, flat              | 595 ps              | 432.9 ps (340.6 to 432.9 ps over 35,118 clk sinks) | R43, ed867e4, scripts/check_clock_tree.tcl |
+| Clock skew, flat                         | 100 ps              | 92.3 ps; ring_clk 9.6 ps | R43, ed867e4, scripts/check_clock_tree.tcl |
 | Withdrawn memory in netlists and databases | none              | none found                                | CI, R16 databases   |
 | Partition cells at synthesis             | about 26,000        | 34,907 (LANES = 2); 54,095 at LANES = 4 before the latency change | R42, R01 |
 | Placed cells, partition                  | about 26,000 (logic and repair, no taps or fill) | 38,683 and 8 memories, after the timing ECO | R42, f8b5eb0 |
-| Placed cells, top                        | about 16,000        | 28,849, 4 memories and 4 partitions, after the timing ECO | R42, f8b5eb0 |
-| Placed cells, whole block                | about 120,000       | 183,581 (4 x 38,683 + 28,849) and 36 memories | R42, f8b5eb0 |
+| Placed cells, top                        | about 16,000        | 28,874, 4 memories and 4 partitions, after the second timing round | R43, ed867e4 |
+| Placed cells, whole block                | about 120,000       | 183,606 (4 x 38,683 + 28,874) and 36 memories | R42 and R43 |
 | Top cells at synthesis                   | about 16,000        | 22,520 | R42, f8b5eb0 |
 | Mutants caught, partition / top          | 85 % and 70 %       | partition 90 % and 75 %, top 90 % and 85 % | R42, f8b5eb0 |
 | Coverage, lines and branches             | 90 %                | partition 99.8 % and 99.7 %, top 97.8 % and 96.7 % | R42, f8b5eb0 |
 | SLVT share of cells                      | 25 %                | 14.3 % partition, 6.8 % top | R42, f8b5eb0, scripts/check_vt_share.tcl |
-| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV); top 1.03 % VDD (6.5 mV) and 1.47 % VSS (9.3 mV), sign-off's whole run with the partitions' own power | R42, f8b5eb0 |
-| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 7 passes, its ECO with none, routing, drc and lvs pass; top routed with 3 faults, **its ECO and route fix left 1 short on M6 at u_engine_3 (miss)**, top drc and lvs pass | R42, f8b5eb0 |
+| Static IR drop                           | 1 % partition, 2 % top | 0.52 % partition (3.28 mV, R42); top 1.03 % VDD (6.5 mV) and 1.47 % VSS (9.3 mV), sign-off's whole run with the partitions' own power (R43) | R42, R43 |
+| Routing, DRC, LVS, GDS                   | clean               | partition routed with no fault in 7 passes, its ECO with none, routing, drc and lvs pass (R42); top's patch stage and second round routed with no fault, routing, drc and lvs pass (R43) | R42, R43 |
 
 ## Status
 
 The RTL of commit f8b5eb0 mends two faults at reset: elements 4p+2 and 4p+3
 of `out_data` read 0 from the end of reset in RTL, and the configuration
 crossing's held response word no longer changes under a core reset. Its
-`make signoff` from a clean checkout (run R42) gives these results.
+`make signoff` from a clean checkout (run R42) laid out both levels, and two
+scripted stages on the routed top then mended what that top missed (run
+R43, commit ed867e4).
 
 - The partition `mrg_engine` passes sign-off (SIGNOFF PASS, setup +20.0 ps
-  at SS, hold +7.8 ps at FF).
-- The top `tolima_mrg` meets timing in sign-off (setup +48.4 ps at SS, hold
-  +7.4 ps at FF) and flat timing now passes at SS (+7.4 ps), but its route
-  keeps one M6 short at a constant result pin of `u_engine_3`. Sign-off
-  gives SIGNOFF FAIL on `routing` and on `record`, whose committed setup
-  slack (+21.6 ps, run R40) is renewed only with the next `--record`; the
-  other 28 checks pass, drc and lvs among them.
+  at SS, hold +7.8 ps at FF; run R42).
+- The top `tolima_mrg` passes sign-off (SIGNOFF PASS, 29 checks, setup
+  +53.4 ps at SS, hold +10.7 ps at FF; run R43). Its patch stage
+  (`flow/tolima_mrg/patch.tcl`) moves one M7 column of `out_data[978]` off
+  the partition's M6 cover, which removed the short of run R42, and takes
+  one clock leaf to a larger buffer, which brings flat clock skew to
+  92.3 ps. A second timing round then mended two hold misses of 2.2 ps that
+  the patch's route left.
+- The own checks give 15 passed, 0 failed and 6 listed misses on these
+  databases (run R43).
 
-The block is not signed off at this RTL. Release 1.1 (tag v1.1, run R40)
-remains the last release that passes sign-off on both levels, on the RTL
-before these fixes. These checks of the project still miss
-(`signoff/pending`):
+No release was cut from this layout. Release 1.1 (tag v1.1, run R40) is the
+last release, on the RTL before the reset fixes. These checks of the
+project still miss (`signoff/pending`):
 
 - sustained latency on keys that tie in their upper fields or across the
   two sides at K = 3 and 4 (17 to 23 cycles against 16), after three
   schedule attempts (runs R36, R39 and R41);
 - the partition's starting utilization, 53.05 % against 52 %, because the
   latency change adds 419 flops on the locked outline;
-- flat clock skew, 102.5 ps against 100 ps, between the dispatcher's slot
-  registers and the splitter's row registers in the top;
-- one repair buffer of the top's global placement outside the strips;
-- the top's M6 short above, and its record, which waits for it.
+- one repair buffer of the top's global placement outside the strips.
 
 Release 1.0 (run R37, tag v1.0) was cut from commit 905f7e1. Its
 `make signoff` from a clean checkout (run R38) met timing, routing and the
@@ -130,12 +131,16 @@ reported as listed misses.
 
 `make signoff` builds both levels from the checkout to GDS with their
 hand-off views (`make handoff`), runs `signoff` on the partition and then on
-the top, each after its timing ECO (`make engine-eco`, `make top-eco`), and
-ends with the project's own checks (`scripts/own_checks.sh`). Stages rerun
-when their inputs' content changes.
+the top, each after its timing ECO, and ends with the project's own checks
+(`scripts/own_checks.sh`). The partition's ECO is `make engine-eco`. The top
+takes a first timing round (`make top-eco`), a route fix of any faults that
+it leaves, the patch stage (`flow/tolima_mrg/patch.tcl`, two hand changes
+that each first check that the layout is run R42's and stop on any other)
+and a second timing round (`make top-eco2`, variant `eco2`), which sign-off
+and hand-off take. Stages rerun when their inputs' content changes.
 Other targets: `make platform`, `make engine-place`, `make engine-final`,
 `make engine-abstract`, `make engine-eco`, `make engine-views`, `make top-place`,
-`make top-final`, `make top-eco`, `make top-eco-views`, `make memory-map`.
+`make top-final`, `make top-eco`, `make top-eco2`, `make top-eco-views`, `make memory-map`.
 
 `make handoff` gathers in `build/handoff/` the GDS, LEF and netlist of each
 level, its Liberty views at SS, TT and FF, sign-off's extraction as one SPEF
@@ -143,7 +148,7 @@ per corner, the SDC of both modes and its pin order file. It ends with
 `scripts/handoff_manifest.py`, which writes `build/handoff/MANIFEST.txt` with
 each file's size, SHA-256 digest, run and commit, and fails when a view is
 missing or empty. The run names come from `HANDOFF_RUN` (by default
-`mrg_engine=eco tolima_mrg=eco`, the variants handed off). `make memory-map`
+`mrg_engine=eco tolima_mrg=eco2`, the variants handed off). `make memory-map`
 writes the placement tables of `doc/memory_map.rst` from the final databases
 of both levels with `scripts/memory_map.py`.
 
