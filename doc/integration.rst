@@ -14,33 +14,25 @@ Tolima-MRG is the sorted key-value merge engine of the accelerator. The top
 merged results on its east edge and is configured over a byte-wide ring on its
 south edge. It holds four hardened partitions ``mrg_engine`` (``u_engine_0``
 to ``u_engine_3``) and 36 ``fakeram_256x64`` memories, of which 32 sit in the
-partitions and 4 in the top. Each partition places 38,595 cells and 8 memories,
-and the top places 28,828 cells, 4 memories and the four partitions, which
-gives 183,208 placed cells for the block (run R40). The block is built
-in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS corner (0.63 V,
-100 C) unless another corner is named. The block's function, ports and
-registers are given in Tolima-MRG Merge Engine: Specification and Tolima-MRG
-Merge Engine: Interface.
+partitions and 4 in the top. Each partition places 38,683 cells and 8 memories
+(run R42), and the top places 28,874 cells, 4 memories and the four
+partitions (run R43), which gives 183,606 placed cells for the block. The
+block is built in ASAP7 for a core clock of 1.1 GHz. Figures are at the SS
+corner (0.63 V, 100 C) unless another corner is named. The block's function,
+ports and registers are given in Tolima-MRG Merge Engine: Specification and
+Tolima-MRG Merge Engine: Interface.
 
-These notes describe release 1.1. Its RTL leaves elements 4p+2 and 4p+3 of
-``out_data`` at their power-up value until engine p's first beat in RTL
-simulation (the netlist ties them to 0), and a core reset can change the
-configuration crossing's held response word while the ring side captures
-it. Both are mended at commit f8b5eb0, whose rebuild (run R42) passes
-sign-off on the partition, while its top still keeps one routing short and
-misses flat clock skew by 2.5 ps, so it is not released.
-
-Both levels pass sign-off. Run R40 rebuilt both from a clean checkout of
-commit 7233e9e, which carries the latency change of run R39, and each level
-passes sign-off on the database of its timing ECO, the top with the
-partition's views. The project's flat clock and timing checks pass on both
-netlists with their extractions in the same run. Every layout, clock,
-timing and power figure below belongs to the run named beside it, and the
-pins and outline, which the pin order files and the locked outline fix, are
-the same in runs R35 and R40. The open items are the sustained latency on
-keys that tie in their upper fields or across the two sides, the
-partition's starting utilization, a flat setup miss of 6.6 ps and one
-buffer of the top's global placement outside its strips (section 9).
+These notes describe the layout whose views ``make handoff`` gathers at
+commit ed867e4 (section 8): the partition from the timing ECO of run R42,
+and the top from the second timing round of run R43, both at the RTL of
+commit f8b5eb0. Each level passes sign-off (SIGNOFF PASS) on that database,
+the top with the partition's views, and the project's flat clock and timing
+checks pass on both netlists with their extractions (run R43). The block is
+not signed off: the items of section 9 stay open, and the top's patch stage
+and second timing round have not yet run in one ``make signoff`` from a
+clean checkout. Every layout, clock, timing and power figure below belongs
+to the run named beside it. Where a figure of an earlier run still holds
+for this layout, as for the pins and the supply mesh, both runs are named.
 
 The memories have a typical timing view only, which the constraints derate by
 10 % at every corner, and their power comes from the same model. The top is
@@ -54,16 +46,18 @@ either are marked as estimates.
 -----------
 
 The block is a rectangle with its origin at the lower-left corner of the die.
-Its outline is given in the following table (run R35, die area as sign-off
-read it).
+Its outline is given in the following table (run R43, die area as sign-off
+read it). The top's floorplan sizes its strips from the synthesized area, so
+the die of runs R42 and R43 is 0.054 um wider than that of runs R35 and
+R40.
 
 ========================  ============================================
 Figure                    Value
 ========================  ============================================
-Die                       295.272 x 354.510 um, from (0, 0)
-Die area                  104,677 um2 (limit 104,700 um2)
-Core                      (0.540, 0.540) to (294.732, 353.970) um
-Aspect, height to width   1.201
+Die                       295.326 x 354.510 um, from (0, 0)
+Die area                  104,696 um2 (limit 104,700 um2)
+Core                      (0.540, 0.540) to (294.786, 353.970) um
+Aspect, height to width   1.200
 Signal routing            M2 to M7
 Supply pins               VDD and VSS on M9
 ========================  ============================================
@@ -73,15 +67,15 @@ unrotated. A west strip holds the west port registers, the sample memories,
 the splitter, the dispatcher, the ring node and the clock entry. An east
 strip holds only the port buffers, the ``out_valid`` OR and the
 ``out_ready`` fan-out, and has no clocked cell. The partition origins are
-given in the following table (run R35).
+given in the following table (run R43).
 
 ==============  ===================  ===========
 Instance        Origin (um)          Orientation
 ==============  ===================  ===========
-``u_engine_0``  (28.512, 0.576)      R0
-``u_engine_1``  (28.512, 91.008)     R0
-``u_engine_2``  (28.512, 181.440)    R0
-``u_engine_3``  (28.512, 271.872)    R0
+``u_engine_0``  (28.566, 0.576)      R0
+``u_engine_1``  (28.566, 91.008)     R0
+``u_engine_2``  (28.566, 181.440)    R0
+``u_engine_3``  (28.566, 271.872)    R0
 ==============  ===================  ===========
 
 The places of the 36 memories are given in Tolima-MRG Merge Engine: Memory
@@ -92,9 +86,10 @@ Map, section Placement.
 
 Every signal port is a pin 0.3 um deep at the die edge, 0.024 um wide on M4
 and M5 and 0.032 um wide on M6 and M7. The pins follow the top's pin order,
-which was taken from run R21, and the pin checks of runs R35 and R40 find all 2,167
-signal ports on their edges and layers within 0.002 um. Their edges and
-layers are given in the following table (run R35).
+which was taken from run R21, and the pin checks of runs R35, R40 and R43 find
+all 2,167 signal ports on their edges and layers within 0.002 um. Their edges
+and layers are given in the following table (run R35, and the same in run
+R43).
 
 ======  ===================================  ========================  =====
 Edge    Ports                                Layers (pins)             Count
@@ -107,10 +102,11 @@ South   ``clk``, ``rst_n``, ``ring_*``,      M5 (31), M7 (30)          61
 
 The west and east ports of engine p lie at the height of the partition pins
 that they feed. Their spans along the edge are given in the following table
-(run R35). The ports shared by all engines sit near the middle of the block.
-``a_in_valid``, ``b_in_valid``, ``a_in_sample`` and ``b_in_sample`` are on M6
-at y = 189.056 to 189.472 um on the west edge, and ``out_valid`` and
-``out_ready`` are on M4 at y = 177.264 to 177.384 um on the east edge.
+(run R35, and the same in run R43). The ports shared by all engines sit near
+the middle of the block. ``a_in_valid``, ``b_in_valid``, ``a_in_sample`` and
+``b_in_sample`` are on M6 at y = 189.056 to 189.472 um on the west edge, and
+``out_valid`` and ``out_ready`` are on M4 at y = 177.264 to 177.384 um on the
+east edge.
 
 ======  ========================  ========================
 Engine  West ports, y (um)        East ports, y (um)
@@ -122,7 +118,7 @@ Engine  West ports, y (um)        East ports, y (um)
 ======  ========================  ========================
 
 The south ports lie under the west strip. Their spans along the edge are given
-in the following table (run R35).
+in the following table (run R35, and the same in run R43).
 
 =====================================  ====================  ===========
 Ports                                  x (um)                Layers
@@ -139,17 +135,17 @@ Ports                                  x (um)                Layers
 =====================================  ====================  ===========
 
 The partition's pins are held to the partition's pin order in the same way,
-and the pin checks of runs R35 and R40 find all 580 of them in place.
+and the pin checks of runs R35, R40 and R43 find all 580 of them in place.
 
 2.3 Partition Views
 -------------------
 
-The partition's abstract is 262.224 x 82.08 um (run R33). Its 580 signal
-pins are drawn 0.3 um long on the west and east edges, 422 on M4 and 158 on
-M6. Its supply pins are 15 VDD and 15 VSS straps on M6. An obstruction
-covers M1 to M6 over the whole partition, with a notch beside each signal
-pin that leaves 0.072 um of clearance. The top reaches the supply pins with
-M7 straps.
+The partition's abstract of run R42, which the top was built against, is
+262.224 x 82.08 um. Its 580 signal pins are drawn 0.3 um long on the west and
+east edges, 422 on M4 and 158 on M6. Its supply pins are 15 VDD and 15 VSS
+straps on M6. An obstruction covers M1 to M6 over the whole partition, with
+a notch beside each signal pin that leaves 0.072 um of clearance, as drawn
+since run R33. The top reaches the supply pins with M7 straps.
 
 3. Clocks
 =========
@@ -159,7 +155,7 @@ M7 straps.
 
 The block has two clocks, which are asynchronous to each other. Both are
 defined with a 50 % duty cycle. They are listed in the following table
-(sinks from run R40).
+(sinks from run R43).
 
 ============  ============  ===============  ==========  ======
 Clock         Pin           Functional mode  Shift mode  Sinks
@@ -177,35 +173,35 @@ resets.
 
 Insertion delay is measured flat from the ``clk`` pin to every flop and memory
 clock pin of both levels. The port budgets of section 5 count from the mean
-clock arrival at the top's registers. The figures of run R40 are given in the
+clock arrival at the top's registers. The figures of run R43 are given in the
 following table. The sink arrivals and the skew come from the flat clock check
 on both netlists with their extractions. The mean arrival, the spread of the
 port registers and the register clock slew come from the top's sign-off,
 which times the partitions through their views. The trunk was read without
-derates on the top's hand-off netlist with its SS extraction.
+derates on the top's hand-off netlist and SS extraction, with the partition's
+SS view, in OpenSTA.
 
 ==========================================  ==========  ===================
-Figure at SS                                Limit       Run R40
+Figure at SS                                Limit       Run R43
 ==========================================  ==========  ===================
-Earliest to latest sink                     595 ps      356.8 to 437.8 ps
-Skew                                        100 ps      81.1 ps
-Top's registers, earliest to latest         \-          356.8 to 404.4 ps
-Partitions' registers, earliest to latest   \-          385.8 to 437.8 ps
-Mean arrival at the top's registers         \-          370.4 ps
-Same at TT                                  \-          282.5 ps
-Same at FF                                  \-          232.3 ps
-Port registers, furthest from that mean     45.5 ps     25.0 ps
-Trunk, pin to the partitions' clock pins    230 ps      195.9 to 201.6 ps
-                                                        (run R35)
+Earliest to latest sink                     595 ps      340.6 to 432.9 ps
+Skew                                        100 ps      92.3 ps
+Top's registers, earliest to latest         \-          340.6 to 411.9 ps
+Partitions' registers, earliest to latest   \-          380.4 to 432.9 ps
+Mean arrival at the top's registers         \-          365.8 ps
+Same at TT                                  \-          277.4 ps
+Same at FF                                  \-          226.7 ps
+Port registers, furthest from that mean     45.5 ps     20.4 ps
+Trunk, pin to the partitions' clock pins    230 ps      193.9 to 198.8 ps
                                             (share)
-Register clock slew at TT                   60 ps       48.0 ps
+Register clock slew at TT                   60 ps       46.9 ps
 ==========================================  ==========  ===================
 
 For balancing with the scratchpad banks, the block's port registers are
-clocked within a window of 345.4 to 395.4 ps after the ``clk`` pin at SS,
-which is the mean arrival with their spread on either side (run R40). Inside
-the partition the registers and memories are clocked 194.0 to 241.5 ps after
-its clock pin (run R40), against a share of 300 ps (Tolima-MRG Merge Engine:
+clocked within a window of 345.4 to 386.2 ps after the ``clk`` pin at SS,
+which is the mean arrival with their spread on either side (run R43). Inside
+the partition the registers and memories are clocked 195.7 to 245.0 ps after
+its clock pin (run R42), against a share of 300 ps (Tolima-MRG Merge Engine:
 Specification, section 8.5).
 
 The partition's tree copies each clock gate per cluster of at most 16
@@ -217,8 +213,8 @@ ECO keeps at the core ports for this difference.
 3.3 Ring Clock
 --------------
 
-``ring_clk`` reaches its 371 sinks 126.5 to 133.0 ps after its pin at SS, with
-6.5 ps of skew (run R40). The limits are those
+``ring_clk`` reaches its 371 sinks 125.3 to 134.9 ps after its pin at SS, with
+9.6 ps of skew (run R43). The limits are those
 of the core clock.
 
 4. Resets
@@ -230,9 +226,10 @@ there as a synchronous reset, since the kit's scan flops have no asynchronous
 reset. The chip's reset controller must hold each reset low for the minimum
 width that the interface's port table gives (Tolima-MRG Merge Engine:
 Interface, section Top-Level Ports), because a shorter pulse can be missed by
-the synchronizer of the other domain. The effect of each reset asserted alone is given in the following
-table (Tolima-MRG Merge Engine: Specification, section 7.2, and Tolima-MRG
-Merge Engine: Interface, section Meeting Requests).
+the synchronizer of the other domain. The effect of each reset asserted alone
+is given in the following table (Tolima-MRG Merge Engine: Specification,
+section 7.2, and Tolima-MRG Merge Engine: Interface, section Meeting
+Requests).
 
 ==============  ==============================  ==============================
 Reset           Clears                          Keeps
@@ -321,25 +318,24 @@ Sign-off times the top through the partition's views, so its figures are
 estimates. Flat timing reads both netlists with their parasitics.
 
 ==================================  ================
-Figure                              Run R40
+Figure                              Run R43
 ==================================  ================
-Setup at SS, sign-off               +21.6 ps
-Hold at FF, sign-off                +9.8 ps
-Setup at SS, flat                   -6.6 ps (open)
-Hold at FF, flat, functional mode   +7.1 ps
-Hold at FF, flat, shift mode        +7.1 ps
+Setup at SS, sign-off               +53.4 ps
+Hold at FF, sign-off                +10.7 ps
+Setup at SS, flat, functional mode  +7.9 ps
+Hold at FF, flat, functional mode   +8.2 ps
+Hold at FF, flat, shift mode        +9.2 ps
 ==================================  ================
 
 Flat timing takes the reference of the port budgets from the mean clock
-arrival over all registers of both levels, while the top's sessions take it over the
-top's 3,974 registers, which the trunk clocks earlier. On the first ECO of run
-R35 the flat mean was 395.8 ps at SS and 282.3 ps at FF, against 362.1 and
-221.1 ps in the top's session, and flat timing missed 16.5 ps of setup and
-2.6 ps of hold at the core ports. The top's ECO therefore keeps separate
-margins at the core ports, 50 ps of setup from the inputs, met by upsizing,
-and 70 ps of hold at the outputs, met by delay cells. On the final ECO its
-session read a mean of 367.6 ps at SS, 279.9 ps at TT and 229.9 ps at FF over
-the top's registers before its route (run R40).
+arrival over all registers of both levels, while the top's sessions take it
+over the top's 3,974 registers, which the trunk clocks earlier (section 3.2),
+so flat timing reads the core ports later than the top's sessions do. The
+top's timing rounds therefore keep separate margins at the core ports, 50 ps
+of setup from the inputs, met by upsizing, and 70 ps of hold at the outputs,
+met by delay cells. In the second timing round of run R43 the top's session
+read a mean of 364.8 ps at SS, 276.5 ps at TT and 225.9 ps at FF over the
+top's registers before its route.
 
 6. Power
 ========
@@ -349,7 +345,7 @@ the top's registers before its route (run R40).
 
 The block has one supply domain with the nets VDD and VSS. Their pins are
 the M9 straps, and the mesh under them is given in the following table
-(run R35).
+(run R35, and the same in run R43).
 
 =====  ===========  ==========================================================
 Layer  Direction    Straps
@@ -381,12 +377,12 @@ figures are given in the following table.
 ==================================  ==================  ==========================
 Mode                                Block               Each partition
 ==================================  ==================  ==========================
-Functional, sustained workload      317.0 mW (run R40)  70.3 mW (run R40)
+Functional, sustained workload      316.3 mW (run R43)  70.2 mW (run R42)
 Shift                               not measured        not measured
 Idle, or held in reset              not measured        not measured
 ==================================  ==================  ==========================
 
-The block's figure counts each partition with the 70.3 mW of the partition's
+The block's figure counts each partition with the 70.2 mW of the partition's
 sign-off.
 
 6.3 IR Drop
@@ -401,13 +397,14 @@ estimates. They are given in the following table.
 ==========  ======  ===================  ===================  ============
 Level       Share   VDD                  VSS                  Run
 ==========  ======  ===================  ===================  ============
-Partition   1 %     0.52 % (3.28 mV)     0.51 % (3.19 mV)     R40
-Top         2 %     1.85 % (11.7 mV)     1.48 % (9.3 mV)      R40
+Partition   1 %     0.52 % (3.28 mV)     0.51 % (3.19 mV)     R42
+Top         2 %     1.03 % (6.5 mV)      1.47 % (9.3 mV)      R43
 ==========  ======  ===================  ===================  ============
 
-The drops of the two levels add to about 2.4 % on VDD and 2.0 % on VSS. The
-top's worst drops on both rails lie at the trunk buffer ``clkbuf_1_1_0_clk``
-(x = 26.8 um, y = 184.4 um), in the west strip.
+The drops of the two levels add to about 1.6 % on VDD and 2.0 % on VSS. The
+top's worst drops lie on the M7 pairs that feed the partitions' supply pins,
+at x = 159.7 um: on VDD over ``u_engine_1`` (y = 130.8 um), and on VSS over
+``u_engine_3`` (y = 311.3 um).
 
 7. Scan
 =======
@@ -415,7 +412,7 @@ top's worst drops on both rails lie at the trunk buffer ``clkbuf_1_1_0_clk``
 Scan is full. Every flop is an ``SDFHx1``, stitched by location into chains
 per clock domain and per partition, 19 chains in all. Chain n shifts in at
 ``scan_in[n]`` and out at ``scan_out[n]``. The chains are given in the
-following table (run R40).
+following table (run R43).
 
 =========  ==============================  ============  ===========================
 Chains     Level                           Shift clock   Length (flops)
@@ -428,13 +425,14 @@ Chains     Level                           Shift clock   Length (flops)
 =========  ==============================  ============  ===========================
 
 ``SDFHx1`` has only an inverting output, so a chain of odd length inverts.
-Chains 4p+1 and 4p+3 of every partition and chains 16, 17 and 18 invert. ``scan_en`` high selects shift, in
-which both clocks run at 100 MHz, and drives the test enable of every clock
-gate. The block has no other test-mode input. Each chain reaches its
-``scan_out`` bit through an AND gate with ``scan_en``, so every ``scan_out``
-bit is 0 in functional mode. The scan shift test flushes every chain of both
-levels and checks each ``scan_out`` bit at 0 with ``scan_en`` low. It passes
-on all 19 chains of the block and the 4 chains of the partition (run R40).
+Chains 4p+1 and 4p+3 of every partition and chains 16, 17 and 18 invert.
+``scan_en`` high selects shift, in which both clocks run at 100 MHz, and
+drives the test enable of every clock gate. The block has no other test-mode
+input. Each chain reaches its ``scan_out`` bit through an AND gate with
+``scan_en``, so every ``scan_out`` bit is 0 in functional mode. The scan shift
+test flushes every chain of both levels and checks each ``scan_out`` bit at 0
+with ``scan_en`` low. It passes on all 19 chains of the block and the 4 chains
+of the partition (run R43).
 
 The partition's chains are reordered leaf by leaf after its clock tree. Each
 chain keeps its flops and its last flop, so ports and lengths stay as above.
@@ -461,24 +459,26 @@ Pin order                   ``LEVEL_pin_order.csv``
 
 The target ends by writing ``build/handoff/MANIFEST.txt``, which gives each
 file's size, SHA-256 digest, run and commit, and it fails when a view is
-missing or empty. The views come from the last timing ECO of each level:
-the partition's from ``make engine-eco``, and the top's from its second
-timing round (``make top-eco2``), which follows the first round, the route
-fix and the patch stage. ``make signoff`` builds the hand-off first and then
-signs off both levels.
+missing or empty. The views come from the last timing ECO of each level: the
+partition's from ``make engine-eco``, and the top's from its second timing
+round (``make top-eco2``), which follows the first round, the route fix and
+the patch stage. ``make signoff`` builds the hand-off first and then signs off
+both levels.
 
-The present views were gathered by ``make signoff`` in run R40 from the timing
-ECO of each level, at commit 7233e9e. They come from the
-databases that passed sign-off, and the partition's abstract is the one that
-the top was built against. Sign-off uses one set of RC rules for the slow and
-the fast corner, so the three extraction files of each level are the same
-file.
+The present views were gathered by ``make handoff`` at commit ed867e4, the
+partition's from the timing ECO of run R42 and the top's from the second
+timing round of run R43. They come from the databases that passed sign-off,
+and the partition's abstract is the one that the top was built against.
+Sign-off uses one set of RC rules for the slow and the fast corner, so the
+three extraction files of each level are the same file.
 
 9. Known Limits and Open Items
 ==============================
 
-Both levels pass sign-off, and the open items are given in the following
-table.
+Both levels pass sign-off (runs R42 and R43). The block is not signed off
+while the items of the following table stay open (``signoff/pending``), and
+until the top's patch stage and second timing round have run in one
+``make signoff`` from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -500,18 +500,18 @@ table.
      - 19 cycles
      - 16 cycles
      - latency test, R39
+   * - Sustained latency, one equal pair in the job, K = 4
+     - 19 cycles
+     - 16 cycles
+     - latency test, R39
    * - Starting utilization of the partition
-     - 53.0 %
+     - 53.05 %
      - 52 %
-     - R40
-   * - Flat setup at SS, two enables of the job clock gate
-     - -6.6 ps
-     - 0 ps
-     - R40
+     - R42
    * - Top's cells inside the strips at global placement
      - 1 buffer outside
      - none outside
-     - R40
+     - R42
 
 On keys that differ in field 0 the latency test gives 9, 10, 11 and 12 cycles
 idle and 12, 12, 14 and 16 cycles sustained at K = 1 to 4, at one row a cycle
@@ -521,12 +521,9 @@ delays every later group of a full-rate job. A change that picks the late
 group's result at the compaction reached 16 cycles at K = 4 with equal keys
 in simulation (run R41), for 811 more flops, and is not in the design. The
 latency change added 419 flops to the partition, whose outline is fixed at
-its size cap, so the partition starts at 53.0 % instead of 52 %. The flat
-setup miss lies on the path from ``u_engine_3/status[0]`` through the
-dispatcher to the job clock gate, which the trunk clocks early, and the top's
-sign-off, which reads the partition through its views, gives +21.6 ps there.
-The buffer outside the strips is moved into the east strip by legalization,
-so the final layout is not affected.
+its size cap, so the partition starts at 53.05 % instead of 52 %. The
+buffer outside the strips, ``place3658``, is moved into a strip by
+legalization, so the final layout is not affected.
 
 The top's registers are clocked earlier than the partitions' registers
 (section 3.2), and the core ports rely on the margins that the top's ECO

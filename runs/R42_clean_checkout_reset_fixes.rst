@@ -172,7 +172,7 @@ The own checks ran at commit 32dd099 on the run's databases and gave
 6. Outcome
 ==========
 
-The partition at the new RTL is signed off. The top meets timing, flat
+The partition at the new RTL passes sign-off. The top meets timing, flat
 setup and flat hold, but keeps one short, and its flat clock skew is 2.5 ps
 over. Both remain for a scripted ECO on the top's routed database: a reroute
 of ``out_data[978]`` that keeps M6 away from the partition's edge, and a

@@ -185,13 +185,23 @@ top's second round (``runs/reports/R43_handoff_manifest.txt``), and
 map from the second round's database. That table had not been written again
 after run R42, whose partitions stand 0.054 um east of run R40's.
 
+Two figures of the integration notes were read afterwards on this run's
+final databases, at commit 0b19427. An OpenSTA session on the top's hand-off
+netlist and SS extraction, with the partition's SS view, the functional
+constraints and no derates, put the trunk's delay from the ``clk`` pin to the
+partitions' clock pins at 193.9 to 198.8 ps. An OpenROAD session on the
+second round's database found the supply straps on M7 to M9 as run R35 had
+them, and the partitions' origins at x = 28.566 um.
+
 7. Outcome
 ==========
 
-Both levels of the RTL of commit f8b5eb0 are signed off: the partition by
-run R42's sign-off and the top by this run's. The flat clock skew and the
-top's short are mended, and the pending rows of both, and of the top's
-record, are gone. No release run (``--release``) was made, and no clean
+Both levels of the RTL of commit f8b5eb0 pass sign-off (SIGNOFF PASS): the
+partition in run R42's sign-off and the top in this run's. The block is not
+signed off, since seven rows still stand in ``signoff/pending`` and the
+stages below have not run through ``make`` from a clean checkout. The flat
+clock skew and the top's short are mended, and the pending rows of both, and
+of the top's record, are gone. No release run (``--release``) was made, and no clean
 checkout has yet rebuilt the patch stage and the second round through
 ``make``. Those stages were started by hand in run R42's build, because the
 change to ``eco.tcl`` would have made ``make`` rerun both levels' first ECO

@@ -32,7 +32,7 @@ global-route parasitics and are estimates.
 | Starting utilization, partition          | 52 %                | **53.05 % of the core at the floorplan (miss)**; 52.5 % before the latency change (R11) | R42, f8b5eb0, scripts/check_utilization.tcl |
 | Starting utilization, top strips         | 52 %                | 51.91 % of both strips at global placement (west 58.9 % with its memories, east 2.8 %); **one buffer of the global placement outside the strips (miss)** | R42, f8b5eb0, scripts/check_utilization.tcl |
 | Plain channels between partitions        | 12 um               | 8.35 um (all channels pass)               | R16, scripts/check_channels.tcl |
-| Block aspect (height to width)           | 1.2                 | 1.201 (295.3 x 354.5 um)                  | R12                 |
+| Block aspect (height to width)           | 1.2                 | 1.200 (295.3 x 354.5 um)                  | R43, ed867e4        |
 | Memories                                 | 36 fakeram_256x64   | 36 (32 in the partitions, 4 in the top)   | R12                 |
 | Clock insertion delay, flat              | 595 ps              | 432.9 ps (340.6 to 432.9 ps over 35,118 clk sinks) | R43, ed867e4, scripts/check_clock_tree.tcl |
 | Clock skew, flat                         | 100 ps              | 92.3 ps; ring_clk 9.6 ps | R43, ed867e4, scripts/check_clock_tree.tcl |
@@ -50,28 +50,22 @@ global-route parasitics and are estimates.
 
 ## Status
 
-The RTL of commit f8b5eb0 mends two faults at reset: elements 4p+2 and 4p+3
-of `out_data` read 0 from the end of reset in RTL, and the configuration
-crossing's held response word no longer changes under a core reset. Its
-`make signoff` from a clean checkout (run R42) laid out both levels, and two
-scripted stages on the routed top then mended what that top missed (run
-R43, commit ed867e4).
+The present layout is at the RTL of commit f8b5eb0: the partition of run R42
+and the top of run R43 (commit ed867e4), whose views `make handoff` gathers.
 
 - The partition `mrg_engine` passes sign-off (SIGNOFF PASS, setup +20.0 ps
   at SS, hold +7.8 ps at FF; run R42).
 - The top `tolima_mrg` passes sign-off (SIGNOFF PASS, 29 checks, setup
-  +53.4 ps at SS, hold +10.7 ps at FF; run R43). Its patch stage
-  (`flow/tolima_mrg/patch.tcl`) moves one M7 column of `out_data[978]` off
-  the partition's M6 cover, which removed the short of run R42, and takes
-  one clock leaf to a larger buffer, which brings flat clock skew to
-  92.3 ps. A second timing round then mended two hold misses of 2.2 ps that
-  the patch's route left.
+  +53.4 ps at SS, hold +10.7 ps at FF; run R43) after its patch stage
+  (`flow/tolima_mrg/patch.tcl`), which keeps one M7 column of
+  `out_data[978]` off the partition's M6 cover and puts one clock leaf on a
+  larger buffer, and its second timing round.
 - The own checks give 15 passed, 0 failed and 6 listed misses on these
   databases (run R43).
 
-No release was cut from this layout. Release 1.1 (tag v1.1, run R40) is the
-last release, on the RTL before the reset fixes. These checks of the
-project still miss (`signoff/pending`):
+The block is not signed off, because the checks below still miss and stand
+in `signoff/pending`, and because the top's patch stage and second timing
+round have not yet run in one `make signoff` from a clean checkout:
 
 - sustained latency on keys that tie in their upper fields or across the
   two sides at K = 3 and 4 (17 to 23 cycles against 16), after three
@@ -79,6 +73,9 @@ project still miss (`signoff/pending`):
 - the partition's starting utilization, 53.05 % against 52 %, because the
   latency change adds 419 flops on the locked outline;
 - one repair buffer of the top's global placement outside the strips.
+
+No release was cut from this layout. Release 1.1 (tag v1.1, run R40) is the
+last release, on the RTL before commit f8b5eb0.
 
 Release 1.0 (run R37, tag v1.0) was cut from commit 905f7e1. Its
 `make signoff` from a clean checkout (run R38) met timing, routing and the
