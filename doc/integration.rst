@@ -475,10 +475,8 @@ three extraction files of each level are the same file.
 9. Known Limits and Open Items
 ==============================
 
-Both levels pass sign-off (runs R42 and R43). The block is not signed off
-while the items of the following table stay open (``signoff/pending``), and
-until the top's patch stage and second timing round have run in one
-``make signoff`` from a clean checkout.
+The open items, which stand in ``signoff/pending`` and keep the block from
+being signed off (section 1), are given in the following table.
 
 .. list-table::
    :header-rows: 1
